@@ -29,8 +29,8 @@ Limb ``k`` (0 to 2) carries the flux linked by terminal ``k``.
 2.1 Clocks, resets and test
 ---------------------------
 
-The clock, reset and test ports are listed below. All ports enter and leave
-on the top edge of the block.
+The clock, reset and test ports are listed below. They enter and leave on
+the top edge of the block, as do the register ports.
 
 =================  ===  =====  =================================================
 Port               Dir  Width  Description
@@ -48,7 +48,8 @@ Port               Dir  Width  Description
 
 Chains 0 to 6 hold ``clk_core`` flip-flops and chain 7 holds ``clk_fabric``
 flip-flops. The RTL ties ``scan_out`` low. The chains are stitched in the
-layout flow.
+layout flow. In shift mode both clock ports run at 20 MHz, and ``test_mode``
+holds the logic resets inactive and the SRAM enables low.
 
 2.2 Solver links
 ----------------
@@ -78,7 +79,9 @@ Port                Dir  Width  Description
 
 A beat is transferred on a rising edge of ``clk_core`` at which valid and
 ready are both high. Once valid is raised it stays high, with data and
-sideband unchanged, until the beat is transferred. Every output of the three
+sideband unchanged, until the beat is transferred. The only exception is a
+core reset, which drops ``sh_valid`` and ``sm_valid`` and discards the beats not
+yet sent (section 3.4). Every output of the three
 links, ``sv_ready`` included, is driven directly by a flip-flop.
 
 A transformer's voltages arrive as three beats. Beat ``b`` carries terminal
@@ -122,7 +125,8 @@ Port                 Dir  Width  Description
 ``s_axi_rready``     in   1      Read response ready
 ===================  ===  =====  ===============================
 
-The slave handles one access at a time. When a write (address and data) and
+Every AXI output is driven directly by a flip-flop. The slave handles one
+access at a time. When a write (address and data) and
 a read are both waiting, the write is served first, so a read of the register
 just written returns the new value. A write with ``s_axi_wstrb`` other than
 ``4'hF`` completes with SLVERR and changes nothing. An access to an address
@@ -152,8 +156,12 @@ then runs as follows.
 
 ``sv_ready`` stays low from the acceptance of the last voltage beat of a step
 until the step boundary. The configuration (``ENABLE`` and ``LAST``) is
-sampled at each step boundary and when the engine is idle. Clearing
-``ENABLE`` therefore stops the engine at the end of the current step.
+sampled while the engine is idle and in every cycle after a step boundary
+until the first voltage beat of the next step is transferred. Clearing
+``ENABLE`` therefore stops the engine at the end of the current step, or at
+once if the next step has not received a beat. Setting it again before the
+end of the current step lets the engine continue. ``STATUS.BUSY`` is set
+while the engine is not idle.
 
 3.2 Throughput and latency
 --------------------------
@@ -192,7 +200,13 @@ under any pattern of ``sh_ready``, ``sm_ready`` and ``sv_valid``.
 
 A gap in ``sv_valid`` between the beats of a transformer delays its issue.
 No product is formed before all three voltage beats of its transformer are
-registered, and the flux integration waits the same way.
+registered, and the flux integration waits the same way. A voltage beat
+transferred in the cycle in which the stall takes hold is kept, and the
+transformer in flight keeps its own voltages, so the input registers are
+double-buffered.
+
+The rebuild unit is not held by the stall. It owns the coefficient and table
+memories while it runs, and its matrix beats advance only on a transfer.
 
 3.4 Resets
 ----------
@@ -223,6 +237,12 @@ Fabric          Within three ``clk_fabric`` cycles of ``rst_fabric_n`` falling
                 current step on the configuration it sampled at the step's start.
                 It then samples ``CTRL.ENABLE`` as 0 and stops.
 ==============  ===================================================================
+
+Memory words written by a step that a core reset interrupts have undefined
+contents, so the host reloads the state memories before it restarts. A
+window command or a core register write that is in flight when either reset
+asserts is either completed or dropped as a whole. A link beat that a core
+reset discards is not sent again.
 
 After ``rst_core_n`` rises, accesses that need the core side complete with
 SLVERR and have no effect until the fabric side sees the core out of reset.
@@ -266,16 +286,20 @@ Offset   Name              Domain  Access  Fields
                                            [5:3] limb 1, [8:6] limb 2 segment
 =======  ================  ======  ======  ========================================================
 
-``STATUS.BUSY`` is set from the step boundary at which the engine samples
-``ENABLE`` high until the boundary at which it stops. ``PINGPONG`` 0 means that
-the next step reads ``u_state0`` and writes ``u_state1``.
+``PINGPONG`` 0 means that the next step reads ``u_state0`` and writes
+``u_state1``. The counters are 32 bits wide and wrap. When the hardware sets a
+W1C bit in the cycle in which the host clears it, the bit stays set. A
+``STATUS`` access during a core reset completes with SLVERR like any core
+register, ``CORE_RESET`` included.
 
 4.2 Access rules
 ----------------
 
 A write to ``ACTIVE_BANK``, ``SEG[t]`` or ``WIN_CMD`` while ``STATUS.BUSY`` is
 set, or while ``CTRL.ENABLE`` is set, completes with SLVERR and changes
-nothing. Reads of core registers are allowed at any time outside a core reset
+nothing. So do a ``SEG[t]`` write with a field above 4, a ``WIN_CMD`` write of
+a value other than 1 or 2, and a write to a read-only register. A read of
+``WIN_CMD`` returns zero. Reads of core registers are allowed at any time outside a core reset
 and return a value sampled during the access. A write of ``STATUS`` clears
 each W1C bit written as 1. A core register access returns its response after
 the core side has completed it, so a ``WIN_CMD`` read is complete, with
@@ -402,7 +426,9 @@ For limb ``k``, with ``v_prev`` the voltages of the previous step:
    seg'[k] = number of j in 0..3 with (λ'[k] >>> 8) >= b[k][j]
    d[k]    = sat(o[k][seg'[k]] - o[k][seg[k]], 32)
 
-``>>>`` is an arithmetic shift. The breakpoints need not be ascending; the
+``>>>`` is an arithmetic shift. Flux, breakpoints, offsets and conductances
+are two's complement like the other quantities. The breakpoints need not be
+ascending; the
 count is taken as written. A transformer whose ``seg'`` differs from ``seg`` in
 any limb is marked pending, and its segment registers take ``seg'``.
 
@@ -420,7 +446,8 @@ at the segments current at the rebuild's start:
    M[6+k][c]   = Ytc[c][k]
    M[6+k][6+m] = sat(Ycc[k][m] + (k == m ? g[k] : 0), 16)
 
-It then eliminates the core nodes in the order 6, 7, 8. For pivot ``p``, with
+The leakage entries are read from the bank that the transformer uses. It
+then eliminates the core nodes in the order 6, 7, 8. For pivot ``p``, with
 ``R`` the set of rows not yet eliminated and not ``p``:
 
 .. code-block:: text
@@ -433,7 +460,8 @@ It then eliminates the core nodes in the order 6, 7, 8. For pivot ``p``, with
 holds the reciprocal of the smallest pivot, one LSB. All values of ``u`` are
 computed from the matrix before the update. The new Norton matrix is
 ``G = M[0..5][0..5]``. It is written to words 0 to 4 of the bank that the
-transformer does not use, and sent on the matrix link.
+transformer does not use, bits 127:64 of word 4 as zero, and sent on the
+matrix link.
 
 5.5 Rebuild order
 -----------------
@@ -445,6 +473,7 @@ reset). Its pending bit is cleared. At the step boundary its active-bank bit
 flips, so its new matrix is used from the next step. ``DEFER_COUNT`` adds the
 number of transformers still pending at the boundary. The wait of a
 transformer is the number of step boundaries between the step in which it
-was marked pending and the step in which it is rebuilt. ``MAX_WAIT`` keeps the
+was first marked pending and the step in which it is rebuilt. A transformer
+marked again while pending keeps its first mark. ``MAX_WAIT`` keeps the
 largest wait, saturating at 31. The rotating order bounds the wait to 15
 steps.

@@ -1,0 +1,196 @@
+..
+   ==========================================================================
+   design_review.rst : review findings and the tests that cover them
+   ==========================================================================
+
+=====================================
+xfmr_engine design review
+=====================================
+
+1. Findings on the plan
+=======================
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it. The findings and their fixes are listed below. The
+last column names the testbench run or flow run that covers each finding.
+Bench runs are named by their plusargs (``test=workload`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Voltages streamed back to back at 4 lanes: a transformer accepted in
+       full ahead of its slot leaves its last history beat 25 cycles after its
+       first voltage beat (31 at 3 lanes), over the 23-cycle limit.
+     - high
+     - ``sv_ready`` is paced from the slot counter, so a first beat is taken
+       only a few cycles before its issue. The input buffer covers only the
+       one-cycle slip of the registered stall.
+     - ``test=workload``: ``hist_latency_cycles`` for every transformer
+   * - DR-2
+     - A rebuild starting in the cycle before the registered stall takes
+       hold collides with a datapath read on a single-port SRAM, or its reads
+       overwrite read data that the frozen datapath has not used.
+     - high
+     - The rebuild now runs only after the step has drained, while
+       ``sv_ready`` is low and no datapath access is in flight (section 3 of
+       the plan). The wrappers still capture every read. An RTL assertion
+       flags a datapath access while the rebuild owns a memory.
+     - ``test=workload``, ``test=deferral`` (a rebuild in every step) with the
+       RTL assertion armed
+   * - DR-3
+     - Toggle handshake across a reset of one side: after an odd number of
+       accesses a core reset replays or loses an access, and a fabric reset
+       flips the toggle so the core acts on reset values.
+     - high
+     - While either side is in reset the core copy follows the fabric
+       toggle without acting, open accesses end with SLVERR, and the core
+       samples fabric registers only while its fabric-in-reset flag is clear.
+     - ``test=core_reset`` and ``test=fabric_reset``, both toggle parities,
+       with an access in the first cycle after release
+   * - DR-4
+     - Upright SRAMs turn their Metal4 supply stripes parallel to the Metal5
+       straps and need wrong-way Metal2 pin access under a full Metal3
+       obstruction.
+     - high
+     - Every SRAM lies flat (R0 or MX) in facing pairs. Metal5 straps cross
+       the VDD! and VDDARRAY! bands of every SRAM.
+     - floorplan check in CI (orientation), grid check of the placed database
+   * - DR-5
+     - SRAM input hold is up to 1.11 ns at the slow corner. With a 0.5 ns
+       early clock tap, about 1,100 pins miss hold by 0.38 ns, and a larger
+       advance eats the 0.97 ns ``A_MEN`` setup.
+     - medium
+     - SRAM clocks are tapped about 1 ns early, limited by input setup. Bit
+       masks are tied high. The remaining hold is fixed by delay cells in the
+       channels, budgeted at 1,100.
+     - first post-CTS and routed timing at both corners, with the count of
+       hold cells on SRAM inputs
+   * - DR-6
+     - One division per pivot gives ``1/a``, which overflows 16 bits for any
+       pivot below 0.5; a radix-2 quotient makes the rebuild about 152 cycles.
+     - medium
+     - A 32-bit reciprocal with 16 fraction bits from a radix-4 divider, fixed
+       in the model with the rebuild's cycle count.
+     - ``test=limits`` (pivots of 1 LSB and near full scale),
+       ``rebuild_cycles`` of ``test=workload``
+   * - DR-7
+     - The left leg band was to hold the rebuild unit, the integrators and two
+       lanes, about 0.30 mm² of cells in 0.27 mm².
+     - medium
+     - All lanes, the input stage, the sequencer and the rebuild unit sit in
+       the top band around the inner corner. Only the integrators and port
+       registers use the left band.
+     - density map and layout picture of the first placement
+   * - DR-8
+     - Latency and step figures taken as the worst case of a run with
+       backpressure include stall cycles, which the requirement excludes.
+     - medium
+     - The figures are defined at the ports with the ready inputs held high.
+       Since the rebuild runs after the drain, the workload run has no stall
+       inside a transformer's window. Backpressure is tested in its own runs.
+     - definitions in the specification, ``test=workload`` figures
+   * - DR-9
+     - A core reset asserted in the middle of a link beat drops a valid
+       mid-cycle at the solver's flops. After release the engine resumes
+       with reset bank, segment and ping-pong bits against SRAM contents that
+       survived.
+     - medium
+     - Reset assertion and release are both synchronized. The link and AXI
+       handshake outputs close one cycle before the logic enters reset. A core
+       reset sets a sticky status bit that keeps the engine disabled until the
+       host reloads and restarts it.
+     - ``test=core_reset``: link outputs, sticky status, reload and bit-exact
+       rerun
+   * - DR-10
+     - With a fresh change in every step and fresh changes served first, a
+       deferred transformer can wait for the rest of the run.
+     - medium
+     - Pending changes are served in a rotating order after the transformer
+       rebuilt last, which bounds the wait to 15 steps. The longest wait is a
+       status register.
+     - ``test=deferral``: ``DEFER_COUNT`` and ``MAX_WAIT`` against the model
+   * - DR-11
+     - A rebuild in progress stalled the rebuild unit itself (deadlock), and a
+       held link output register presented a beat again after it was taken.
+     - low
+     - The stall holds only the compute pipeline and datapath SRAM enables.
+       The rebuild unit, link output registers and skid buffer run on their
+       own handshakes.
+     - ``test=backpressure`` with both seeds
+   * - DR-12
+     - A small separate ``clk_fabric`` tree has about 1 ns less insertion
+       delay than the core tree, so every fabric-to-core bit misses hold.
+     - medium
+     - ``clk_fabric``'s tree is built to the core tree's insertion delay at the
+       crossing registers. The integration notes give one insertion figure for
+       both clock pins.
+     - first post-CTS timing: fabric-to-core hold at both corners, insertion
+       delay of each tree
+
+2. Findings of the second review
+================================
+
+A second reading of the plan and the requirements gave the cases below. Each
+was checked against the design as specified here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A gap in ``sv_valid`` between a transformer's beats lets the lanes
+       start on the previous transformer's voltages, since issue could begin
+       before the third beat.
+     - high
+     - Issue of a transformer, and its flux integration, start only when all
+       three of its voltage beats are registered.
+     - ``test=svgaps``: random gaps between every pair of beats
+   * - R2-2
+     - ``rst_core_n`` falling mid-cycle clears the datapath while ``sv_ready``
+       is still high, so the solver counts a beat into logic in reset. A
+       fabric reset drops the toggle at once and the core sees a false
+       request, or samples it near its edge.
+     - high
+     - Reset assertion is synchronized as well as release. The handshake
+       outputs close and the other domain's in-reset flag is set one cycle
+       before the logic and crossing registers enter reset.
+     - ``test=core_reset`` and ``test=fabric_reset`` with resets falling
+       between clock edges
+   * - R2-3
+     - The two clock pins have no skew limit, and fabric-to-core paths have
+       only 50 ps of hold margin in the block, so chip-level skew can break
+       them unseen by block or chip timing.
+     - medium
+     - The integration notes state the allowed skew between the two clock
+       pins, and the block's SDC carries it as extra inter-clock uncertainty.
+     - inter-clock uncertainty in the functional SDC, checked by the sign-off
+       timing run
+   * - R2-4
+     - A stall rising while the second coefficient word of a pair is in
+       flight makes the single read register overwrite the first word, which
+       the frozen lanes still need.
+     - high
+     - Each arriving word is captured into staging that the stall does not
+       hold, with room for the word that lands in the first stalled cycle.
+     - ``test=backpressure``: ready falling in every cycle position
+   * - R2-5
+     - Consecutive steps overlap in the single-port state memory, and the
+       bank bit flips while the first coefficient word of the next step is
+       prefetched.
+     - high
+     - ``sv_ready`` stays low from the last voltage beat of a step until the
+       last state write and any rebuild have finished. Then the state
+       memories swap, bank bits flip and prefetch starts.
+     - ``test=workload`` (voltages offered back to back across steps)

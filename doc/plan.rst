@@ -1,0 +1,155 @@
+..
+   ==========================================================================
+   plan.rst : specification, floorplan and clocking of the block
+   ==========================================================================
+
+=======================================
+xfmr_engine specification and plan
+=======================================
+
+1. The design
+=============
+
+``xfmr_engine`` is the three-phase transformer engine of a real-time
+electromagnetic-transient simulator chip. It models up to 16 saturating
+transformers, each with two three-phase windings on a three-limb core, and
+updates their Norton equivalents once per 2.5 µs simulation step, which is
+355 cycles of the 142 MHz core clock. The chip carries four engines beside
+its network solver, whose factorization block abuts the engine in the notch
+of its L-shaped outline.
+
+The block is hardened flat in IHP SG13G2 with eight
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs. Ports, registers, memory maps and
+the bit-exact arithmetic are given in the interface specification
+(``interface.rst``). This document gives the structure, the schedule, the
+floorplan and the clocking, and derives their main sizes and margins.
+
+2. Units
+========
+
+The units are listed below. Each is a module in its own file.
+
+====================  =========  ==============================================================
+Unit                  Instances  Function
+====================  =========  ==============================================================
+``input_stage``       1          Accepts voltage beats, registers the six voltages, broadcasts
+                                 them to the lanes and integrators
+``mac_lane``          4          One 16 x 32 product per cycle (``booth_mult``), rounding and
+                                 saturation, six row partial sums
+``flux_integrator``   3          One per limb: flux update, segment count, offset step,
+                                 segment registers of the 16 transformers
+``rebuild_unit``      1          Forms the 9 x 9 matrix, eliminates the core nodes with one
+                                 ``divider`` and four ``booth_mult``, writes and sends the
+                                 Norton matrix
+``output_stage``      1          Adds the lane sums, the old history current and the offset
+                                 step, saturates, writes the state, drives the history link
+``step_sequencer``    1          Slot schedule, input pacing, memory addresses, bank and
+                                 ping-pong bits, pending bits and rebuild choice, stall
+``core_regs``         1          Core side of the register file and the memory window
+``axi_regs``          1          AXI4-Lite slave and fabric registers, domain crossing
+``sram_256x64``       8          SRAM wrapper with registered read data
+====================  =========  ==============================================================
+
+The arithmetic building blocks are the radix-4 Booth multiplier with a 4:2
+compressor tree and a parallel-prefix final adder, after "High-Performance
+All-Digital Quadrature Frequency Synthesizer/Mixer" (section on the
+multiplier), and the parallel-prefix adder of "Hardware Implementation of
+32-Bit High-Speed Direct Digital Frequency Synthesizer" (section on the
+pipelined accumulator).
+
+3. Schedule
+===========
+
+3.1 Slots
+---------
+
+One transformer occupies a slot of ``ceil(36/LANES)`` cycles, 9 cycles at four
+lanes. In cycle ``i`` of the slot, lane ``l`` forms product ``n = 4i + l`` of the
+column-major order, so each cycle uses at most two voltages. Products are
+rounded and saturated to 32 bits and summed at full width, so the result does
+not depend on the spread. A slot's issue starts only when all three voltage
+beats of its transformer are registered. ``sv_ready`` is paced from the slot
+counter, so a transformer's first beat is taken only a few cycles before its
+issue.
+
+3.2 Steps and rebuilds
+----------------------
+
+A step serves transformers 0 to ``N-1`` back to back, then drains. If a
+transformer is pending, one rebuild runs after the drain, and the step
+boundary follows its last matrix beat. ``sv_ready`` is low from the step's last
+voltage beat to the boundary. Running the rebuild after the drain, and not at
+the first slot boundary after a segment change, has three effects. The rebuild
+never meets a datapath access on a single-port SRAM, no transformer in flight
+is stalled by it, and the order of service depends only on the step's
+segment changes, not on the cycle at which they were found.
+
+3.3 Budgets
+-----------
+
+The schedule meets the three limits below with four lanes. At three lanes the
+slot is 12 cycles, the history latency reaches 23 cycles with no margin, and
+the step fits only with a rebuild of at most 136 cycles, because the rebuild
+follows the drain. Three lanes are therefore not used. The figures are
+defined at the ports in ``interface.rst`` section 3.2.
+
+==========================  =====================================================  ======  =====
+Budget                      Derivation                                             Design  Limit
+==========================  =====================================================  ======  =====
+History latency             beats 0 to 2, issue 3 to 11, multiplier 3, rounding    20      23
+                            and accumulation 1, output sum and saturation 2,
+                            three beats
+Rebuild                     11 reads, three pivots of 17-cycle division, scaling   120     150
+                            and update on four multipliers with the next pivot's
+                            division overlapped, five writes and nine beats
+Step, 16 transformers       16 slots of 9, drain 20, rebuild 120, boundary 4       288     355
+==========================  =====================================================  ======  =====
+
+4. Memories
+===========
+
+The eight SRAMs are used as listed below. Each transformer owns 16 words of
+every memory, and the word maps are in ``interface.rst`` section 4.3.
+
+==============================  =============================  ==============================
+Instances                       Content                        Accesses per transformer
+==============================  =============================  ==============================
+``u_coef_a0``, ``u_coef_a1``    Bank A, 128-bit words          lanes read 5 words per slot
+                                                               from the active bank
+``u_coef_b0``, ``u_coef_b1``    Bank B, 128-bit words          rebuild reads 8 from the
+                                                               active bank, writes 5 to the
+                                                               other
+``u_mag0``, ``u_mag1``          Magnetizing tables, 128 bits   integrators read 8, rebuild 3
+``u_state0``, ``u_state1``      State, ping-pong, 64 bits      7 reads from one, 8 writes to
+                                                               the other
+==============================  =============================  ==============================
+
+Each wrapper registers the read data in the cycle after the read. At the slow
+corner the SRAM clock-to-output is up to 5.5 ns of the 7.042 ns period, so
+the read-data register sits in the SRAM's pin channel and no logic precedes
+it.
+
+5. Clocks, resets and modes
+===========================
+
+The block has two clocks, listed below.
+
+==============  ==============  ============  ==========================================
+Clock           Functional      Shift         Logic
+==============  ==============  ============  ==========================================
+``clk_core``    142 MHz         20 MHz        Datapath, memories, solver links
+``clk_fabric``  71 MHz          20 MHz        AXI4-Lite slave, fabric registers
+==============  ==============  ============  ==========================================
+
+``clk_fabric`` is ``clk_core`` divided by two in the chip's clock generator,
+with coincident rising edges. Both clocks are created on their ports and timed
+as synchronous clocks, so a path between the domains has one core period. No
+synchronizer sits between the domains. Each reset passes a two-stage
+synchronizer in its own domain for assertion and release. The handshake
+outputs of the domain close one cycle before its logic enters reset.
+
+The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
+(``test_mode`` 1, ``scan_en`` 1, both clocks at 20 MHz). Scan is full scan,
+with seven ``clk_core`` chains and one ``clk_fabric`` chain. Clock gates are
+``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, with ``scan_en``
+on their test enable. In test mode the SRAM enables are held low.
