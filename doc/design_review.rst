@@ -194,3 +194,78 @@ was checked against the design as specified here.
        last state write and any rebuild have finished. Then the state
        memories swap, bank bits flip and prefetch starts.
      - ``test=workload`` (voltages offered back to back across steps)
+
+3. Review of the changed schedule
+=================================
+
+Moving the rebuild behind the drain changed the architecture, so the plan and
+the specification were reviewed again by a reader who had no part in them.
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R3-1
+     - At three lanes a rebuild of its full 150 cycles after the drain gives a
+       step of 357 to 366 cycles, over 355.
+     - high
+     - Three lanes are not used. At four lanes the step is about 290 cycles.
+       The rebuild's own duration stays bounded by 150 cycles.
+     - ``test=workload``: ``step_cycles`` and ``rebuild_cycles``
+   * - R3-2
+     - A voltage beat accepted in the cycle in which the stall takes hold is
+       lost if the input register is held, or overwrites the voltages of the
+       transformer still issuing if it is not.
+     - high
+     - The input registers are double-buffered per slot and not held by the
+       stall.
+     - ``test=backpressure`` with voltages streaming
+   * - R3-3
+     - Read literally, a rebuild in progress stalls its own memory enables,
+       and a matrix beat advanced before the registered stall is seen is lost.
+     - medium
+     - The rebuild unit is exempt from the stall and advances its beats only
+       on a transfer.
+     - ``test=backpressure`` (``sm_ready`` random)
+   * - R3-4
+     - At five lanes the state write port has no spare cycle in a slot.
+     - medium
+     - Four lanes are used, with one spare write cycle per 9-cycle slot.
+     - ``test=workload``
+   * - R3-5
+     - A W1C clear meeting a hardware set of the same bit has no stated
+       outcome.
+     - medium
+     - The set wins.
+     - ``test=window``
+   * - R3-6
+     - Once a step boundary has sampled ``ENABLE`` high, only a core reset
+       returns the engine to idle if the solver stops sending.
+     - medium
+     - ``ENABLE`` is sampled until the first beat of the next step.
+     - end of every bench run (``ENABLE`` cleared, ``BUSY`` falls)
+   * - R3-7
+     - A zero pivot or a saturated value gives a clamped matrix with no flag.
+     - low
+     - No fix. The arithmetic is specified with saturation and the model
+       follows it. A status flag is left for a later revision.
+     - ``test=limits`` (zero and one-LSB pivots against the model)
+   * - R3-8
+     - A combinational path from an AXI input to an AXI output cannot meet
+       7.0 ns in and out on a 14.08 ns period.
+     - low
+     - Every AXI output comes from a flip-flop.
+     - sign-off timing of the functional mode
+   * - R3-9
+     - No skew limit between the clock pins, bank roles fixed to A and B in the
+       memory table, and resets in scan mode not stated.
+     - low
+     - Skew limit in the integration notes and the SDC (R2-3), banks named
+       active and inactive, ``test_mode`` holds the logic resets inactive.
+     - functional SDC, plan section 4, scan shift simulation
