@@ -1,0 +1,327 @@
+// ============================================================================
+// output_stage.sv : history sums, state writes and history link
+// ============================================================================
+
+module output_stage
+  import xfmr_pkg::*;
+(
+  input  logic                                         clk,
+  input  logic                                         rst_n,
+  input  logic                                         close_n,
+  input  logic                                         hold,
+  input  logic                                         scan_en,
+
+  // lane sums and offset steps
+  input  logic [LANES-1:0][TERMINALS-1:0][SUM_WIDTH-1:0] partial,
+  input  logic [LIMBS-1:0][VALUE_WIDTH-1:0]            offset_step,
+  input  logic                                         acc_valid,
+  input  logic [PHASE_WIDTH-1:0]                       acc_phase,
+  input  logic [INDEX_WIDTH-1:0]                       acc_index,
+
+  // previous history currents as they arrive
+  input  logic                                         state_arrive,
+  input  logic [3:0]                                   state_word,
+  input  logic [BEAT_WIDTH-1:0]                        state_rdata,
+
+  // words of the issuing transformer
+  input  logic                                         issue_start,
+  input  logic [INDEX_WIDTH-1:0]                       issue_index,
+  input  logic [2:0][BEAT_WIDTH-1:0]                   beats,
+  input  logic [LIMBS-1:0][FLUX_WIDTH-1:0]             flux,
+
+  // state write port
+  output logic                                         state_write,
+  output logic [7:0]                                   state_waddr,
+  output logic [BEAT_WIDTH-1:0]                        state_wdata,
+  output logic                                         drained,
+
+  // history link
+  output logic [BEAT_WIDTH-1:0]                        sh_data,
+  output logic                                         sh_valid,
+  input  logic                                         sh_ready,
+  output logic [INDEX_WIDTH-1:0]                       sh_index,
+  output logic [1:0]                                   sh_beat
+);
+
+  localparam logic signed [SUM_WIDTH-1:0] HIGH = SUM_WIDTH'((64'sd1 <<< (VALUE_WIDTH - 1)) - 1);
+  localparam logic signed [SUM_WIDTH-1:0] LOW  = -(SUM_WIDTH'(64'sd1 <<< (VALUE_WIDTH - 1)));
+
+  // ==========================================================================
+  // History sums
+  // ==========================================================================
+
+  // All lane sums of a slot are final in the cycle after its last
+  // accumulation, and stay so for that cycle only.
+  logic                                        run_clk;
+  logic                                        sum_go;
+  logic [INDEX_WIDTH-1:0]                      sum_index;
+  logic [TERMINALS-1:0][VALUE_WIDTH-1:0]       history;
+  logic [TERMINALS-1:0][VALUE_WIDTH-1:0]       history_next;
+
+  clock_gate u_run_gate (
+    .clk     (clk),
+    .enable  (!hold),
+    .test_en (scan_en),
+    .gclk    (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_go <= 1'b0;
+    end else begin
+      sum_go <= acc_valid && acc_phase == PHASE_WIDTH'(SLOT - 1);
+    end
+  end
+
+  always_ff @(posedge run_clk) begin
+    sum_index <= acc_index;
+  end
+
+  for (genvar row = 0; row < TERMINALS; row++) begin : g_sum
+    logic signed [SUM_WIDTH-1:0] step;
+    logic signed [SUM_WIDTH-1:0] total;
+
+    if (row < LIMBS) begin : g_step
+      assign step = SUM_WIDTH'(signed'(offset_step[row]));
+    end else begin : g_no_step
+      assign step = '0;
+    end
+
+    // One sum of all terms, so that synthesis builds a single carry-save
+    // tree over the lanes that reach this row
+    logic signed [SUM_WIDTH-1:0] lane_sum [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign lane_sum[lane] = partial[lane][row];
+    end
+
+    always_comb begin
+      total = SUM_WIDTH'(signed'(history[row])) + step;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_has_row(lane, row)) begin
+          total = total + lane_sum[lane];
+        end
+      end
+    end
+
+    // Saturation looks at the bits above the result, not at a comparator
+    always_comb begin
+      if (!total[SUM_WIDTH-1] && |total[SUM_WIDTH-2:VALUE_WIDTH-1]) begin
+        history_next[row] = HIGH[VALUE_WIDTH-1:0];
+      end else if (total[SUM_WIDTH-1] && !(&total[SUM_WIDTH-2:VALUE_WIDTH-1])) begin
+        history_next[row] = LOW[VALUE_WIDTH-1:0];
+      end else begin
+        history_next[row] = total[VALUE_WIDTH-1:0];
+      end
+    end
+  end
+
+  // Old currents arrive from the state memory, new ones replace them. The
+  // two never meet: the next transformer's words are read only after this
+  // transformer's beats have left.
+  for (genvar beat = 0; beat < 3; beat++) begin : g_history
+    logic                  history_clk;
+    logic                  arrive;
+    logic [BEAT_WIDTH-1:0] pair;
+
+    assign arrive = state_arrive && state_word == STATE_HISTORY + 4'(beat);
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (arrive || (sum_go && !hold)),
+      .test_en (scan_en),
+      .gclk    (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+      if (arrive) begin
+        pair <= state_rdata;
+      end else begin
+        pair <= {history_next[2 * beat + 1], history_next[2 * beat]};
+      end
+    end
+
+    assign history[2 * beat]     = pair[31:0];
+    assign history[2 * beat + 1] = pair[63:32];
+  end
+
+  // ==========================================================================
+  // Beats and late state writes
+  // ==========================================================================
+
+  logic                   push_active;
+  logic [1:0]             push_beat;
+  logic [INDEX_WIDTH-1:0] push_index;
+  logic                   push;
+  logic [BEAT_WIDTH-1:0]  push_data;
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_active <= 1'b0;
+      push_beat   <= '0;
+    end else if (sum_go) begin
+      push_active <= 1'b1;
+      push_beat   <= '0;
+    end else if (push_active) begin
+      push_active <= push_beat != 2'd2;
+      push_beat   <= push_beat + 1'b1;
+    end
+  end
+
+  always_ff @(posedge run_clk) begin
+    if (sum_go) begin
+      push_index <= sum_index;
+    end
+  end
+
+  assign push      = push_active & ~hold;
+
+  always_comb begin
+    case (push_beat)
+      2'd0:    push_data = {history[1], history[0]};
+      2'd1:    push_data = {history[3], history[2]};
+      default: push_data = {history[5], history[4]};
+    endcase
+  end
+  assign drained   = push && push_beat == 2'd2;
+
+  // ==========================================================================
+  // Early state writes
+  // ==========================================================================
+
+  // Voltages and fluxes are written from phase 1 of the slot. A late write
+  // of the previous transformer takes the port first. Five writes finish by
+  // phase 8, before the beat and flux registers are reloaded.
+  logic [2:0]             early_count;
+  logic [INDEX_WIDTH-1:0] early_index;
+  logic                   early;
+  logic [3:0]             early_word;
+  logic [BEAT_WIDTH-1:0]  early_data;
+
+  assign early = early_count != 3'd5 && !push_active && !hold;
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_count <= 3'd5;
+    end else if (issue_start) begin
+      early_count <= '0;
+    end else if (early_count != 3'd5 && !push_active) begin
+      early_count <= early_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge run_clk) begin
+    if (issue_start) begin
+      early_index <= issue_index;
+    end
+  end
+
+  always_comb begin
+    case (early_count)
+      3'd0:    early_word = STATE_VOLTAGE;
+      3'd1:    early_word = STATE_VOLTAGE + 4'd1;
+      3'd2:    early_word = STATE_VOLTAGE + 4'd2;
+      3'd3:    early_word = STATE_FLUX;
+      default: early_word = STATE_FLUX + 4'd1;
+    endcase
+  end
+
+  always_comb begin
+    case (early_count)
+      3'd0:    early_data = beats[0];
+      3'd1:    early_data = beats[1];
+      3'd2:    early_data = beats[2];
+      3'd3:    early_data = {flux[1][23:0], flux[0]};
+      default: early_data = {8'd0, flux[2], flux[1][39:24]};
+    endcase
+  end
+
+  assign state_write = push | early;
+  assign state_waddr = push ? {push_index, STATE_HISTORY + 4'(push_beat)} : {early_index, early_word};
+  assign state_wdata = push ? push_data : early_data;
+
+  // ==========================================================================
+  // History link
+  // ==========================================================================
+
+  // The output register and two skid entries absorb the beats that the
+  // pipeline launches before the registered stall holds it.
+  localparam int ENTRY_WIDTH = BEAT_WIDTH + INDEX_WIDTH + 2;
+
+  logic [1:0]             skid_count;
+  logic [ENTRY_WIDTH-1:0] skid_first;
+  logic [ENTRY_WIDTH-1:0] skid_second;
+  logic [ENTRY_WIDTH-1:0] push_entry;
+  logic                   out_free;
+  logic                   out_load;
+  logic                   first_load;
+  logic                   second_load;
+  logic                   out_clk;
+  logic                   first_clk;
+  logic                   second_clk;
+
+  assign push_entry  = {push_index, push_beat, push_data};
+  assign out_free    = !sh_valid || sh_ready;
+  assign out_load    = out_free && (skid_count != 2'd0 || push);
+  assign first_load  = (out_free && skid_count != 2'd0) || (push && !out_free && skid_count == 2'd0);
+  assign second_load = (out_free && skid_count == 2'd2) || (push && !out_free && skid_count == 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (!close_n) begin
+      sh_valid <= 1'b0;
+    end else if (out_free) begin
+      sh_valid <= skid_count != 2'd0 || push;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_count <= '0;
+    end else if (out_free && skid_count != 2'd0 && !push) begin
+      skid_count <= skid_count - 1'b1;
+    end else if (push && !out_free) begin
+      skid_count <= skid_count + 1'b1;
+    end
+  end
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (out_load),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (first_load),
+    .test_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk     (clk),
+    .enable  (second_load),
+    .test_en (scan_en),
+    .gclk    (second_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    {sh_index, sh_beat, sh_data} <= (skid_count != 2'd0) ? skid_first : push_entry;
+  end
+
+  always_ff @(posedge first_clk) begin
+    skid_first <= (out_free && skid_count == 2'd2) ? skid_second : push_entry;
+  end
+
+  always_ff @(posedge second_clk) begin
+    skid_second <= push_entry;
+  end
+
+  // No beat may be pushed into a full skid buffer
+  always_ff @(posedge clk) begin
+    if (rst_n && push) begin
+      assert (out_free || skid_count != 2'd2);
+    end
+  end
+
+endmodule

@@ -1,0 +1,483 @@
+// ============================================================================
+// step_sequencer.sv : slot schedule, prefetch and step boundary
+// ============================================================================
+
+module step_sequencer
+  import xfmr_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           close_n,
+  input  logic                           scan_en,
+  input  logic                           hold,
+  input  logic                           stall_next,
+
+  // configuration
+  input  logic                           cfg_enable,
+  input  logic [INDEX_WIDTH-1:0]         cfg_last,
+  input  logic                           fabric_down,
+  input  logic                           core_reset_flag,
+
+  // voltage link
+  input  logic                           sv_valid,
+  output logic                           sv_ready,
+  output logic [1:0]                     receive_beat,
+  output logic [INDEX_WIDTH-1:0]         receive_index,
+
+  // issue and accumulate
+  output logic                           issue_start,
+  output logic [PHASE_WIDTH-1:0]         issue_phase,
+  output logic [INDEX_WIDTH-1:0]         issue_index,
+  output logic                           acc_valid,
+  output logic [PHASE_WIDTH-1:0]         acc_phase,
+  output logic [INDEX_WIDTH-1:0]         acc_index,
+
+  // coefficient words seen by the lanes
+  input  logic                           coef_arrive,
+  output logic [2:0]                     coef_rel,
+
+  // datapath reads
+  output logic                           coef_read,
+  output logic [7:0]                     coef_addr,
+  output logic                           coef_bank,
+  output logic                           mag_read,
+  output logic [7:0]                     mag_addr,
+  output logic                           state_read,
+  output logic [7:0]                     state_addr,
+  output logic                           pingpong,
+
+  // step end and rebuild
+  input  logic                           drained,
+  input  logic                           mark,
+  input  logic [INDEX_WIDTH-1:0]         mark_index,
+  input  logic                           mark_changed,
+  input  logic                           rebuild_busy,
+  output logic                           rebuild_start,
+  output logic [INDEX_WIDTH-1:0]         rebuild_index,
+  output logic                           rebuild_bank,
+
+  // registers
+  output logic                           busy,
+  output logic [TRANSFORMERS-1:0]        active_bank,
+  output logic [TRANSFORMERS-1:0]        pending,
+  output logic [31:0]                    step_count,
+  output logic [31:0]                    rebuild_count,
+  output logic [31:0]                    defer_count,
+  output logic [4:0]                     max_wait,
+  input  logic                           bank_write,
+  input  logic [TRANSFORMERS-1:0]        bank_wdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    PRIME,
+    ISSUE,
+    WAIT,
+    DRAIN,
+    REBUILD
+  } mode_t;
+
+  localparam logic [PHASE_WIDTH-1:0] SLOT_END = PHASE_WIDTH'(SLOT - 1);
+
+  mode_t                    mode;
+  logic [PHASE_WIDTH-1:0]   phase;
+  logic [INDEX_WIDTH-1:0]   last_index;
+  logic [1:0]               beat_count;
+
+  // ==========================================================================
+  // Slot state machine
+  // ==========================================================================
+
+  logic                     transfer;
+  logic [2:0]               beats_in;
+  logic                     complete;
+  logic                     has_next;
+  logic [INDEX_WIDTH-1:0]   next_index;
+  logic                     enable_sample;
+  logic [INDEX_WIDTH-1:0]   last_sample;
+  logic                     rebuild_go;
+  logic                     boundary;
+
+  mode_t                    mode_d;
+  logic [PHASE_WIDTH-1:0]   phase_d;
+  logic [INDEX_WIDTH-1:0]   index_d;
+  logic [INDEX_WIDTH-1:0]   last_d;
+  logic                     start_d;
+  logic                     first_d;
+
+  assign transfer      = sv_valid & sv_ready;
+  assign beats_in      = 3'(beat_count) + 3'(transfer);
+  assign complete      = beats_in == 3'd3;
+  assign has_next      = (mode == PRIME) || (issue_index != last_index);
+  assign next_index    = issue_index + 1'b1;
+  assign enable_sample = cfg_enable & ~fabric_down & ~core_reset_flag;
+  assign last_sample   = fabric_down ? last_index : cfg_last;
+
+  // A step starts with a prime slot whose index wraps to transformer 0
+  always_comb begin
+    mode_d     = mode;
+    phase_d    = phase;
+    index_d    = issue_index;
+    last_d     = last_index;
+    start_d    = 1'b0;
+    first_d    = 1'b0;
+    rebuild_go = 1'b0;
+    boundary   = 1'b0;
+
+    case (mode)
+      IDLE: begin
+        first_d = enable_sample;
+      end
+
+      PRIME,
+      ISSUE: begin
+        if (phase != SLOT_END) begin
+          phase_d = phase + 1'b1;
+        end else if (!has_next) begin
+          mode_d = DRAIN;
+        end else if (complete) begin
+          mode_d  = ISSUE;
+          phase_d = '0;
+          index_d = next_index;
+          start_d = 1'b1;
+        end else begin
+          mode_d = WAIT;
+        end
+      end
+
+      WAIT: begin
+        if (complete) begin
+          mode_d  = ISSUE;
+          phase_d = '0;
+          index_d = next_index;
+          start_d = 1'b1;
+        end
+      end
+
+      DRAIN: begin
+        if (drained && pending != '0) begin
+          rebuild_go = 1'b1;
+          mode_d     = REBUILD;
+        end else if (drained) begin
+          boundary = 1'b1;
+        end
+      end
+
+      REBUILD: begin
+        if (!rebuild_start && !rebuild_busy) begin
+          boundary = 1'b1;
+        end
+      end
+
+      default: begin
+        mode_d = IDLE;
+      end
+    endcase
+
+    if (boundary) begin
+      first_d = enable_sample;
+      mode_d  = IDLE;
+    end
+
+    if (first_d) begin
+      mode_d  = PRIME;
+      phase_d = PHASE_WIDTH'(PRIME_PHASE);
+      index_d = '1;
+      last_d  = last_sample;
+    end
+  end
+
+  // Held by the stall
+  logic run_clk;
+
+  clock_gate u_run_gate (
+    .clk     (clk),
+    .enable  (!hold),
+    .test_en (scan_en),
+    .gclk    (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode        <= IDLE;
+      phase       <= '0;
+      issue_index <= '0;
+      last_index  <= '0;
+      beat_count  <= '0;
+      pingpong    <= 1'b0;
+    end else begin
+      mode        <= mode_d;
+      phase       <= phase_d;
+      issue_index <= index_d;
+      last_index  <= last_d;
+      if (start_d || first_d) begin
+        beat_count <= '0;
+      end else begin
+        beat_count <= beats_in[1:0];
+      end
+      if (boundary) begin
+        pingpong <= ~pingpong;
+      end
+    end
+  end
+
+  assign busy          = mode != IDLE;
+  assign receive_beat  = beat_count;
+  assign receive_index = next_index;
+
+  // ==========================================================================
+  // Voltage pacing
+  // ==========================================================================
+
+  // Beat b of the next transformer is taken from phase PACE_PHASE + b on, in
+  // a cycle that the stall does not hold, so its register is free when it
+  // lands. A stall known now keeps sv_ready low in the cycle it holds.
+  mode_t                  mode_n;
+  logic [PHASE_WIDTH-1:0] phase_n;
+  logic [INDEX_WIDTH-1:0] index_n;
+  logic [INDEX_WIDTH-1:0] last_n;
+  logic [1:0]             beat_n;
+  logic                   more_n;
+  logic                   pace_n;
+
+  assign mode_n  = mode_t'(hold ? mode : mode_d);
+  assign phase_n = hold ? phase       : phase_d;
+  assign index_n = hold ? issue_index : index_d;
+  assign last_n  = hold ? last_index  : last_d;
+  assign more_n  = (mode_n == PRIME) || (mode_n == WAIT) || (mode_n == ISSUE && index_n != last_n);
+
+  always_comb begin
+    if (hold) begin
+      beat_n = beat_count;
+    end else if (start_d || first_d) begin
+      beat_n = '0;
+    end else begin
+      beat_n = beats_in[1:0];
+    end
+  end
+
+  always_comb begin
+    pace_n = 1'b0;
+    if (mode_n == WAIT) begin
+      pace_n = 1'b1;
+    end else if (mode_n == PRIME || mode_n == ISSUE) begin
+      pace_n = 5'(phase_n) >= 5'(PACE_PHASE) + 5'(beat_n);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!close_n) begin
+      sv_ready <= 1'b0;
+    end else begin
+      sv_ready <= more_n & pace_n & (beat_n != 2'd3) & ~stall_next;
+    end
+  end
+
+  // ==========================================================================
+  // Datapath reads
+  // ==========================================================================
+
+  logic                   own;
+  logic                   ahead;
+  logic [3:0]             state_word;
+  logic                   state_hit;
+  logic [INDEX_WIDTH-1:0] state_index;
+  logic [3:0]             coef_word;
+  logic                   coef_hit;
+  logic [INDEX_WIDTH-1:0] coef_index;
+
+  assign own   = mode == ISSUE;
+  assign ahead = (mode == PRIME || mode == ISSUE) && has_next;
+
+  // Next transformer's words 0, 1, 6, 7, then own history words
+  always_comb begin
+    state_hit   = 1'b0;
+    state_word  = '0;
+    state_index = issue_index;
+    if (ahead && int'(phase) >= STATE_NEXT_PHASE && int'(phase) < STATE_NEXT_PHASE + 4) begin
+      state_hit   = 1'b1;
+      state_index = next_index;
+      case (phase - PHASE_WIDTH'(STATE_NEXT_PHASE))
+        4'd0:    state_word = STATE_VOLTAGE;
+        4'd1:    state_word = STATE_VOLTAGE + 4'd1;
+        4'd2:    state_word = STATE_FLUX;
+        default: state_word = STATE_FLUX + 4'd1;
+      endcase
+    end else if (own && int'(phase) >= STATE_OWN_PHASE) begin
+      state_hit  = 1'b1;
+      state_word = STATE_HISTORY + 4'(phase - PHASE_WIDTH'(STATE_OWN_PHASE));
+    end
+  end
+
+  // Own coefficient words, or the next transformer's first ones
+  always_comb begin
+    coef_hit   = 1'b0;
+    coef_word  = '0;
+    coef_index = issue_index;
+    for (int word = 0; word < COEF_WORDS; word++) begin
+      if (own && int'(phase) == coef_read_phase(word)) begin
+        coef_hit  = 1'b1;
+        coef_word = 4'(word);
+      end
+      if (ahead && coef_read_phase(word) < 0 && int'(phase) == SLOT + coef_read_phase(word)) begin
+        coef_hit   = 1'b1;
+        coef_word  = 4'(word);
+        coef_index = next_index;
+      end
+    end
+  end
+
+  // The top gates these with the stall of the memory's own region
+  assign state_read = state_hit;
+  assign state_addr = {state_index, state_word};
+  assign mag_read   = own & (int'(phase) < MAG_WORDS);
+  assign mag_addr   = {issue_index, 4'(phase)};
+  assign coef_read  = coef_hit;
+  assign coef_addr  = {coef_index, coef_word};
+  assign coef_bank  = active_bank[coef_index];
+
+  // Lanes count coefficient words from the issuing transformer's word 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_rel <= '1;
+    end else if (first_d && !hold) begin
+      coef_rel <= '1;
+    end else if (start_d && !hold && index_d != '0) begin
+      coef_rel <= coef_rel + 3'(coef_arrive) - 3'(COEF_WORDS);
+    end else begin
+      coef_rel <= coef_rel + 3'(coef_arrive);
+    end
+  end
+
+  // ==========================================================================
+  // Issue and accumulate tags
+  // ==========================================================================
+
+  localparam int TAG_STAGES = 4;
+
+  logic [TAG_STAGES-1:0]                  tag_valid;
+  logic [TAG_STAGES-1:0][PHASE_WIDTH-1:0] tag_phase;
+  logic [TAG_STAGES-1:0][INDEX_WIDTH-1:0] tag_index;
+
+  assign issue_start = own && phase == '0;
+  assign issue_phase = phase;
+
+  // Operand registers, three multiplier stages, then the accumulators
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[TAG_STAGES-2:0], own};
+    end
+  end
+
+  always_ff @(posedge run_clk) begin
+    tag_phase <= {tag_phase[TAG_STAGES-2:0], phase};
+    tag_index <= {tag_index[TAG_STAGES-2:0], issue_index};
+  end
+
+  assign acc_valid = tag_valid[TAG_STAGES-1];
+  assign acc_phase = tag_phase[TAG_STAGES-1];
+  assign acc_index = tag_index[TAG_STAGES-1];
+
+  // ==========================================================================
+  // Pending rebuilds
+  // ==========================================================================
+
+  logic [TRANSFORMERS-1:0][4:0] wait_age;
+  logic [INDEX_WIDTH-1:0]       last_rebuilt;
+  logic [INDEX_WIDTH-1:0]       choice;
+  logic                         rebuilt;
+  logic [INDEX_WIDTH:0]         still_pending;
+  logic                         step_end;
+  logic                         rebuild_begin;
+
+  assign step_end      = boundary & ~hold;
+  assign rebuild_begin = rebuild_go & ~hold;
+
+  // First pending transformer after the one rebuilt last
+  always_comb begin
+    choice = last_rebuilt;
+    for (int offset = TRANSFORMERS; offset >= 1; offset--) begin
+      if (pending[4'(last_rebuilt + offset)]) begin
+        choice = 4'(last_rebuilt + offset);
+      end
+    end
+  end
+
+  always_comb begin
+    still_pending = '0;
+    for (int index = 0; index < TRANSFORMERS; index++) begin
+      still_pending = still_pending + 5'(pending[index]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending      <= '0;
+      wait_age     <= '0;
+      last_rebuilt <= 4'd15;
+      max_wait     <= '0;
+    end else begin
+      if (mark && mark_changed && !pending[mark_index]) begin
+        pending[mark_index]  <= 1'b1;
+        wait_age[mark_index] <= '0;
+      end
+      if (rebuild_begin) begin
+        pending[choice] <= 1'b0;
+        last_rebuilt    <= choice;
+        if (wait_age[choice] > max_wait) begin
+          max_wait <= wait_age[choice];
+        end
+      end
+      if (step_end) begin
+        for (int index = 0; index < TRANSFORMERS; index++) begin
+          if (pending[index] && wait_age[index] != 5'd31) begin
+            wait_age[index] <= wait_age[index] + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Rebuild start and counters
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebuild_start <= 1'b0;
+      rebuild_index <= '0;
+      rebuilt       <= 1'b0;
+    end else begin
+      rebuild_start <= rebuild_begin;
+      if (rebuild_begin) begin
+        rebuild_index <= choice;
+        rebuilt       <= 1'b1;
+      end else if (step_end) begin
+        rebuilt       <= 1'b0;
+      end
+    end
+  end
+
+  assign rebuild_bank = active_bank[rebuild_index];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_bank   <= '0;
+      step_count    <= '0;
+      rebuild_count <= '0;
+      defer_count   <= '0;
+    end else if (bank_write) begin
+      active_bank <= bank_wdata;
+    end else if (step_end) begin
+      step_count  <= step_count + 1'b1;
+      defer_count <= defer_count + 32'(still_pending);
+      if (rebuilt) begin
+        active_bank[rebuild_index] <= ~active_bank[rebuild_index];
+        rebuild_count              <= rebuild_count + 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1897 @@
+// ============================================================================
+// xfmr_engine_tb.sv : self-checking testbench of the transformer engine
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module xfmr_engine_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [11:0] CTRL          = 12'h000;
+  localparam logic [11:0] STATUS        = 12'h004;
+  localparam logic [11:0] STEP_COUNT    = 12'h008;
+  localparam logic [11:0] REBUILD_COUNT = 12'h00C;
+  localparam logic [11:0] DEFER_COUNT   = 12'h010;
+  localparam logic [11:0] MAX_WAIT      = 12'h014;
+  localparam logic [11:0] ACTIVE_BANK   = 12'h018;
+  localparam logic [11:0] PENDING       = 12'h01C;
+  localparam logic [11:0] WIN_ADDR      = 12'h020;
+  localparam logic [11:0] WIN_DATA_LO   = 12'h024;
+  localparam logic [11:0] WIN_DATA_HI   = 12'h028;
+  localparam logic [11:0] WIN_CMD       = 12'h02C;
+  localparam logic [11:0] SEG_BASE      = 12'h040;
+
+  localparam logic [1:0]  OKAY          = 2'b00;
+  localparam logic [1:0]  SLVERR        = 2'b10;
+
+  localparam logic [31:0] BUSY_BIT      = 32'h1;
+  localparam logic [31:0] CORE_RESET    = 32'h2;
+  localparam logic [31:0] SEQ_ERR       = 32'h4;
+  localparam logic [31:0] PINGPONG      = 32'h8;
+
+  localparam int META_WORDS   = 64;
+  localparam int MEM_LINES    = 4096;
+  localparam int BEAT_LINES   = 8192;
+  localparam int MAT_LINES    = 2048;
+  localparam int STATE_LINES  = 1024;
+  localparam int TRANSFORMERS = BEAT_LINES / 3 + 1;
+
+  // limits of the specification, section 3.2
+  localparam int STEP_LIMIT    = 355;
+  localparam int LATENCY_LIMIT = 23;
+  localparam int REBUILD_LIMIT = 150;
+
+  // watchdog and time-outs
+  localparam int AXI_TIMEOUT   = 3000;
+  localparam int IDLE_LIMIT    = 60000;
+  localparam int CYCLE_LIMIT   = 400000;
+  localparam int PRINT_LIMIT   = 40;
+  localparam int ERROR_LIMIT   = 200;
+
+  // an unused word of u_mag0 (transformer 15, word 15)
+  localparam logic [2:0]  PROBE_SELECT  = 3'd4;
+  localparam logic [7:0]  PROBE_ADDRESS = 8'hFF;
+
+  localparam logic [63:0] SENTINEL      = 64'hDEAD_BEEF_0BAD_F00D;
+
+  // ==========================================================================
+  // Clocks and design ports
+  // ==========================================================================
+
+  real         period_ns = 7.042;
+
+  logic        clk_core     = 1'b0;
+  logic        clk_fabric   = 1'b0;
+  logic        rst_core_n   = 1'b0;
+  logic        rst_fabric_n = 1'b0;
+  logic        test_mode    = 1'b0;
+  logic        scan_en      = 1'b0;
+  logic [7:0]  scan_in      = 8'h00;
+  logic [7:0]  scan_out;
+
+  logic [63:0] sv_data  = 64'h0;
+  logic        sv_valid = 1'b0;
+  logic        sv_ready;
+  logic [3:0]  sv_index = 4'h0;
+  logic        sv_first = 1'b0;
+
+  logic [63:0] sh_data;
+  logic        sh_valid;
+  logic        sh_ready = 1'b0;
+  logic [3:0]  sh_index;
+  logic [1:0]  sh_beat;
+
+  logic [63:0] sm_data;
+  logic        sm_valid;
+  logic        sm_ready = 1'b0;
+  logic [3:0]  sm_index;
+  logic [3:0]  sm_beat;
+
+  logic [11:0] s_axi_awaddr  = 12'h0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata   = 32'h0;
+  logic [3:0]  s_axi_wstrb   = 4'h0;
+  logic        s_axi_wvalid  = 1'b0;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready  = 1'b0;
+  logic [11:0] s_axi_araddr  = 12'h0;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready  = 1'b0;
+
+  // the fabric clock is the core clock divided by two, rising edges aligned
+  initial begin : clock_source
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.042;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core   = 1'b1;
+      clk_fabric = ~clk_fabric;
+      #(period_ns / 2.0);
+      clk_core   = 1'b0;
+    end
+  end
+
+  xfmr_engine dut (
+    .clk_core      (clk_core),
+    .clk_fabric    (clk_fabric),
+    .rst_core_n    (rst_core_n),
+    .rst_fabric_n  (rst_fabric_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .sv_data       (sv_data),
+    .sv_valid      (sv_valid),
+    .sv_ready      (sv_ready),
+    .sv_index      (sv_index),
+    .sv_first      (sv_first),
+    .sh_data       (sh_data),
+    .sh_valid      (sh_valid),
+    .sh_ready      (sh_ready),
+    .sh_index      (sh_index),
+    .sh_beat       (sh_beat),
+    .sm_data       (sm_data),
+    .sm_valid      (sm_valid),
+    .sm_ready      (sm_ready),
+    .sm_index      (sm_index),
+    .sm_beat       (sm_beat),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready)
+  );
+
+  // ==========================================================================
+  // Errors and random numbers
+  // ==========================================================================
+
+  int errors     = 0;
+  int core_cycle = 0;
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("ERROR count %0d", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= PRINT_LIMIT)
+      $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, core_cycle, message);
+    else if (errors == PRINT_LIMIT + 1)
+      $display("ERROR limit of %0d messages reached, further errors are counted only", PRINT_LIMIT);
+    if (errors >= ERROR_LIMIT)
+      finish_bench();
+  endtask
+
+  // xorshift, so that every simulator draws the same sequence
+  function automatic logic [31:0] shuffle(input logic [31:0] value);
+    logic [31:0] mixed;
+    mixed = value;
+    mixed = mixed ^ (mixed << 13);
+    mixed = mixed ^ (mixed >> 17);
+    mixed = mixed ^ (mixed << 5);
+    return mixed;
+  endfunction
+
+  logic [31:0] sequence_random = 32'h1234_5678;
+
+  function automatic int draw(input int range);
+    sequence_random = shuffle(sequence_random);
+    return int'(sequence_random % range);
+  endfunction
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [31:0] meta        [0:META_WORDS-1];
+  logic [79:0] mem_lines   [0:MEM_LINES-1];
+  logic [63:0] volt        [0:BEAT_LINES-1];
+  logic [63:0] hist        [0:BEAT_LINES-1];
+  logic [67:0] mat         [0:MAT_LINES-1];
+  logic [79:0] state_lines [0:STATE_LINES-1];
+
+  string case_name      = "";
+  int    mem_total      = 0;
+  int    step_total     = 0;
+  int    last_index     = 0;
+  int    width          = 1;
+  int    volt_total     = 0;
+  int    hist_total     = 0;
+  int    mat_total      = 0;
+  int    state_total    = 0;
+  int    beats_per_step = 3;
+
+  // ==========================================================================
+  // Monitor state
+  // ==========================================================================
+
+  int          hist_count      = 0;
+  int          hist_epoch      = 0;
+  int          last_hist_cycle = 0;
+  int          worst_latency   = -1;
+  int          hist_held       = 0;
+  int          hist_stalls     [0:2];
+  int          hist_resumes    = 0;
+  logic        sh_ready_last   = 1'b0;
+  logic        sh_hold         = 1'b0;
+  logic [69:0] sh_last         = 70'h0;
+
+  int          mat_count       = 0;
+  int          mat_epoch       = 0;
+  int          worst_rebuild   = -1;
+  int          mat_held        = 0;
+  int          mat_stalls      [0:8];
+  int          mat_resumes     = 0;
+  logic        sm_ready_last   = 1'b0;
+  logic        sm_hold         = 1'b0;
+  logic [71:0] sm_last         = 72'h0;
+
+  int          fabric_cycle       = 0;
+  int          fabric_reset_edges = 0;
+  int          aw_count           = 0;
+  int          w_count            = 0;
+  int          b_count            = 0;
+  int          ar_count           = 0;
+  int          r_count            = 0;
+  logic [1:0]  b_response         = 2'b00;
+  logic [1:0]  r_response         = 2'b00;
+  logic [31:0] r_data             = 32'h0;
+  logic        b_hold             = 1'b0;
+  logic        r_hold             = 1'b0;
+  logic [1:0]  b_last             = 2'b00;
+  logic [33:0] r_last             = 34'h0;
+
+  // ==========================================================================
+  // Voltage driver
+  // ==========================================================================
+
+  // written by the sequence on falling edges of clk_core
+  int          bench_epoch   = 0;
+  bit          volt_run      = 1'b0;
+  bit          volt_abort    = 1'b0;
+  int          volt_limit    = 0;
+  bit          volt_gaps     = 1'b0;
+  bit          volt_inject   = 1'b0;
+  int          inject_index  = -1;
+  int          inject_first  = -1;
+  int          inject_other  = -1;
+  bit          measure       = 1'b0;
+  bit          link_checks   = 1'b0;
+  bit          monitoring    = 1'b0;
+  bit          link_quiet    = 1'b0;
+  bit          sv_forbidden  = 1'b0;
+
+  // owned by the driver
+  int          volt_sent       = 0;
+  int          volt_epoch      = 0;
+  int          volt_gap        = 0;
+  logic [31:0] volt_random     = 32'h0BAD_CAFE;
+  int          first_beat_cycle [0:TRANSFORMERS-1];
+  int          step_start_cycle = 0;
+  int          worst_step      = -1;
+  int          matrix_split    = 0;
+
+  function automatic logic [3:0] beat_transformer(input int beat);
+    return 4'((beat / 3) % width);
+  endfunction
+
+  always @(posedge clk_core) begin : voltage_driver
+    bit          accepted;
+    int          next;
+    int          gap;
+    logic [3:0]  index;
+    logic        first;
+
+    accepted = sv_valid && sv_ready;
+    if (volt_epoch != bench_epoch) begin
+      volt_epoch <= bench_epoch;
+      volt_sent  <= 0;
+      volt_gap   <= 0;
+      sv_valid   <= 1'b0;
+    end else begin
+      next = volt_sent;
+      gap  = volt_gap;
+      if (accepted) begin
+        next = volt_sent + 1;
+        if (volt_sent % 3 == 0)
+          first_beat_cycle[volt_sent / 3] <= core_cycle;
+        if (volt_sent % beats_per_step == 0 && volt_sent > 0) begin
+          if (measure && core_cycle - step_start_cycle > worst_step)
+            worst_step <= core_cycle - step_start_cycle;
+          if ((mat_count + int'(sm_valid && sm_ready)) % 9 != 0)
+            matrix_split <= matrix_split + 1;
+        end
+        if (volt_sent % beats_per_step == 0)
+          step_start_cycle <= core_cycle;
+        if (volt_gaps) begin
+          volt_random = shuffle(volt_random);
+          case (volt_random[3:0])
+            4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6: gap = 0;
+            4'd7, 4'd8, 4'd9, 4'd10:                   gap = 1 + int'(volt_random[9:8]);
+            4'd11, 4'd12, 4'd13:                       gap = 4 + int'(volt_random[13:10]);
+            default:                                   gap = 20 + int'(volt_random[21:16]);
+          endcase
+        end
+        volt_sent <= next;
+      end
+
+      if (volt_abort) begin
+        sv_valid <= 1'b0;
+      end else if (sv_valid && !accepted) begin
+        sv_valid <= 1'b1;
+      end else if (volt_run && next < volt_limit && next < volt_total && gap == 0) begin
+        index = beat_transformer(next);
+        first = (index == 4'd0);
+        if (volt_inject && next == inject_index)
+          index = index ^ 4'h5;
+        if (volt_inject && (next == inject_first || next == inject_other))
+          first = ~first;
+        sv_valid <= 1'b1;
+        sv_data  <= volt[next];
+        sv_index <= index;
+        sv_first <= first;
+      end else begin
+        // idle beats carry noise, so that data taken without valid shows
+        volt_random = shuffle(volt_random);
+        sv_valid <= 1'b0;
+        sv_data  <= {volt_random, ~volt_random};
+        sv_index <= volt_random[7:4];
+        sv_first <= volt_random[8];
+        if (gap > 0)
+          gap = gap - 1;
+      end
+      volt_gap <= gap;
+    end
+  end
+
+  // ==========================================================================
+  // Ready patterns of the output links
+  // ==========================================================================
+
+  // per link, 0 history and 1 matrix: 0 high, 1 random patterns, 2 low
+  int          ready_mode   [0:1];
+  logic [31:0] ready_random [0:1];
+  int          ready_kind   [0:1];
+  int          ready_left   [0:1];
+  bit          ready_toggle [0:1];
+
+  initial begin
+    for (int link = 0; link < 2; link++) begin
+      ready_mode[link]   = 2;
+      ready_random[link] = 32'h9E37_79B9 + 32'(link);
+      ready_kind[link]   = 0;
+      ready_left[link]   = 0;
+      ready_toggle[link] = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin : ready_driver
+    bit level [0:1];
+    for (int link = 0; link < 2; link++) begin
+      if (ready_mode[link] == 0) begin
+        level[link] = 1'b1;
+      end else if (ready_mode[link] == 2) begin
+        level[link] = 1'b0;
+      end else begin
+        if (ready_left[link] <= 0) begin
+          ready_random[link] = shuffle(ready_random[link]);
+          ready_kind[link]   = int'(ready_random[link] % 7);
+          ready_random[link] = shuffle(ready_random[link]);
+          case (ready_kind[link])
+            0:       ready_left[link] = 16 + int'(ready_random[link] % 256);
+            1, 2:    ready_left[link] = 32 + int'(ready_random[link] % 256);
+            3:       ready_left[link] = 1 + int'(ready_random[link] % 6);
+            4:       ready_left[link] = 40 + int'(ready_random[link] % 360);
+            5:       ready_left[link] = 4 + int'(ready_random[link] % 64);
+            default: ready_left[link] = 1 + int'(ready_random[link] % 40);
+          endcase
+          // a matrix is nine beats long, so its patterns change sooner
+          if (link == 1)
+            ready_left[link] = 1 + ready_left[link] / 4;
+        end
+        ready_random[link] = shuffle(ready_random[link]);
+        case (ready_kind[link])
+          0:       level[link] = ready_random[link][7:0] < 8'd128;
+          1:       level[link] = ready_random[link][7:0] < 8'd40;
+          2:       level[link] = ready_random[link][7:0] < 8'd216;
+          3, 4:    level[link] = 1'b0;
+          5:       level[link] = ready_toggle[link];
+          default: level[link] = 1'b1;
+        endcase
+        ready_toggle[link] = ~ready_toggle[link];
+        ready_left[link]   = ready_left[link] - 1;
+      end
+    end
+    sh_ready <= level[0];
+    sm_ready <= level[1];
+  end
+
+  // ==========================================================================
+  // Output link monitors
+  // ==========================================================================
+
+  always @(posedge clk_core) begin : history_monitor
+    int          beat;
+    logic [3:0]  index;
+    if (hist_epoch != bench_epoch) begin
+      hist_epoch <= bench_epoch;
+      hist_count <= 0;
+      sh_hold    <= 1'b0;
+    end else begin
+      if (sh_hold && link_checks) begin
+        if (!sh_valid)
+          fail($sformatf("sh_valid fell without a transfer (history beat %0d)", hist_count));
+        else if ({sh_index, sh_beat, sh_data} !== sh_last)
+          fail($sformatf("history beat %0d changed while sh_ready was low", hist_count));
+      end
+      if (sh_valid && sh_ready && monitoring) begin
+        beat  = hist_count;
+        index = beat_transformer(beat);
+        if (beat >= hist_total) begin
+          fail($sformatf("extra history beat %0d (index %0d, beat %0d, data %h)", beat, sh_index, sh_beat, sh_data));
+        end else if (sh_data !== hist[beat] || sh_index !== index || sh_beat !== 2'(beat % 3)) begin
+          fail($sformatf("history beat %0d (step %0d): got index %0d beat %0d data %h, expected index %0d beat %0d data %h",
+                         beat, beat / beats_per_step, sh_index, sh_beat, sh_data, index, beat % 3, hist[beat]));
+        end
+        if (beat % 3 == 2 && beat / 3 < TRANSFORMERS) begin
+          if (measure && core_cycle - first_beat_cycle[beat / 3] > worst_latency)
+            worst_latency <= core_cycle - first_beat_cycle[beat / 3];
+        end
+        if ((beat + 1) % beats_per_step == 0)
+          last_hist_cycle <= core_cycle;
+        hist_count <= beat + 1;
+      end
+      if (sh_valid && !sh_ready)
+        hist_held <= hist_held + 1;
+      if (sh_valid && !sh_ready && sh_ready_last && sh_beat < 2'd3)
+        hist_stalls[sh_beat] <= hist_stalls[sh_beat] + 1;
+      if (sh_valid && sh_ready && !sh_ready_last)
+        hist_resumes <= hist_resumes + 1;
+      sh_ready_last <= sh_ready;
+      sh_hold <= sh_valid && !sh_ready;
+      sh_last <= {sh_index, sh_beat, sh_data};
+    end
+  end
+
+  always @(posedge clk_core) begin : matrix_monitor
+    int beat;
+    if (mat_epoch != bench_epoch) begin
+      mat_epoch <= bench_epoch;
+      mat_count <= 0;
+      sm_hold   <= 1'b0;
+    end else begin
+      if (sm_hold && link_checks) begin
+        if (!sm_valid)
+          fail($sformatf("sm_valid fell without a transfer (matrix beat %0d)", mat_count));
+        else if ({sm_index, sm_beat, sm_data} !== sm_last)
+          fail($sformatf("matrix beat %0d changed while sm_ready was low", mat_count));
+      end
+      if (sm_valid && sm_ready && monitoring) begin
+        beat = mat_count;
+        if (beat >= mat_total) begin
+          fail($sformatf("extra matrix beat %0d (index %0d, beat %0d, data %h)", beat, sm_index, sm_beat, sm_data));
+        end else if (sm_data !== mat[beat][63:0] || sm_index !== mat[beat][67:64] || sm_beat !== 4'(beat % 9)) begin
+          fail($sformatf("matrix beat %0d (rebuild %0d): got index %0d beat %0d data %h, expected index %0d beat %0d data %h",
+                         beat, beat / 9, sm_index, sm_beat, sm_data, mat[beat][67:64], beat % 9, mat[beat][63:0]));
+        end
+        if (beat % 9 == 8 && measure && core_cycle - last_hist_cycle > worst_rebuild)
+          worst_rebuild <= core_cycle - last_hist_cycle;
+        mat_count <= beat + 1;
+      end
+      if (sm_valid && !sm_ready)
+        mat_held <= mat_held + 1;
+      if (sm_valid && !sm_ready && sm_ready_last && sm_beat < 4'd9)
+        mat_stalls[sm_beat] <= mat_stalls[sm_beat] + 1;
+      if (sm_valid && sm_ready && !sm_ready_last)
+        mat_resumes <= mat_resumes + 1;
+      sm_ready_last <= sm_ready;
+      sm_hold <= sm_valid && !sm_ready;
+      sm_last <= {sm_index, sm_beat, sm_data};
+    end
+  end
+
+  // ==========================================================================
+  // Core reset and quiet link checks
+  // ==========================================================================
+
+  int core_reset_edges = 0;
+
+  always @(posedge clk_core) begin : core_reset_monitor
+    core_cycle <= core_cycle + 1;
+    if (!rst_core_n)
+      core_reset_edges <= core_reset_edges + 1;
+    else
+      core_reset_edges <= 0;
+
+    // low from the fourth edge after rst_core_n falls
+    if ((!rst_core_n && core_reset_edges >= 3) || link_quiet) begin
+      if (sv_ready)
+        fail($sformatf("sv_ready high %s", rst_core_n ? "while the engine is disabled" : "three core cycles into core reset"));
+      if (sh_valid)
+        fail($sformatf("sh_valid high %s", rst_core_n ? "while the engine is disabled" : "three core cycles into core reset"));
+      if (sm_valid)
+        fail($sformatf("sm_valid high %s", rst_core_n ? "while the engine is disabled" : "three core cycles into core reset"));
+    end
+    if (sv_forbidden && sv_valid && sv_ready)
+      fail("a voltage beat was accepted after the engine should have stopped");
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  int idle_cycles   = 0;
+  int progress_seen = 0;
+  int progress      = 0;
+
+  always @(posedge clk_core) begin : watchdog
+    progress = volt_sent + hist_count + mat_count + b_count + r_count;
+    if (progress != progress_seen || (sv_valid && sv_ready) || (sh_valid && sh_ready) || (sm_valid && sm_ready)) begin
+      progress_seen = progress;
+      idle_cycles   = 0;
+    end else begin
+      idle_cycles = idle_cycles + 1;
+    end
+    if (idle_cycles > IDLE_LIMIT || core_cycle > CYCLE_LIMIT) begin
+      fail($sformatf("watchdog: %s (voltage beats %0d of %0d, history beats %0d of %0d, matrix beats %0d of %0d)",
+                     idle_cycles > IDLE_LIMIT ? "no progress" : "cycle limit reached",
+                     volt_sent, volt_total, hist_count, hist_total, mat_count, mat_total));
+      finish_bench();
+    end
+  end
+
+  // ==========================================================================
+  // AXI4-Lite monitor
+  // ==========================================================================
+
+  always @(posedge clk_fabric) begin : axi_monitor
+    fabric_cycle <= fabric_cycle + 1;
+    if (!rst_fabric_n) begin
+      fabric_reset_edges <= fabric_reset_edges + 1;
+      if (fabric_reset_edges >= 3) begin
+        if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+          fail($sformatf("AXI ready or valid output high three fabric cycles into fabric reset (aw %b w %b b %b ar %b r %b)",
+                         s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+      end
+      aw_count <= 0;
+      w_count  <= 0;
+      b_count  <= 0;
+      ar_count <= 0;
+      r_count  <= 0;
+      b_hold   <= 1'b0;
+      r_hold   <= 1'b0;
+    end else begin
+      fabric_reset_edges <= 0;
+
+      // responses only to open accesses, held until taken
+      if (s_axi_bvalid && (aw_count <= b_count || w_count <= b_count))
+        fail("bvalid without an open write");
+      if (s_axi_rvalid && ar_count <= r_count)
+        fail("rvalid without an open read");
+      if (b_hold && (!s_axi_bvalid || s_axi_bresp !== b_last))
+        fail("write response changed or fell while bready was low");
+      if (r_hold && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== r_last))
+        fail("read response changed or fell while rready was low");
+
+      if (s_axi_awvalid && s_axi_awready)
+        aw_count <= aw_count + 1;
+      if (s_axi_wvalid && s_axi_wready)
+        w_count <= w_count + 1;
+      if (s_axi_bvalid && s_axi_bready) begin
+        b_count    <= b_count + 1;
+        b_response <= s_axi_bresp;
+      end
+      if (s_axi_arvalid && s_axi_arready)
+        ar_count <= ar_count + 1;
+      if (s_axi_rvalid && s_axi_rready) begin
+        r_count    <= r_count + 1;
+        r_response <= s_axi_rresp;
+        r_data     <= s_axi_rdata;
+      end
+      b_hold <= s_axi_bvalid && !s_axi_bready;
+      r_hold <= s_axi_rvalid && !s_axi_rready;
+      b_last <= s_axi_bresp;
+      r_last <= {s_axi_rresp, s_axi_rdata};
+    end
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  // The master drives its outputs on the falling clk_core edge inside the
+  // high phase of clk_fabric (a tick) and reads the handshake counters of the
+  // monitor there, so that neither side races a clock edge.
+  real         axi_tick_time = -1.0;
+  bit          axi_slow      = 1'b0;
+  bit          axi_dropped   = 1'b0;
+  int          aw_edge       = 0;
+  int          ar_edge       = 0;
+  int          core_reads    = 0;
+  int          core_writes   = 0;
+
+  task automatic axi_tick();
+    do
+      @(negedge clk_core);
+    while (clk_fabric !== 1'b1);
+  endtask
+
+  task automatic axi_quiet();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_rready  = 1'b0;
+  endtask
+
+  function automatic bit is_core_register(input logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    return (word >= STATUS && word <= PENDING) || word == WIN_CMD || (word >= SEG_BASE && word <= SEG_BASE + 12'h03C);
+  endfunction
+
+  bit          window_known   = 1'b0;
+  logic [10:0] window_address = 11'h0;
+  logic [63:0] window_data    = 64'h0;
+
+  // one request at a time, served by the process below
+  int          request_number  = 0;
+  int          served_number   = 0;
+  bit          request_write   = 1'b0;
+  logic [11:0] request_waddr   = 12'h0;
+  logic [31:0] request_wdata   = 32'h0;
+  logic [3:0]  request_strobe  = 4'h0;
+  bit          request_read    = 1'b0;
+  logic [11:0] request_raddr   = 12'h0;
+  logic [1:0]  result_write    = 2'b00;
+  logic [1:0]  result_read     = 2'b00;
+  logic [31:0] result_data     = 32'h0;
+
+  task automatic axi_access(input bit do_write, input logic [11:0] write_address, input logic [31:0] write_data,
+                            input logic [3:0] strobe, input bit do_read, input logic [11:0] read_address,
+                            output logic [1:0] write_response, output logic [1:0] read_response,
+                            output logic [31:0] read_data);
+    // any write near the window registers spoils the cached window contents
+    if (do_write && write_address >= WIN_ADDR && write_address <= WIN_CMD + 12'h3)
+      window_known = 1'b0;
+    request_write  = do_write;
+    request_waddr  = write_address;
+    request_wdata  = write_data;
+    request_strobe = strobe;
+    request_read   = do_read;
+    request_raddr  = read_address;
+    request_number = request_number + 1;
+    wait (served_number == request_number);
+    write_response = result_write;
+    read_response  = result_read;
+    read_data      = result_data;
+  endtask
+
+  initial begin : axi_server
+    int aw_start;
+    int w_start;
+    int b_start;
+    int ar_start;
+    int r_start;
+    int waited;
+    int b_delay;
+    int r_delay;
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit ar_done;
+    bit r_done;
+
+    forever begin
+      wait (request_number != served_number);
+      if ($realtime != axi_tick_time)
+        axi_tick();
+      aw_start = aw_count;
+      w_start  = w_count;
+      b_start  = b_count;
+      ar_start = ar_count;
+      r_start  = r_count;
+      aw_done  = !request_write;
+      w_done   = !request_write;
+      b_done   = !request_write;
+      ar_done  = !request_read;
+      r_done   = !request_read;
+      axi_dropped  = 1'b0;
+      result_write = 2'b11;
+      result_read  = 2'b11;
+      result_data  = 32'h0;
+      b_delay = axi_slow ? draw(5) : 0;
+      r_delay = axi_slow ? draw(5) : 0;
+
+      if (request_write) begin
+        s_axi_awaddr  = request_waddr;
+        s_axi_awvalid = 1'b1;
+        s_axi_wdata   = request_wdata;
+        s_axi_wstrb   = request_strobe;
+        s_axi_wvalid  = 1'b1;
+        core_writes   = core_writes + int'(is_core_register(request_waddr));
+      end
+      if (request_read) begin
+        s_axi_araddr  = request_raddr;
+        s_axi_arvalid = 1'b1;
+        core_reads    = core_reads + int'(is_core_register(request_raddr));
+      end
+      s_axi_bready = (b_delay == 0);
+      s_axi_rready = (r_delay == 0);
+
+      waited = 0;
+      while (!(b_done && r_done)) begin
+        axi_tick();
+        if (!rst_fabric_n) begin
+          axi_quiet();
+          axi_dropped = 1'b1;
+          break;
+        end
+        if (!aw_done && aw_count != aw_start) begin
+          aw_done       = 1'b1;
+          aw_edge       = fabric_cycle;
+          s_axi_awvalid = 1'b0;
+        end
+        if (!w_done && w_count != w_start) begin
+          w_done       = 1'b1;
+          s_axi_wvalid = 1'b0;
+        end
+        if (!ar_done && ar_count != ar_start) begin
+          ar_done       = 1'b1;
+          ar_edge       = fabric_cycle;
+          s_axi_arvalid = 1'b0;
+        end
+        if (!b_done && b_count != b_start) begin
+          b_done       = 1'b1;
+          result_write = b_response;
+        end
+        if (!r_done && r_count != r_start) begin
+          r_done      = 1'b1;
+          result_read = r_response;
+          result_data = r_data;
+        end
+        if (!b_done && s_axi_bvalid && !s_axi_bready) begin
+          b_delay      = b_delay - 1;
+          s_axi_bready = (b_delay <= 0);
+        end
+        if (!r_done && s_axi_rvalid && !s_axi_rready) begin
+          r_delay      = r_delay - 1;
+          s_axi_rready = (r_delay <= 0);
+        end
+        waited++;
+        if (waited > AXI_TIMEOUT) begin
+          fail($sformatf("AXI access timed out (write %b at %h, read %b at %h)", request_write, request_waddr,
+                         request_read, request_raddr));
+          finish_bench();
+        end
+      end
+      if (!axi_dropped) begin
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+      end
+      axi_tick_time = $realtime;
+      served_number = request_number;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    logic [1:0]  unused_response;
+    logic [31:0] unused_data;
+    axi_access(1'b1, address, data, strobe, 1'b0, 12'h0, response, unused_response, unused_data);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    logic [1:0] unused_response;
+    axi_access(1'b0, 12'h0, 32'h0, 4'h0, 1'b1, address, unused_response, response, data);
+  endtask
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected,
+                              input string what);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    if (response !== expected)
+      fail($sformatf("%s: write of %h to %h answered %s, expected %s", what, data, address,
+                     response == OKAY ? "OKAY" : response == SLVERR ? "SLVERR" : $sformatf("%b", response),
+                     expected == OKAY ? "OKAY" : "SLVERR"));
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data, input string what);
+    write_expect(address, data, OKAY, what);
+  endtask
+
+  task automatic read_ok(input logic [11:0] address, output logic [31:0] data, input string what);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== OKAY)
+      fail($sformatf("%s: read of %h answered %b, expected OKAY", what, address, response));
+  endtask
+
+  task automatic read_check(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_ok(address, data, what);
+    if (data !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // ==========================================================================
+  // Memory window
+  // ==========================================================================
+
+  task automatic window_write(input logic [2:0] select, input logic [7:0] address, input logic [63:0] data,
+                              input bit reuse);
+    if (!(reuse && window_known && window_address == {select, address}))
+      write_ok(WIN_ADDR, {21'h0, select, address}, "window address");
+    if (!(reuse && window_known && window_data[31:0] == data[31:0]))
+      write_ok(WIN_DATA_LO, data[31:0], "window data");
+    if (!(reuse && window_known && window_data[63:32] == data[63:32]))
+      write_ok(WIN_DATA_HI, data[63:32], "window data");
+    write_ok(WIN_CMD, 32'd1, $sformatf("window write of memory %0d word %h", select, address));
+    window_known   = 1'b1;
+    window_address = {select, address};
+    window_data    = data;
+  endtask
+
+  task automatic window_read(input logic [2:0] select, input logic [7:0] address, output logic [63:0] data);
+    logic [31:0] low;
+    logic [31:0] high;
+    write_ok(WIN_ADDR, {21'h0, select, address}, "window address");
+    write_ok(WIN_CMD, 32'd2, $sformatf("window read of memory %0d word %h", select, address));
+    read_ok(WIN_DATA_LO, low, "window data");
+    read_ok(WIN_DATA_HI, high, "window data");
+    data         = {high, low};
+    window_known = 1'b0;
+  endtask
+
+  task automatic window_check(input logic [2:0] select, input logic [7:0] address, input logic [63:0] expected,
+                              input string what);
+    logic [63:0] data;
+    window_read(select, address, data);
+    if (data !== expected)
+      fail($sformatf("%s: memory %0d word %h reads %h, expected %h", what, select, address, data, expected));
+  endtask
+
+  // ==========================================================================
+  // Case loading
+  // ==========================================================================
+
+  task automatic read_case(input string name);
+    string folder;
+    bit    intact;
+    case_name = name;
+    folder    = {"tests/cases/", name, "/"};
+    for (int i = 0; i < META_WORDS; i++)
+      meta[i] = SENTINEL[31:0];
+    for (int i = 0; i < MEM_LINES; i++)
+      mem_lines[i] = {16'h0, SENTINEL};
+    for (int i = 0; i < BEAT_LINES; i++) begin
+      volt[i] = SENTINEL;
+      hist[i] = SENTINEL;
+    end
+    for (int i = 0; i < MAT_LINES; i++)
+      mat[i] = {4'h0, SENTINEL};
+    for (int i = 0; i < STATE_LINES; i++)
+      state_lines[i] = {16'h0, SENTINEL};
+    $readmemh({folder, "meta.hex"}, meta);
+    $readmemh({folder, "mem.hex"}, mem_lines);
+    $readmemh({folder, "volt.hex"}, volt);
+    $readmemh({folder, "hist.hex"}, hist);
+    $readmemh({folder, "mat.hex"}, mat);
+    $readmemh({folder, "state.hex"}, state_lines);
+
+    mem_total      = int'(meta[0]);
+    step_total     = int'(meta[1]);
+    last_index     = int'(meta[2]);
+    width          = last_index + 1;
+    beats_per_step = 3 * width;
+    volt_total     = step_total * beats_per_step;
+    hist_total     = int'(meta[3]);
+    mat_total      = 9 * int'(meta[4]);
+    state_total    = int'(meta[44]);
+
+    // every file as long as meta.hex says, and no longer
+    intact = meta[44] != SENTINEL[31:0] && last_index < 16 && step_total > 0
+          && mem_total > 0 && mem_total < MEM_LINES && volt_total < BEAT_LINES && hist_total == volt_total
+          && mat_total < MAT_LINES && state_total > 0 && state_total < STATE_LINES;
+    if (intact) begin
+      intact = mem_lines[mem_total - 1][63:0] != SENTINEL && mem_lines[mem_total][63:0] == SENTINEL
+            && volt[volt_total - 1] != SENTINEL && volt[volt_total] == SENTINEL
+            && hist[hist_total - 1] != SENTINEL && hist[hist_total] == SENTINEL
+            && mat[mat_total][63:0] == SENTINEL && (mat_total == 0 || mat[mat_total - 1][63:0] != SENTINEL)
+            && state_lines[state_total - 1][63:0] != SENTINEL && state_lines[state_total][63:0] == SENTINEL;
+    end
+    if (!intact) begin
+      fail({"case ", name, " is missing or its files do not match meta.hex"});
+      finish_bench();
+    end
+    $display("INFO case %s: %0d steps of %0d transformers, %0d rebuilds, %0d memory words", name, step_total, width,
+             mat_total / 9, mem_total);
+  endtask
+
+  // words that a step or a rebuild writes: state words and Norton matrix words
+  function automatic bit is_volatile_line(input logic [79:0] line);
+    return line[74:72] >= 3'd6 || (line[74:72] <= 3'd3 && line[67:64] <= 4'd4);
+  endfunction
+
+  task automatic program_case(input bit volatile_only);
+    @(negedge clk_core);
+    link_quiet = 1'b1;
+    for (int i = 0; i < mem_total; i++) begin
+      if (!volatile_only || is_volatile_line(mem_lines[i]))
+        window_write(mem_lines[i][74:72], mem_lines[i][71:64], mem_lines[i][63:0], 1'b1);
+    end
+    write_ok(ACTIVE_BANK, meta[5], "initial ACTIVE_BANK");
+    for (int t = 0; t < 16; t++)
+      write_ok(SEG_BASE + 12'(4 * t), meta[6 + t], $sformatf("initial SEG[%0d]", t));
+    read_check(ACTIVE_BANK, meta[5] & 32'hFFFF, "ACTIVE_BANK after loading");
+    for (int t = 0; t < 16; t++)
+      read_check(SEG_BASE + 12'(4 * t), meta[6 + t] & 32'h1FF, $sformatf("SEG[%0d] after loading", t));
+    @(negedge clk_core);
+    link_quiet = 1'b0;
+  endtask
+
+  task automatic restart_links();
+    @(negedge clk_core);
+    volt_run    = 1'b0;
+    volt_abort  = 1'b0;
+    volt_limit  = volt_total;
+    bench_epoch = bench_epoch + 1;
+    @(negedge clk_core);
+    @(negedge clk_core);
+    link_checks = 1'b1;
+  endtask
+
+  task automatic enable_engine();
+    write_ok(CTRL, (32'(last_index) << 16) | 32'h1, "CTRL enable");
+  endtask
+
+  task automatic disable_engine();
+    write_ok(CTRL, 32'(last_index) << 16, "CTRL disable");
+  endtask
+
+  // ==========================================================================
+  // End of a case
+  // ==========================================================================
+
+  // Clears ENABLE once the last step has begun, since the engine samples it
+  // at the step boundary and would otherwise wait for another step.
+  task automatic stop_after_last_step(input bit poll);
+    logic [31:0] data;
+    logic [31:0] previous;
+    int          last_start;
+    last_start = (step_total - 1) * beats_per_step;
+    previous   = 32'h0;
+    while (volt_sent <= last_start) begin
+      if (poll && volt_sent + 2 * beats_per_step < last_start) begin
+        read_ok(STEP_COUNT, data, "STEP_COUNT while running");
+        if (data < previous || data > 32'(step_total))
+          fail($sformatf("STEP_COUNT reads %0d after %0d while running", data, previous));
+        previous = data;
+        read_ok(STATUS, data, "STATUS while running");
+        if ((data & BUSY_BIT) == 0)
+          fail("STATUS.BUSY clear while the engine runs");
+        repeat (draw(40)) @(negedge clk_core);
+      end else begin
+        @(negedge clk_core);
+      end
+    end
+    disable_engine();
+  endtask
+
+  task automatic wait_idle(input string what);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      read_ok(STATUS, status, what);
+      polls++;
+    end while ((status & BUSY_BIT) != 0 && polls < 1000);
+    if ((status & BUSY_BIT) != 0)
+      fail({what, ": STATUS.BUSY stays set"});
+  endtask
+
+  task automatic check_quiet_links(input int cycles, input string what);
+    repeat (cycles) begin
+      @(negedge clk_core);
+      if (sv_ready || sh_valid || sm_valid)
+        fail($sformatf("%s: link activity after the end (sv_ready %b sh_valid %b sm_valid %b)", what, sv_ready, sh_valid, sm_valid));
+    end
+  endtask
+
+  task automatic check_end(input logic [31:0] status_expected);
+    int waited;
+    waited = 0;
+    while ((hist_count < hist_total || mat_count < mat_total) && waited < 200000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (hist_count != hist_total || mat_count != mat_total)
+      fail($sformatf("history beats %0d of %0d, matrix beats %0d of %0d at the end", hist_count, hist_total, mat_count, mat_total));
+    if (volt_sent != volt_total)
+      fail($sformatf("voltage beats %0d of %0d accepted at the end", volt_sent, volt_total));
+    wait_idle("end of case");
+    check_quiet_links(64, "end of case");
+    if (matrix_split != 0)
+      fail($sformatf("%0d steps began while a rebuilt matrix was still being sent", matrix_split));
+
+    read_check(CTRL,          32'(last_index) << 16,                         "CTRL at the end");
+    read_check(STATUS,        status_expected | (meta[22][0] ? PINGPONG : 0), "STATUS at the end");
+    read_check(STEP_COUNT,    meta[22],                                       "STEP_COUNT at the end");
+    read_check(REBUILD_COUNT, meta[23],                                       "REBUILD_COUNT at the end");
+    read_check(DEFER_COUNT,   meta[24],                                       "DEFER_COUNT at the end");
+    read_check(MAX_WAIT,      meta[25],                                       "MAX_WAIT at the end");
+    read_check(ACTIVE_BANK,   meta[26],                                       "ACTIVE_BANK at the end");
+    read_check(PENDING,       meta[27],                                       "PENDING at the end");
+    for (int t = 0; t < 16; t++)
+      read_check(SEG_BASE + 12'(4 * t), meta[28 + t], $sformatf("SEG[%0d] at the end", t));
+    for (int i = 0; i < state_total; i++)
+      window_check(state_lines[i][74:72], state_lines[i][71:64], state_lines[i][63:0], "state at the end");
+  endtask
+
+  // magnetizing tables and leakage words, which no step writes
+  task automatic check_static_memories(input string what);
+    for (int i = 0; i < mem_total; i++) begin
+      if (!is_volatile_line(mem_lines[i]))
+        window_check(mem_lines[i][74:72], mem_lines[i][71:64], mem_lines[i][63:0], what);
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  task automatic power_on_reset();
+    logic [31:0] status;
+    rst_core_n   = 1'b0;
+    rst_fabric_n = 1'b0;
+    repeat (12) @(negedge clk_core);
+    rst_fabric_n = 1'b1;
+    rst_core_n   = 1'b1;
+    repeat (40) @(negedge clk_core);
+    monitoring    = 1'b1;
+    link_checks   = 1'b1;
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    read_ok(STATUS, status, "STATUS after power-on reset");
+    $display("INFO STATUS after power-on reset %h", status);
+    write_ok(STATUS, CORE_RESET | SEQ_ERR, "clearing STATUS after power-on reset");
+    read_check(STATUS, 32'h0, "STATUS after clearing");
+  endtask
+
+  // adds reads and writes of STATUS until the counts have the given parity
+  task automatic set_parity(input int reads, input int writes);
+    logic [31:0] data;
+    if (core_reads % 2 != reads)
+      read_ok(STATUS, data, "parity read");
+    if (core_writes % 2 != writes)
+      write_ok(STATUS, 32'h0, "parity write");
+  endtask
+
+  // ==========================================================================
+  // Plain runs
+  // ==========================================================================
+
+  task automatic run_case(input bit figures, input bit poll, input logic [31:0] status_expected);
+    restart_links();
+    program_case(1'b0);
+    measure = figures;
+    enable_engine();
+    @(negedge clk_core);
+    volt_run = 1'b1;
+    stop_after_last_step(poll);
+    check_end(status_expected);
+    measure = 1'b0;
+  endtask
+
+  task automatic test_workload();
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    run_case(1'b1, 1'b0, 32'h0);
+    $display("FIGURE step_cycles %0d", worst_step);
+    $display("FIGURE hist_latency_cycles %0d", worst_latency);
+    $display("FIGURE rebuild_cycles %0d", worst_rebuild);
+    if (worst_step < 0 || worst_latency < 0 || worst_rebuild < 0)
+      fail("a figure was not measured");
+    if (worst_step > STEP_LIMIT)
+      fail($sformatf("step_cycles %0d exceeds %0d", worst_step, STEP_LIMIT));
+    if (worst_latency > LATENCY_LIMIT)
+      fail($sformatf("hist_latency_cycles %0d exceeds %0d", worst_latency, LATENCY_LIMIT));
+    if (worst_rebuild > REBUILD_LIMIT)
+      fail($sformatf("rebuild_cycles %0d exceeds %0d", worst_rebuild, REBUILD_LIMIT));
+  endtask
+
+  task automatic test_plain();
+    run_case(1'b0, 1'b0, 32'h0);
+    $display("INFO STEP_COUNT %0d REBUILD_COUNT %0d DEFER_COUNT %0d MAX_WAIT %0d", meta[22], meta[23], meta[24], meta[25]);
+  endtask
+
+  task automatic test_backpressure();
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    axi_slow      = 1'b1;
+    run_case(1'b0, 1'b1, 32'h0);
+    $display("INFO history beats held %0d cycles, matrix beats held %0d cycles", hist_held, mat_held);
+    $display("INFO sh_ready fell on history beat 0, 1, 2: %0d %0d %0d times", hist_stalls[0], hist_stalls[1], hist_stalls[2]);
+    $display("INFO sm_ready fell on matrix beat 0 to 8: %0d %0d %0d %0d %0d %0d %0d %0d %0d times", mat_stalls[0], mat_stalls[1],
+             mat_stalls[2], mat_stalls[3], mat_stalls[4], mat_stalls[5], mat_stalls[6], mat_stalls[7], mat_stalls[8]);
+    $display("INFO beats taken in the cycle in which ready rose: history %0d, matrix %0d", hist_resumes, mat_resumes);
+    if (hist_resumes == 0 || (mat_total > 0 && mat_resumes == 0))
+      fail("backpressure never released a held beat");
+    for (int i = 0; i < 3; i++)
+      if (hist_stalls[i] == 0)
+        fail($sformatf("backpressure never stopped history beat %0d", i));
+    for (int i = 0; i < 9; i++)
+      if (mat_total > 0 && mat_stalls[i] == 0)
+        fail($sformatf("backpressure never stopped matrix beat %0d", i));
+  endtask
+
+  task automatic test_svgaps();
+    logic [31:0] status;
+    int          step;
+    int          other;
+    step  = step_total > 3 ? 2 : step_total - 1;
+    other = width > 1 ? 1 : 0;
+    inject_index = step * beats_per_step + 3 * other + 2;
+    inject_first = (step_total > 3 ? 3 : step) * beats_per_step + 1;
+    inject_other = width > 1 ? (step_total > 3 ? 3 : step) * beats_per_step + 3 * (width - 1) : -1;
+    volt_inject  = 1'b1;
+    volt_gaps    = 1'b1;
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    restart_links();
+    program_case(1'b0);
+    enable_engine();
+    @(negedge clk_core);
+    volt_run = 1'b1;
+
+    // no sideband fault before the first injected beat
+    while (volt_sent < beats_per_step && volt_sent < inject_index)
+      @(negedge clk_core);
+    read_ok(STATUS, status, "STATUS before sideband faults");
+    if ((status & SEQ_ERR) != 0)
+      fail("STATUS.SEQ_ERR set before any sideband fault");
+
+    stop_after_last_step(1'b0);
+    check_end(SEQ_ERR);
+    write_ok(STATUS, CORE_RESET | BUSY_BIT | PINGPONG, "STATUS write without SEQ_ERR");
+    read_check(STATUS, SEQ_ERR | (meta[22][0] ? PINGPONG : 32'h0), "SEQ_ERR after writing other bits");
+    write_ok(STATUS, SEQ_ERR, "SEQ_ERR clear");
+    read_check(STATUS, meta[22][0] ? PINGPONG : 32'h0, "STATUS after clearing SEQ_ERR");
+  endtask
+
+  // ==========================================================================
+  // Core reset alone
+  // ==========================================================================
+
+  logic [63:0] probe_value = 64'h0;
+  logic [1:0]  open_response = 2'b00;
+  bit          open_done = 1'b0;
+
+  task automatic open_access(input bit do_write, input logic [11:0] address, input logic [31:0] data);
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    logic [31:0] read_data;
+    open_done = 1'b0;
+    axi_access(do_write, address, data, 4'hF, !do_write, address, write_response, read_response, read_data);
+    open_response = do_write ? write_response : read_response;
+    open_done     = 1'b1;
+  endtask
+
+  task automatic wait_open_access(input string what);
+    int waited;
+    waited = 0;
+    while (!open_done && waited < 4 * AXI_TIMEOUT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!open_done)
+      fail({what, ": the open access never ended"});
+  endtask
+
+  // Episodes 0 to 2 interrupt traffic with a beat held on the history,
+  // matrix and voltage link in turn; episode 3 interrupts a window write of
+  // the idle engine. The reset falls as the access is offered (0, 3), one
+  // core cycle later (2) or after the slave has taken it (1).
+  task automatic core_reset_episode(input int episode);
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [1:0]  burst [0:5];
+    logic [31:0] seg_five;
+    logic [63:0] marker;
+    logic [63:0] word;
+    int          pause;
+    int          waited;
+    int          release_cycle;
+    int          handshakes;
+
+    $display("INFO core reset episode %0d", episode);
+    restart_links();
+    if (episode == 0) begin
+      program_case(1'b0);
+      window_write(PROBE_SELECT, PROBE_ADDRESS, 64'h0123_4567_89AB_CDEF, 1'b0);
+      probe_value = 64'h0123_4567_89AB_CDEF;
+    end else if (episode < 3) begin
+      program_case(1'b1);
+    end
+    ready_mode[0] = 0;
+    ready_mode[1] = episode == 1 ? 2 : 0;
+    pause = beats_per_step + 3 * (width > 1 ? 1 : 0) + 2;
+    volt_limit = episode == 2 ? pause : volt_total;
+    if (episode < 3) begin
+      enable_engine();
+      @(negedge clk_core);
+      volt_run = 1'b1;
+    end
+
+    // a beat held on the link, and an access in flight
+    waited = 0;
+    case (episode)
+      0: begin
+        while (hist_count < beats_per_step + 4)
+          @(negedge clk_core);
+        ready_mode[0] = 2;
+        while (!sh_valid && waited < 100000) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        repeat (3) @(negedge clk_core);
+        if (!sh_valid)
+          fail("core reset: no history beat held at the reset");
+        set_parity(1, 0);
+        handshakes = ar_count;
+        fork
+          open_access(1'b0, STEP_COUNT, 32'h0);
+        join_none
+      end
+      1: begin
+        while (!sm_valid && waited < 100000) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        repeat (3) @(negedge clk_core);
+        if (!sm_valid)
+          fail("core reset: no matrix beat held at the reset");
+        set_parity(0, 0);
+        handshakes = aw_count;
+        // a replayed W1C of CORE_RESET would clear the bit after the release
+        fork
+          open_access(1'b1, STATUS, CORE_RESET);
+        join_none
+      end
+      2: begin
+        while (volt_sent < pause && waited < 100000) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        repeat (6) @(negedge clk_core);
+        set_parity(0, 0);
+        handshakes = ar_count;
+        fork
+          open_access(1'b0, PENDING, 32'h0);
+        join_none
+      end
+      default: begin
+        marker = 64'h7E57_0000_0000_0003;
+        write_ok(WIN_ADDR, {21'h0, PROBE_SELECT, PROBE_ADDRESS}, "window address before core reset");
+        write_ok(WIN_DATA_LO, marker[31:0], "window data before core reset");
+        write_ok(WIN_DATA_HI, marker[63:32], "window data before core reset");
+        set_parity(1, 1);
+        handshakes = aw_count;
+        fork
+          open_access(1'b1, WIN_CMD, 32'd1);
+        join_none
+      end
+    endcase
+
+    // reset against the access
+    waited = 0;
+    while (!s_axi_awvalid && !s_axi_arvalid && waited < 20) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (episode == 1) begin
+      waited = 0;
+      while (aw_count == handshakes && waited < 200) begin
+        @(negedge clk_core);
+        waited++;
+      end
+    end
+    if (episode == 2) begin
+      @(negedge clk_core);
+      volt_limit = volt_total;
+    end
+    @(posedge clk_core);
+    #(period_ns * (0.3 + 0.2 * (episode % 3)));
+    rst_core_n  = 1'b0;
+    link_checks = 1'b0;
+    @(negedge clk_core);
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+
+    // accesses while the core is in reset
+    wait_open_access("core reset");
+    $display("INFO core reset: the open access answered %b", open_response);
+    if (open_response !== OKAY && open_response !== SLVERR)
+      fail($sformatf("core reset: the open access answered %b", open_response));
+    if (episode == 3 && open_response == OKAY)
+      probe_value = marker;
+    repeat (8) axi_tick();
+    axi_read(STEP_COUNT, data, response);
+    if (response !== SLVERR)
+      fail($sformatf("core reset: read of STEP_COUNT in reset answered %b, expected SLVERR", response));
+    write_ok(CTRL, 32'(last_index) << 16, "CTRL in core reset");
+    write_expect(SEG_BASE + 12'h14, 32'h1A5, SLVERR, "SEG[5] write in core reset");
+    write_expect(ACTIVE_BANK, 32'hFFFF, SLVERR, "ACTIVE_BANK write in core reset");
+    axi_read(SEG_BASE + 12'h14, data, response);
+    if (response !== SLVERR)
+      fail($sformatf("core reset: read of SEG[5] in reset answered %b, expected SLVERR", response));
+    read_check(CTRL, 32'(last_index) << 16, "CTRL in core reset");
+    marker = 64'hA5A5_0000_5A5A_0000 + 64'(episode);
+    write_ok(WIN_ADDR, {21'h0, PROBE_SELECT, PROBE_ADDRESS}, "window address in core reset");
+    write_ok(WIN_DATA_LO, marker[31:0], "window data in core reset");
+    write_ok(WIN_DATA_HI, marker[63:32], "window data in core reset");
+    repeat (10) @(negedge clk_core);
+
+    // release, with an access that needs the core in the first fabric cycle
+    case (episode % 3)
+      0: axi_tick();
+      1: begin
+        do
+          @(negedge clk_core);
+        while (clk_fabric !== 1'b0);
+      end
+      default: begin
+        @(posedge clk_core);
+        #(period_ns * 0.2);
+      end
+    endcase
+    rst_core_n    = 1'b1;
+    link_quiet    = 1'b1;
+    release_cycle = fabric_cycle;
+    axi_tick_time = $realtime;
+    seg_five      = 32'h0;
+    case (episode)
+      0: begin
+        axi_write(SEG_BASE + 12'h14, 32'h1A5, 4'hF, response);
+        seg_five = response == OKAY ? 32'h1A5 : 32'h0;
+      end
+      1, 3: begin
+        axi_write(WIN_CMD, 32'd1, 4'hF, response);
+        if (response == OKAY)
+          probe_value = marker;
+      end
+      default: begin
+        axi_write(WIN_CMD, 32'd2, 4'hF, response);
+      end
+    endcase
+    $display("INFO core reset: the access in the first fabric cycle after release answered %b", response);
+    if (response !== OKAY && response !== SLVERR)
+      fail($sformatf("core reset: the first access after release answered %b", response));
+
+    // back-to-back writes across the window in which the core comes back
+    for (int i = 0; i < 6; i++)
+      axi_write(SEG_BASE + 12'(4 * (7 + i)), 32'h100 + 32'(i), 4'hF, burst[i]);
+    $display("INFO core reset: writes after release answered %b %b %b %b %b %b", burst[0], burst[1], burst[2], burst[3],
+             burst[4], burst[5]);
+    while (fabric_cycle < release_cycle + 9)
+      @(negedge clk_core);
+    if (episode == 2) begin
+      read_ok(WIN_DATA_LO, data, "window data after release");
+      word[31:0] = data;
+      read_ok(WIN_DATA_HI, data, "window data after release");
+      word[63:32] = data;
+      if (word !== (response == OKAY ? probe_value : marker))
+        fail($sformatf("core reset: WIN_DATA reads %h after a window read answered %b", word, response));
+    end
+
+    // state after the reset
+    read_check(STATUS, CORE_RESET, "STATUS after core reset");
+    read_check(STEP_COUNT, 32'h0, "STEP_COUNT after core reset");
+    read_check(REBUILD_COUNT, 32'h0, "REBUILD_COUNT after core reset");
+    read_check(DEFER_COUNT, 32'h0, "DEFER_COUNT after core reset");
+    read_check(MAX_WAIT, 32'h0, "MAX_WAIT after core reset");
+    read_check(ACTIVE_BANK, 32'h0, "ACTIVE_BANK after core reset");
+    read_check(PENDING, 32'h0, "PENDING after core reset");
+    for (int t = 0; t < 16; t++) begin
+      if (t == 5)
+        data = seg_five;
+      else if (t >= 7 && t <= 12)
+        data = burst[t - 7] == OKAY ? 32'h100 + 32'(t - 7) : 32'h0;
+      else
+        data = 32'h0;
+      read_check(SEG_BASE + 12'(4 * t), data, $sformatf("SEG[%0d] after core reset", t));
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (burst[i] !== OKAY && burst[i] !== SLVERR)
+        fail($sformatf("core reset: write %0d after release answered %b", i, burst[i]));
+      if (i > 0 && burst[i - 1] == OKAY && burst[i] != OKAY)
+        fail("core reset: a write after release was refused after an earlier one completed");
+    end
+    if (burst[5] !== OKAY)
+      fail("core reset: writes are still refused near the end of the release window");
+
+    // a replayed window write would now store the other marker
+    write_ok(WIN_DATA_LO, 32'hBAD0_BAD0, "window data after release");
+    write_ok(WIN_DATA_HI, 32'hBAD1_BAD1, "window data after release");
+    repeat (20) @(negedge clk_core);
+    window_check(PROBE_SELECT, PROBE_ADDRESS, probe_value, "probe word after core reset");
+
+    // held disabled while CORE_RESET is set, whatever ENABLE says
+    restart_links();
+    volt_run = 1'b1;
+    enable_engine();
+    repeat (150) @(negedge clk_core);
+    read_check(STATUS, CORE_RESET, "STATUS with ENABLE set after core reset");
+    write_expect(SEG_BASE + 12'h18, 32'h1, SLVERR, "SEG[6] write while enabled");
+    read_check(SEG_BASE + 12'h18, 32'h0, "SEG[6] after a refused write");
+    read_check(STEP_COUNT, 32'h0, "STEP_COUNT with the engine held");
+    disable_engine();
+    write_ok(STATUS, SEQ_ERR | BUSY_BIT | PINGPONG, "STATUS write without CORE_RESET");
+    read_check(STATUS, CORE_RESET, "CORE_RESET after writing other bits");
+    write_ok(STATUS, CORE_RESET, "CORE_RESET clear");
+    read_check(STATUS, 32'h0, "STATUS after clearing CORE_RESET");
+    repeat (20) @(negedge clk_core);
+    @(negedge clk_core);
+    volt_run   = 1'b0;
+    link_quiet = 1'b0;
+  endtask
+
+  task automatic test_core_reset();
+    if (step_total < 3) begin
+      fail("core reset: the case needs three steps");
+      return;
+    end
+    for (int episode = 0; episode < 4; episode++)
+      core_reset_episode(episode);
+
+    // reload and run to a bit-exact end
+    $display("INFO core reset: rerun of the case");
+    restart_links();
+    program_case(1'b1);
+    enable_engine();
+    @(negedge clk_core);
+    volt_run = 1'b1;
+    stop_after_last_step(1'b0);
+    check_end(32'h0);
+    check_static_memories("tables after core resets");
+    window_check(PROBE_SELECT, PROBE_ADDRESS, probe_value, "probe word at the end");
+  endtask
+
+  // ==========================================================================
+  // Fabric reset alone
+  // ==========================================================================
+
+  task automatic fabric_reset_episode(input int episode, input int step);
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          pause;
+    int          waited;
+    int          release_cycle;
+    int          handshake;
+    int          handshakes;
+    int          stop_beats;
+
+    $display("INFO fabric reset episode %0d in step %0d", episode, step);
+    pause      = step * beats_per_step + (beats_per_step + 1) / 2;
+    stop_beats = (step + 1) * beats_per_step;
+    @(negedge clk_core);
+    volt_limit = pause;
+    waited = 0;
+    while (volt_sent < pause && waited < 200000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (volt_sent != pause)
+      fail($sformatf("fabric reset: stream stopped at beat %0d, expected %0d", volt_sent, pause));
+
+    // fabric registers that the reset must clear
+    write_ok(WIN_ADDR, 32'h5A5, "WIN_ADDR before fabric reset");
+    write_ok(WIN_DATA_LO, 32'h1234_5678, "WIN_DATA_LO before fabric reset");
+    write_ok(WIN_DATA_HI, 32'h9ABC_DEF0, "WIN_DATA_HI before fabric reset");
+
+    // an access left open by the reset, after an even or odd count
+    axi_slow = 1'b1;
+    handshakes = episode == 1 ? aw_count : ar_count;
+    case (episode)
+      0: begin
+        set_parity(0, 0);
+        handshakes = ar_count;
+        fork
+          open_access(1'b0, CTRL, 32'h0);
+        join_none
+      end
+      1: begin
+        set_parity(1, 0);
+        handshakes = aw_count;
+        fork
+          open_access(1'b1, WIN_DATA_HI, 32'h0BAD_0BAD);
+        join_none
+      end
+      default: begin
+        set_parity(0, 1);
+        handshakes = ar_count;
+        fork
+          open_access(1'b0, STATUS, 32'h0);
+        join_none
+      end
+    endcase
+    waited = 0;
+    while ((episode == 1 ? aw_count : ar_count) == handshakes && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    @(posedge clk_core);
+    #(period_ns * (0.4 + 0.15 * episode));
+    rst_fabric_n = 1'b0;
+    @(negedge clk_core);
+    volt_limit = volt_total;
+    wait_open_access("fabric reset");
+    axi_slow = 1'b0;
+    $display("INFO fabric reset: the open access was %s", axi_dropped ? "dropped" : "answered before the reset");
+    core_reads  = 0;
+    core_writes = 0;
+
+    // the core finishes the step while the fabric is held, in the last episode
+    if (episode == 2) begin
+      waited = 0;
+      while ((hist_count < stop_beats || mat_count % 9 != 0) && waited < 100000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      repeat (300) @(negedge clk_core);
+    end else begin
+      repeat (12) @(negedge clk_core);
+    end
+
+    // release, with an access in the first fabric cycle
+    case (episode)
+      0: axi_tick();
+      1: begin
+        do
+          @(negedge clk_core);
+        while (clk_fabric !== 1'b0);
+      end
+      default: begin
+        @(posedge clk_core);
+        #(period_ns * 0.6);
+      end
+    endcase
+    rst_fabric_n  = 1'b1;
+    release_cycle = fabric_cycle;
+    axi_tick_time = $realtime;
+    case (episode)
+      0: begin
+        axi_write(WIN_DATA_LO, 32'hCAFE_0001, 4'hF, response);
+        handshake = aw_edge - release_cycle;
+      end
+      1: begin
+        axi_read(STEP_COUNT, data, response);
+        handshake = ar_edge - release_cycle;
+      end
+      default: begin
+        axi_read(STATUS, data, response);
+        handshake = ar_edge - release_cycle;
+        if ((data & BUSY_BIT) != 0)
+          fail("fabric reset: STATUS.BUSY set after the step finished in fabric reset");
+      end
+    endcase
+    if (response !== OKAY)
+      fail($sformatf("fabric reset: the access in the first cycle after release answered %b", response));
+    if (handshake > 5)
+      fail($sformatf("fabric reset: address accepted %0d fabric cycles after release", handshake));
+    $display("INFO fabric reset: first access after release accepted at fabric edge %0d", handshake);
+
+    // cleared fabric registers
+    read_check(CTRL,        32'h0, "CTRL after fabric reset");
+    read_check(WIN_ADDR,    32'h0, "WIN_ADDR after fabric reset");
+    read_check(WIN_DATA_LO, episode == 0 ? 32'hCAFE_0001 : 32'h0, "WIN_DATA_LO after fabric reset");
+    read_check(WIN_DATA_HI, 32'h0, "WIN_DATA_HI after fabric reset");
+
+    // the step in flight ends, and then the engine stops
+    wait_idle("fabric reset");
+    if (hist_count != stop_beats || volt_sent != stop_beats)
+      fail($sformatf("fabric reset: the engine stopped after %0d voltage and %0d history beats, expected %0d",
+                     volt_sent, hist_count, stop_beats));
+    read_check(STEP_COUNT, 32'(step + 1), "STEP_COUNT after the stop");
+    @(negedge clk_core);
+    sv_forbidden = 1'b1;
+    repeat (200) @(negedge clk_core);
+    read_ok(STATUS, data, "STATUS after the stop");
+    $display("INFO fabric reset: STATUS after the stop %h", data);
+    if ((data & (BUSY_BIT | SEQ_ERR)) != 0)
+      fail($sformatf("fabric reset: STATUS reads %h after the stop", data));
+    if ((data & CORE_RESET) != 0)
+      write_ok(STATUS, CORE_RESET, "CORE_RESET clear after fabric reset");
+    @(negedge clk_core);
+    sv_forbidden = 1'b0;
+    enable_engine();
+  endtask
+
+  task automatic test_fabric_reset();
+    if (step_total < 5) begin
+      fail("fabric reset: the case needs five steps");
+      return;
+    end
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    restart_links();
+    program_case(1'b0);
+    enable_engine();
+    @(negedge clk_core);
+    volt_run = 1'b1;
+    for (int episode = 0; episode < 3; episode++)
+      fabric_reset_episode(episode, 1 + episode);
+    stop_after_last_step(1'b0);
+    check_end(32'h0);
+    check_static_memories("tables after fabric resets");
+  endtask
+
+  // ==========================================================================
+  // Registers and memory window
+  // ==========================================================================
+
+  function automatic logic [63:0] pattern(input logic [2:0] select, input logic [7:0] address);
+    logic [31:0] mixed;
+    mixed = shuffle({13'h1ACE, select, address, 8'h5B});
+    mixed = shuffle(mixed);
+    return {mixed, shuffle(mixed ^ 32'hFFFF_0000)};
+  endfunction
+
+  task automatic test_window();
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [1:0]  read_response;
+    logic [63:0] word;
+    logic [7:0]  addresses [0:11];
+    logic [11:0] unknown [0:11];
+    logic [3:0]  strobes [0:4];
+    logic [31:0] status;
+
+    // reset values
+    read_check(CTRL, 32'h0, "CTRL after reset");
+    read_check(STEP_COUNT, 32'h0, "STEP_COUNT after reset");
+    read_check(REBUILD_COUNT, 32'h0, "REBUILD_COUNT after reset");
+    read_check(DEFER_COUNT, 32'h0, "DEFER_COUNT after reset");
+    read_check(MAX_WAIT, 32'h0, "MAX_WAIT after reset");
+    read_check(ACTIVE_BANK, 32'h0, "ACTIVE_BANK after reset");
+    read_check(PENDING, 32'h0, "PENDING after reset");
+    read_check(WIN_ADDR, 32'h0, "WIN_ADDR after reset");
+    read_check(WIN_DATA_LO, 32'h0, "WIN_DATA_LO after reset");
+    read_check(WIN_DATA_HI, 32'h0, "WIN_DATA_HI after reset");
+    for (int t = 0; t < 16; t++)
+      read_check(SEG_BASE + 12'(4 * t), 32'h0, $sformatf("SEG[%0d] after reset", t));
+
+    // fields and unused bits
+    write_ok(WIN_ADDR, 32'hFFFF_FFFF, "WIN_ADDR ones");
+    read_check(WIN_ADDR, 32'h7FF, "WIN_ADDR ones");
+    write_ok(WIN_ADDR, 32'hA5A5_A5A5, "WIN_ADDR pattern");
+    read_check(WIN_ADDR, 32'h5A5, "WIN_ADDR pattern");
+    write_ok(WIN_DATA_LO, 32'hFFFF_FFFF, "WIN_DATA_LO ones");
+    read_check(WIN_DATA_LO, 32'hFFFF_FFFF, "WIN_DATA_LO ones");
+    write_ok(WIN_DATA_LO, 32'h5A5A_C3C3, "WIN_DATA_LO pattern");
+    read_check(WIN_DATA_LO, 32'h5A5A_C3C3, "WIN_DATA_LO pattern");
+    write_ok(WIN_DATA_HI, 32'hFFFF_FFFF, "WIN_DATA_HI ones");
+    read_check(WIN_DATA_HI, 32'hFFFF_FFFF, "WIN_DATA_HI ones");
+    write_ok(WIN_DATA_HI, 32'h3C3C_A5A5, "WIN_DATA_HI pattern");
+    read_check(WIN_DATA_HI, 32'h3C3C_A5A5, "WIN_DATA_HI pattern");
+    write_ok(CTRL, 32'hFFFF_FFFE, "CTRL ones without ENABLE");
+    read_check(CTRL, 32'h000F_0000, "CTRL ones without ENABLE");
+    write_ok(CTRL, 32'h0005_0000, "CTRL LAST");
+    read_check(CTRL, 32'h0005_0000, "CTRL LAST");
+    write_ok(ACTIVE_BANK, 32'hFFFF_FFFF, "ACTIVE_BANK ones");
+    read_check(ACTIVE_BANK, 32'h0000_FFFF, "ACTIVE_BANK ones");
+    write_ok(ACTIVE_BANK, 32'h1234_5A5A, "ACTIVE_BANK pattern");
+    read_check(ACTIVE_BANK, 32'h0000_5A5A, "ACTIVE_BANK pattern");
+    for (int t = 0; t < 16; t++)
+      write_ok(SEG_BASE + 12'(4 * t), 32'hFFFF_FE00 | 32'((37 * t + 17) % 512), $sformatf("SEG[%0d] pattern", t));
+    for (int t = 0; t < 16; t++)
+      read_check(SEG_BASE + 12'(4 * t), 32'((37 * t + 17) % 512), $sformatf("SEG[%0d] pattern", t));
+    write_ok(SEG_BASE + 12'h3C, 32'hFFFF_FFFF, "SEG[15] ones");
+    read_check(SEG_BASE + 12'h3C, 32'h1FF, "SEG[15] ones");
+
+    // address bits 1 and 0 are ignored
+    write_ok(SEG_BASE + 12'h0F, 32'h0AB, "SEG[3] at an unaligned address");
+    read_check(SEG_BASE + 12'h0D, 32'h0AB, "SEG[3] at an unaligned address");
+    read_check(SEG_BASE + 12'h0C, 32'h0AB, "SEG[3] aligned");
+    write_ok(WIN_DATA_LO + 12'h2, 32'h0F0F_1234, "WIN_DATA_LO at an unaligned address");
+    read_check(WIN_DATA_LO + 12'h3, 32'h0F0F_1234, "WIN_DATA_LO at an unaligned address");
+
+    // unknown addresses
+    unknown = '{12'h030, 12'h034, 12'h038, 12'h03C, 12'h080, 12'h0C0, 12'h100, 12'h200, 12'h400, 12'h800, 12'h840, 12'hFFC};
+    for (int i = 0; i < 12; i++) begin
+      axi_read(unknown[i], data, response);
+      if (response !== SLVERR || data !== 32'h0)
+        fail($sformatf("read of unknown address %h answered %b with %h, expected SLVERR and zero", unknown[i], response, data));
+      write_expect(unknown[i], 32'hFFFF_FFFE, SLVERR, "write to an unknown address");
+    end
+    read_check(CTRL, 32'h0005_0000, "CTRL after writes to unknown addresses");
+    read_check(WIN_ADDR, 32'h5A5, "WIN_ADDR after writes to unknown addresses");
+    read_check(SEG_BASE, 32'((17) % 512), "SEG[0] after writes to unknown addresses");
+    read_check(ACTIVE_BANK, 32'h5A5A, "ACTIVE_BANK after writes to unknown addresses");
+
+    // partial strobes change nothing
+    strobes = '{4'h0, 4'h1, 4'h7, 4'hE, 4'h8};
+    for (int i = 0; i < 5; i++) begin
+      axi_write(WIN_DATA_LO, 32'hFFFF_FFFF, strobes[i], response);
+      if (response !== SLVERR)
+        fail($sformatf("WIN_DATA_LO write with strobes %h answered %b", strobes[i], response));
+      axi_write(SEG_BASE + 12'h08, 32'h0, strobes[i], response);
+      if (response !== SLVERR)
+        fail($sformatf("SEG[2] write with strobes %h answered %b", strobes[i], response));
+      axi_write(ACTIVE_BANK, 32'h0, strobes[i], response);
+      if (response !== SLVERR)
+        fail($sformatf("ACTIVE_BANK write with strobes %h answered %b", strobes[i], response));
+      axi_write(CTRL, 32'h0000_0001, strobes[i], response);
+      if (response !== SLVERR)
+        fail($sformatf("CTRL write with strobes %h answered %b", strobes[i], response));
+      axi_write(STATUS, 32'hFFFF_FFFF, strobes[i], response);
+      if (response !== SLVERR)
+        fail($sformatf("STATUS write with strobes %h answered %b", strobes[i], response));
+    end
+    read_check(WIN_DATA_LO, 32'h0F0F_1234, "WIN_DATA_LO after partial strobes");
+    read_check(SEG_BASE + 12'h08, 32'((37 * 2 + 17) % 512), "SEG[2] after partial strobes");
+    read_check(ACTIVE_BANK, 32'h5A5A, "ACTIVE_BANK after partial strobes");
+    read_check(CTRL, 32'h0005_0000, "CTRL after partial strobes");
+
+    // every memory, with addresses that differ in each bit
+    addresses = '{8'h00, 8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'hFF, 8'h7E, 8'hC3};
+    axi_slow = 1'b1;
+    for (int select = 0; select < 8; select++)
+      for (int i = 0; i < 12; i++)
+        window_write(3'(select), addresses[i], i == 10 ? 64'hFFFF_FFFF_FFFF_FFFF : i == 11 ? 64'h0 : pattern(3'(select), addresses[i]), 1'b0);
+    for (int select = 0; select < 8; select++)
+      for (int i = 0; i < 12; i++)
+        window_check(3'(select), addresses[i], i == 10 ? 64'hFFFF_FFFF_FFFF_FFFF : i == 11 ? 64'h0 : pattern(3'(select), addresses[i]),
+                     "window pattern");
+    axi_slow = 1'b0;
+
+    // a window write with partial strobes leaves the word alone
+    write_ok(WIN_ADDR, {21'h0, 3'd5, 8'h10}, "window address");
+    write_ok(WIN_DATA_LO, 32'h0, "window data");
+    write_ok(WIN_DATA_HI, 32'h0, "window data");
+    axi_write(WIN_CMD, 32'd1, 4'h1, response);
+    if (response !== SLVERR)
+      fail($sformatf("WIN_CMD with strobes 1 answered %b", response));
+    window_check(3'd5, 8'h10, pattern(3'd5, 8'h10), "word after a refused window write");
+
+    // a write and a read of one register offered together
+    axi_access(1'b1, WIN_DATA_LO, 32'h7777_1111, 4'hF, 1'b1, WIN_DATA_LO, response, read_response, data);
+    if (response !== OKAY || read_response !== OKAY || data !== 32'h7777_1111)
+      fail($sformatf("WIN_DATA_LO write and read together: %b %b %h", response, read_response, data));
+    axi_access(1'b1, SEG_BASE + 12'h10, 32'h0155, 4'hF, 1'b1, SEG_BASE + 12'h10, response, read_response, data);
+    if (response !== OKAY || read_response !== OKAY || data !== 32'h0155)
+      fail($sformatf("SEG[4] write and read together: %b %b %h", response, read_response, data));
+    axi_access(1'b1, ACTIVE_BANK, 32'hC003, 4'hF, 1'b1, ACTIVE_BANK, response, read_response, data);
+    if (response !== OKAY || read_response !== OKAY || data !== 32'hC003)
+      fail($sformatf("ACTIVE_BANK write and read together: %b %b %h", response, read_response, data));
+    axi_access(1'b1, CTRL, 32'h0009_0000, 4'hF, 1'b1, CTRL, response, read_response, data);
+    if (response !== OKAY || read_response !== OKAY || data !== 32'h0009_0000)
+      fail($sformatf("CTRL write and read together: %b %b %h", response, read_response, data));
+
+    // W1C bits with none set, and read-only bits
+    write_ok(STATUS, 32'hFFFF_FFFF, "STATUS ones");
+    read_check(STATUS, 32'h0, "STATUS after writing ones");
+    axi_write(STEP_COUNT, 32'hFFFF_FFFF, 4'hF, response);
+    read_check(STEP_COUNT, 32'h0, "STEP_COUNT after a write");
+    axi_write(PENDING, 32'hFFFF_FFFF, 4'hF, response);
+    read_check(PENDING, 32'h0, "PENDING after a write");
+
+    // refused while enabled and while busy
+    restart_links();
+    program_case(1'b0);
+    window_write(PROBE_SELECT, PROBE_ADDRESS, 64'h0F1E_2D3C_4B5A_6978, 1'b0);
+    enable_engine();
+    repeat (20) @(negedge clk_core);
+    read_ok(STATUS, status, "STATUS with the engine enabled");
+    if ((status & BUSY_BIT) == 0)
+      fail("STATUS.BUSY clear with the engine enabled");
+    for (int phase = 0; phase < 2; phase++) begin
+      write_expect(ACTIVE_BANK, ~meta[5], SLVERR, phase == 0 ? "ACTIVE_BANK while enabled" : "ACTIVE_BANK while busy");
+      read_check(ACTIVE_BANK, meta[5] & 32'hFFFF, "ACTIVE_BANK after a refused write");
+      write_expect(SEG_BASE + 12'h4, ~meta[7], SLVERR, phase == 0 ? "SEG[1] while enabled" : "SEG[1] while busy");
+      read_check(SEG_BASE + 12'h4, meta[7] & 32'h1FF, "SEG[1] after a refused write");
+      write_ok(WIN_ADDR, {21'h0, PROBE_SELECT, PROBE_ADDRESS}, "window address while running");
+      write_ok(WIN_DATA_LO, 32'h1111_2222, "window data while running");
+      write_ok(WIN_DATA_HI, 32'h3333_4444, "window data while running");
+      write_expect(WIN_CMD, 32'd1, SLVERR, phase == 0 ? "window write while enabled" : "window write while busy");
+      write_expect(WIN_CMD, 32'd2, SLVERR, phase == 0 ? "window read while enabled" : "window read while busy");
+      read_check(WIN_DATA_LO, 32'h1111_2222, "WIN_DATA_LO after a refused window read");
+      read_check(WIN_DATA_HI, 32'h3333_4444, "WIN_DATA_HI after a refused window read");
+      if (phase == 0) begin
+        disable_engine();
+        read_ok(STATUS, status, "STATUS with ENABLE cleared before the step");
+        if ((status & BUSY_BIT) == 0)
+          fail("STATUS.BUSY cleared before the step ended");
+      end
+    end
+    enable_engine();
+    @(negedge clk_core);
+    volt_run = 1'b1;
+    stop_after_last_step(1'b1);
+    check_end(32'h0);
+    window_check(PROBE_SELECT, PROBE_ADDRESS, 64'h0F1E_2D3C_4B5A_6978, "probe word after refused writes");
+    window_check(3'd5, 8'h10, pattern(3'd5, 8'h10), "unused word after the run");
+    write_ok(STATUS, 32'hFFFF_FFFF, "STATUS ones after the run");
+    read_check(STATUS, meta[22][0] ? PINGPONG : 32'h0, "STATUS after writing ones");
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin : test_sequence
+    string test;
+    string name;
+    int    seed;
+
+    for (int i = 0; i < TRANSFORMERS; i++)
+      first_beat_cycle[i] = 0;
+    for (int i = 0; i < 3; i++)
+      hist_stalls[i] = 0;
+    for (int i = 0; i < 9; i++)
+      mat_stalls[i] = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    sequence_random    = shuffle(32'h1234_5678 ^ 32'(seed));
+    volt_random        = shuffle(32'h0BAD_CAFE ^ (32'(seed) << 8));
+    ready_random[0]    = shuffle(32'h9E37_79B9 ^ (32'(seed) << 16));
+    ready_random[1]    = shuffle(32'h7F4A_7C15 ^ (32'(seed) << 4));
+    case (test)
+      "backpressure":                           name = "workload";
+      "svgaps", "core_reset", "fabric_reset":   name = "traffic";
+      "window":                                 name = "smoke";
+      default:                                  name = test;
+    endcase
+    void'($value$plusargs("case=%s", name));
+    $display("INFO test %s, case %s, seed %0d, core period %0.3f ns", test, name, seed, period_ns);
+
+    read_case(name);
+    power_on_reset();
+    case (test)
+      "workload":     test_workload();
+      "smoke":        test_plain();
+      "limits":       test_plain();
+      "deferral":     test_plain();
+      "backpressure": test_backpressure();
+      "svgaps":       test_svgaps();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "window":       test_window();
+      default:        fail({"unknown test ", test});
+    endcase
+    $display("INFO %0d core cycles", core_cycle);
+    finish_bench();
+  end
+
+endmodule

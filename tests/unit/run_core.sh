@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_core.sh : build and run the engine smoke test with Verilator
+# ============================================================================
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/rtl_core}
+threads=${THREADS:-4}
+top=xfmr_engine_smoke_tb
+obj=$build/$top
+mkdir -p "$build"
+cd "$root"
+
+# Package first, then every other RTL file, then the unit stand-ins
+rtl=(rtl/xfmr_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/xfmr_pkg.sv ] || rtl+=("$file")
+done
+
+if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+     --assert --timescale 1ns/1ps --top-module "$top" --Mdir "$obj" -o "$top" \
+     "${rtl[@]}" tests/unit/sg13g2_slgcp_1.sv tests/unit/RM_IHPSG13_1P_256x64_c2_bm_bist.sv \
+     "tests/unit/$top.sv" > "$build/$top.build.log" 2>&1; then
+  echo "FAIL $top: build, see $build/$top.build.log"
+  exit 1
+fi
+
+# Each run must print its PASS line; a crash, a time-out or an ERROR fails it
+status=0
+run() {
+  local name=$1
+  shift
+  local log=$build/$top.$name.log
+  if ! timeout 900 "$obj/$top" "$@" > "$log" 2>&1; then
+    tail -n 20 "$log"
+    echo "FAIL $name: run ended abnormally, see $log"
+    status=1
+    return
+  fi
+  grep -E "^(ERROR|FIGURE)" "$log" | head -20 || true
+  if grep -q "^PASS $top" "$log" && ! grep -q "^ERROR" "$log"; then
+    echo "PASS $name"
+  else
+    tail -n 3 "$log"
+    echo "FAIL $name"
+    status=1
+  fi
+}
+
+if [ $# -gt 0 ]; then
+  run custom "$@"
+  exit $status
+fi
+
+run smoke          +case=smoke
+run limits         +case=limits
+run deferral       +case=deferral
+run workload       +case=workload
+run traffic_stall  +case=traffic +backpressure=30 +gaps=20 +seed=7
+run sequence_error +case=limits +bad_beat=13
+run core_reset     +case=traffic +reset_beat=100 +backpressure=20
+exit $status
