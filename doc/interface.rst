@@ -221,7 +221,8 @@ Reset           Outcome
 ==============  ===================================================================
 Core            Within three ``clk_core`` cycles of ``rst_core_n`` falling,
                 ``sv_ready``, ``sh_valid`` and ``sm_valid`` are low. The core
-                logic enters reset one cycle later, so no link beat is transferred
+                logic enters reset one cycle later, and on release it leaves
+                reset before the handshake outputs can rise, so no link beat is transferred
                 into or out of logic that is in reset. The active-bank bits,
                 segment registers, pending bits, ping-pong bit, counters and
                 ``SEQ_ERR`` are cleared. Memory contents are kept. The fabric side
@@ -249,7 +250,7 @@ SLVERR and have no effect until the fabric side sees the core out of reset.
 That takes at most 8 ``clk_fabric`` cycles. An access accepted in those 8
 cycles completes either with SLVERR and no effect or with OKAY and its full
 effect. It is never applied in part, twice, or lost. After ``rst_fabric_n``
-rises, the AXI ready outputs rise within 4 ``clk_fabric`` cycles and every
+rises, the AXI ready outputs rise within 5 ``clk_fabric`` cycles and every
 access then completes normally.
 
 4. Registers

@@ -12,18 +12,21 @@ module reset_sync (
 
   logic sync1;
   logic sync2;
-  logic sync2_delayed;
+  logic hold1;
+  logic hold2;
 
-  // Assertion is synchronized as well as release. The ports close on sync2,
-  // and the logic follows one cycle later, so no handshake completes into
-  // logic that is already in reset.
+  // Assertion is synchronized as well as release. The ports close on sync2
+  // and the logic enters reset two edges later, so the last beat that a port
+  // accepts lands in logic that is not yet in reset. On release the ports
+  // stay closed until the logic is out of reset.
   always_ff @(posedge clk) begin
-    sync1         <= rst_in_n;
-    sync2         <= sync1;
-    sync2_delayed <= sync2;
+    sync1 <= rst_in_n;
+    sync2 <= sync1;
+    hold1 <= sync2;
+    hold2 <= hold1;
   end
 
-  assign close_n = sync2;
-  assign rst_n   = sync2_delayed | test_mode;
+  assign close_n = sync2 & hold2;
+  assign rst_n   = hold2 | test_mode;
 
 endmodule

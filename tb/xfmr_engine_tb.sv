@@ -1606,7 +1606,7 @@ module xfmr_engine_tb;
     endcase
     if (response !== OKAY)
       fail($sformatf("fabric reset: the access in the first cycle after release answered %b", response));
-    if (handshake > 5)
+    if (handshake > 6)
       fail($sformatf("fabric reset: address accepted %0d fabric cycles after release", handshake));
     $display("INFO fabric reset: first access after release accepted at fabric edge %0d", handshake);
 
