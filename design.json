@@ -8,6 +8,7 @@
     "rtl/prefix_adder.sv",
     "rtl/compressor_4to2.sv",
     "rtl/booth_mult.sv",
+    "rtl/booth_mult_add.sv",
     "rtl/divider.sv",
     "rtl/rebuild_unit.sv",
     "rtl/axi_regs_core.sv",

@@ -18,7 +18,10 @@ module booth_mult (
   // Stage 1 : Booth recoding, partial products, two 4:2 levels
   // ==========================================================================
 
-  logic [16:0]      a_padded;
+  // Structure after "High-performance all-digital quadrature frequency
+  // synthesizer/mixer", section 2.2, with 8 partial products instead of 6.
+
+  logic [16:0]       a_padded;
   logic [DIGITS-1:0] digit_one;
   logic [DIGITS-1:0] digit_two;
   logic [DIGITS-1:0] digit_negative;
@@ -58,9 +61,9 @@ module booth_mult (
     end
 
     for (int digit = 0; digit < DIGITS; digit++) begin
-      row[digit]                 = '0;
-      row[digit][2*digit +: 33]  = selected[digit][32:0];
-      row[digit][2*digit + 33]   = ~selected[digit][33];
+      row[digit]                = '0;
+      row[digit][2*digit +: 33] = selected[digit][32:0];
+      row[digit][2*digit + 33]  = ~selected[digit][33];
       if (digit == 0) begin
         row[digit][33] = selected[digit][33];
         row[digit][34] = selected[digit][33];
@@ -159,8 +162,8 @@ module booth_mult (
   logic [WIDTH-1:0] merged_carry;
 
   always_comb begin
-    merged_sum   = stage1_sum;
-    merged_carry = stage1_carry;
+    merged_sum             = stage1_sum;
+    merged_carry           = stage1_carry;
     merged_carry[LAST_ONE] = 1'b0;
     for (int column = LAST_ONE; column < WIDTH; column++) begin
       logic third;

@@ -2,6 +2,8 @@
 // divider.sv : radix-4 pivot reciprocal, trunc(2^30 / d)
 // ============================================================================
 
+// The quotient leaves as magnitude and sign. The multipliers apply the sign,
+// which keeps a 32-bit negation out of the last iteration.
 module divider (
   input  logic               clk,
   input  logic               rst_n,
@@ -9,7 +11,8 @@ module divider (
   input  logic signed [15:0] divisor,
   output logic               busy,
   output logic               done,
-  output logic signed [31:0] quotient
+  output logic        [31:0] quotient,
+  output logic               negative
 );
 
   localparam int WIDTH      = 20;
@@ -68,6 +71,11 @@ module divider (
   // Two non-restoring steps per cycle
   // ==========================================================================
 
+  // A negative remainder is kept and corrected by the next step instead of
+  // being restored, so each quotient bit is the sign of the new remainder and
+  // the quotient needs no final correction. The second step is formed for
+  // both signs of the first and chosen afterwards.
+
   logic [WIDTH-1:0] remainder_q;
   logic [29:0]      partial_q;
   logic [3:0]       count_q;
@@ -89,7 +97,7 @@ module divider (
     .carry_out ()
   );
 
-  // second step for both signs of the first, chosen afterwards
+  // second step
   logic [WIDTH-1:0] second_if_positive;
   logic [WIDTH-1:0] second_if_negative;
 
@@ -118,35 +126,12 @@ module divider (
   assign second_bit       = ~second_remainder[WIDTH-1];
 
   // ==========================================================================
-  // Sign and zero applied with the last two bits
+  // Zero divisor
   // ==========================================================================
-
-  // The upper 30 bits are known one cycle ahead, so their negation runs in
-  // parallel with the last step and only the borrow is chosen late.
-  logic [29:0] negated_upper;
-
-  prefix_adder #(.WIDTH(30)) u_negate_adder (
-    .a         (~partial_q),
-    .b         (30'd0),
-    .carry_in  (1'b1),
-    .sum       (negated_upper),
-    .carry_out ()
-  );
 
   logic [31:0] final_value;
 
-  always_comb begin
-    if (zero_q) begin
-      final_value = 32'h7FFF_FFFF;
-    end
-    else if (negative_q) begin
-      final_value[1:0]  = 2'(~{first_bit, second_bit} + 2'd1);
-      final_value[31:2] = ({first_bit, second_bit} == 2'b00) ? negated_upper : ~partial_q;
-    end
-    else begin
-      final_value = {partial_q, first_bit, second_bit};
-    end
-  end
+  assign final_value = zero_q ? 32'h7FFF_FFFF : {partial_q, first_bit, second_bit};
 
   // ==========================================================================
   // Iteration control
@@ -166,6 +151,7 @@ module divider (
   always_ff @(posedge clk) begin
     if (busy && count_q == 4'(ITERATIONS - 1)) begin
       quotient <= final_value;
+      negative <= negative_q;
     end
   end
 

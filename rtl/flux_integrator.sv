@@ -124,14 +124,76 @@ module flux_integrator
   // Trapezoidal update
   // ==========================================================================
 
+  // The old flux and voltage are summed once word 7, the last state word of
+  // the transformer, has landed. That is at least one cycle before its issue
+  // starts, whatever the stall. The sum follows the arrivals like the words.
+  logic                          base_load;
+  logic                          base_clk;
+  logic signed [FLUX_WIDTH+1:0]  flux_base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_load <= 1'b0;
+    end else begin
+      base_load <= flux_high_load;
+    end
+  end
+
+  clock_gate u_base_gate (
+    .clk     (clk),
+    .enable  (base_load),
+    .test_en (scan_en),
+    .gclk    (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    flux_base <= (FLUX_WIDTH + 2)'(flux_old) + (FLUX_WIDTH + 2)'(voltage_old);
+  end
+
+  // The new voltage is added at issue start into the low 32 bits only. The
+  // carry, the sign and the upper base bits finish the sum one cycle later,
+  // in the saturation stage, which is not held, so that the flux is final
+  // when breakpoint word 0, read in the issue cycle, lands.
+  localparam int UPPER_WIDTH = FLUX_WIDTH + 2 - VALUE_WIDTH;
+
+  logic                          sum_clk;
+  logic [VALUE_WIDTH:0]          lower_sum;
+  logic [UPPER_WIDTH-1:0]        upper_base;
+  logic                          voltage_sign;
+
+  clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (start && !hold),
+    .test_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    lower_sum    <= (VALUE_WIDTH + 1)'(flux_base[VALUE_WIDTH-1:0]) + (VALUE_WIDTH + 1)'(unsigned'(voltage));
+    upper_base   <= flux_base[FLUX_WIDTH+1:VALUE_WIDTH];
+    voltage_sign <= voltage[VALUE_WIDTH-1];
+  end
+
+  // saturation stage
+  logic                          saturate_load;
   logic                          flux_clk;
+  logic [UPPER_WIDTH-1:0]        upper_sum;
   logic signed [FLUX_WIDTH+1:0]  flux_sum;
 
-  assign flux_sum = (FLUX_WIDTH + 2)'(flux_old) + (FLUX_WIDTH + 2)'(voltage) + (FLUX_WIDTH + 2)'(voltage_old);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturate_load <= 1'b0;
+    end else begin
+      saturate_load <= start && !hold;
+    end
+  end
+
+  assign upper_sum = upper_base + {UPPER_WIDTH{voltage_sign}} + UPPER_WIDTH'(lower_sum[VALUE_WIDTH]);
+  assign flux_sum  = {upper_sum, lower_sum[VALUE_WIDTH-1:0]};
 
   clock_gate u_flux_gate (
     .clk     (clk),
-    .enable  (start && !hold),
+    .enable  (saturate_load),
     .test_en (scan_en),
     .gclk    (flux_clk)
   );
@@ -151,7 +213,7 @@ module flux_integrator
   // ==========================================================================
 
   // Table words arrive in order: breakpoints of limbs 0 to 2, then offsets
-  // of segments 0 to 4. The new flux is final before the first of them.
+  // of segments 0 to 4. The new flux is final when the first of them lands.
   logic [INDEX_WIDTH-1:0]        mag_index;
   logic [3:0]                    mag_word;
   logic signed [VALUE_WIDTH-1:0] level;
@@ -190,7 +252,6 @@ module flux_integrator
   logic [SEG_WIDTH-1:0]                   seg_old;
   logic                                   last_offset;
 
-  assign seg_old           = seg_table[mag_index];
   assign seg_host_rdata    = seg_table[seg_host_index];
   assign seg_rebuild_rdata = seg_table[seg_rebuild_index];
   assign last_offset       = mag_arrive && mag_word == MAG_OFFSET + 4'(SEGMENTS - 1);
@@ -205,6 +266,15 @@ module flux_integrator
     end
   end
 
+  // The old segment is taken as each table word passes. Offset words come
+  // after three breakpoint words of the same transformer, and its entry
+  // changes only with the last offset word, so the copy is always current.
+  always_ff @(posedge clk) begin
+    if (mag_arrive) begin
+      seg_old <= seg_table[mag_index];
+    end
+  end
+
   assign mark    = last_offset;
   assign changed = seg_new != seg_old;
 
@@ -212,66 +282,91 @@ module flux_integrator
   // Offset step
   // ==========================================================================
 
-  // d = o[new] - o[old] is gathered as the five offset words pass
+  // o[new] and o[old] are picked up as the five offset words pass, then
+  // subtracted and saturated in two further stages. These follow the
+  // word arrivals and are not held by the stall, like the words themselves.
+  // The result is final three cycles after the last offset word, at least
+  // one cycle before the output stage takes it.
   logic                          offset_arrive;
   logic [2:0]                    segment;
   logic signed [VALUE_WIDTH-1:0] offset;
-  logic                          add;
-  logic                          subtract;
-  logic signed [VALUE_WIDTH:0]   step_base;
-  logic signed [VALUE_WIDTH:0]   step_term;
-  logic [VALUE_WIDTH+1:0]        step_carry;
-  logic signed [VALUE_WIDTH:0]   step_next;
-  logic signed [VALUE_WIDTH:0]   step_sum;
+  logic                          new_load;
+  logic                          old_load;
+  logic                          new_clk;
+  logic                          old_clk;
+  logic signed [VALUE_WIDTH-1:0] offset_new;
+  logic signed [VALUE_WIDTH-1:0] offset_old;
 
   assign offset_arrive = mag_arrive && mag_word >= MAG_OFFSET && mag_word <= MAG_OFFSET + 4'(SEGMENTS - 1);
   assign segment       = 3'(mag_word - MAG_OFFSET);
   assign offset        = mag_rdata[32 * LIMB +: 32];
-  assign step_base     = (segment == 3'd0) ? '0 : step_sum;
-  assign add           = seg_new == segment && seg_old != segment;
-  assign subtract      = seg_new != segment && seg_old == segment;
+  assign new_load      = offset_arrive && segment == seg_new;
+  assign old_load      = offset_arrive && segment == seg_old;
 
-  // A subtraction adds the inverted offset with a carry in, in one adder
-  always_comb begin
-    step_term = '0;
-    if (add) begin
-      step_term = 33'(offset);
-    end else if (subtract) begin
-      step_term = ~33'(offset);
+  clock_gate u_new_gate (
+    .clk     (clk),
+    .enable  (new_load),
+    .test_en (scan_en),
+    .gclk    (new_clk)
+  );
+
+  clock_gate u_old_gate (
+    .clk     (clk),
+    .enable  (old_load),
+    .test_en (scan_en),
+    .gclk    (old_clk)
+  );
+
+  always_ff @(posedge new_clk) begin
+    offset_new <= offset;
+  end
+
+  always_ff @(posedge old_clk) begin
+    offset_old <= offset;
+  end
+
+  // difference and saturation stages
+  logic                          difference_load;
+  logic                          result_load;
+  logic                          difference_clk;
+  logic                          result_clk;
+  logic signed [VALUE_WIDTH:0]   difference;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_load <= 1'b0;
+      result_load     <= 1'b0;
+    end else begin
+      difference_load <= last_offset;
+      result_load     <= difference_load;
     end
   end
 
-  assign step_carry = {step_base, 1'b1} + {step_term, subtract};
-  assign step_next  = step_carry[VALUE_WIDTH+1:1];
-
-  logic step_clk;
-  logic result_clk;
-
-  clock_gate u_step_gate (
+  clock_gate u_difference_gate (
     .clk     (clk),
-    .enable  (offset_arrive),
+    .enable  (difference_load),
     .test_en (scan_en),
-    .gclk    (step_clk)
+    .gclk    (difference_clk)
   );
 
   clock_gate u_result_gate (
     .clk     (clk),
-    .enable  (last_offset),
+    .enable  (result_load),
     .test_en (scan_en),
     .gclk    (result_clk)
   );
 
-  always_ff @(posedge step_clk) begin
-    step_sum <= step_next;
+  always_ff @(posedge difference_clk) begin
+    difference <= (VALUE_WIDTH + 1)'(offset_new) - (VALUE_WIDTH + 1)'(offset_old);
   end
 
   always_ff @(posedge result_clk) begin
-    if (!step_next[VALUE_WIDTH] && step_next[VALUE_WIDTH-1]) begin
+    if (!difference[VALUE_WIDTH] && difference[VALUE_WIDTH-1]) begin
       offset_step <= STEP_HIGH[VALUE_WIDTH-1:0];
-    end else if (step_next[VALUE_WIDTH] && !step_next[VALUE_WIDTH-1]) begin
+    end else if (difference[VALUE_WIDTH] && !difference[VALUE_WIDTH-1]) begin
       offset_step <= STEP_LOW[VALUE_WIDTH-1:0];
     end else begin
-      offset_step <= step_next[VALUE_WIDTH-1:0];
+      offset_step <= difference[VALUE_WIDTH-1:0];
     end
   end
 

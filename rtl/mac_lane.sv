@@ -17,9 +17,9 @@ module mac_lane
   input  logic [COEF_STAGE:0][WIDE_WIDTH-1:0]    coef_window,
   input  logic [2:0][BEAT_WIDTH-1:0]             beats,
 
-  // accumulate
-  input  logic                                   acc_valid,
-  input  logic [PHASE_WIDTH-1:0]                 acc_phase,
+  // rounded term stage
+  input  logic                                   term_valid,
+  input  logic [PHASE_WIDTH-1:0]                 term_phase,
 
   output logic [TERMINALS-1:0][SUM_WIDTH-1:0]    partial
 );
@@ -125,7 +125,7 @@ module mac_lane
   logic                        carry;
 
   // The rounding increment enters the accumulator adder as its carry, so
-  // no separate incrementer sits in this stage. Rounding is half away from
+  // no separate incrementer is needed. Rounding is half away from
   // zero, so a negative product rounds up only above the half.
   assign truncated = product[PRODUCT_SHIFT +: SUM_WIDTH];
   assign round_up  = product[PRODUCT_SHIFT-1] & (~product[PRODUCT_WIDTH-1] | (|product[PRODUCT_SHIFT-2:0]));
@@ -148,12 +148,26 @@ module mac_lane
     end
   end
 
+  // Rounded term register
+  logic signed [SUM_WIDTH-1:0] addend;
+  logic                        addend_carry;
+
+  always_ff @(posedge run_clk) begin
+    addend       <= term;
+    addend_carry <= carry;
+  end
+
   // ==========================================================================
   // Row accumulators
   // ==========================================================================
 
   // One adder serves every row of the lane, since a lane adds one product
   // per cycle. The first product of a row in the slot replaces the old sum.
+  // The row is decoded from the tag of the term stage and registered with
+  // the term, so that no decode precedes the adder.
+  logic [TERMINALS-1:0]        row_hit_next;
+  logic                        first_next;
+  logic [2:0]                  row_next;
   logic [TERMINALS-1:0]        row_hit;
   logic                        first;
   logic [2:0]                  row;
@@ -162,20 +176,26 @@ module mac_lane
   logic signed [SUM_WIDTH-1:0] sum_next;
 
   always_comb begin
-    row_hit = '0;
-    first   = 1'b0;
-    row     = '0;
+    row_hit_next = '0;
+    first_next   = 1'b0;
+    row_next     = '0;
     for (int phase = 0; phase < SLOT; phase++) begin
-      if (acc_valid && int'(acc_phase) == phase && product_valid(LANE, phase)) begin
-        row_hit[product_row(LANE, phase)] = 1'b1;
-        first                             = product_first(LANE, phase);
-        row                               = 3'(product_row(LANE, phase));
+      if (term_valid && int'(term_phase) == phase && product_valid(LANE, phase)) begin
+        row_hit_next[product_row(LANE, phase)] = 1'b1;
+        first_next                             = product_first(LANE, phase);
+        row_next                               = 3'(product_row(LANE, phase));
       end
     end
   end
 
+  always_ff @(posedge run_clk) begin
+    row_hit <= row_hit_next;
+    first   <= first_next;
+    row     <= row_next;
+  end
+
   assign base     = first ? '0 : partial[row];
-  assign sum_carry = {base, 1'b1} + {term, carry};
+  assign sum_carry = {base, 1'b1} + {addend, addend_carry};
   assign sum_next  = sum_carry[SUM_WIDTH:1];
 
   for (genvar target = 0; target < TERMINALS; target++) begin : g_row

@@ -55,8 +55,12 @@ module output_stage
   logic                                        run_clk;
   logic                                        sum_go;
   logic [INDEX_WIDTH-1:0]                      sum_index;
-  logic [TERMINALS-1:0][VALUE_WIDTH-1:0]       history;
-  logic [TERMINALS-1:0][VALUE_WIDTH-1:0]       history_next;
+  logic [TERMINALS-1:0][SUM_WIDTH-1:0]         history;
+  logic [TERMINALS-1:0][SUM_WIDTH-1:0]         history_next;
+  logic [TERMINALS-1:0][VALUE_WIDTH-1:0]       current;
+  logic                                        last_acc;
+
+  assign last_acc = acc_valid && acc_phase == PHASE_WIDTH'(SLOT - 1);
 
   clock_gate u_run_gate (
     .clk     (clk),
@@ -69,7 +73,7 @@ module output_stage
     if (!rst_n) begin
       sum_go <= 1'b0;
     end else begin
-      sum_go <= acc_valid && acc_phase == PHASE_WIDTH'(SLOT - 1);
+      sum_go <= last_acc;
     end
   end
 
@@ -77,14 +81,31 @@ module output_stage
     sum_index <= acc_index;
   end
 
+  // The offset step joins the old current in the cycle of the last
+  // accumulation, ahead of the lane sums
+  logic base_clk;
+
+  clock_gate u_base_gate (
+    .clk     (clk),
+    .enable  (last_acc && !hold),
+    .test_en (scan_en),
+    .gclk    (base_clk)
+  );
+
   for (genvar row = 0; row < TERMINALS; row++) begin : g_sum
-    logic signed [SUM_WIDTH-1:0] step;
+    logic signed [SUM_WIDTH-1:0] base;
     logic signed [SUM_WIDTH-1:0] total;
 
     if (row < LIMBS) begin : g_step
-      assign step = SUM_WIDTH'(signed'(offset_step[row]));
+      logic signed [SUM_WIDTH-1:0] with_step;
+
+      always_ff @(posedge base_clk) begin
+        with_step <= history[row] + SUM_WIDTH'(signed'(offset_step[row]));
+      end
+
+      assign base = with_step;
     end else begin : g_no_step
-      assign step = '0;
+      assign base = history[row];
     end
 
     // One sum of all terms, so that synthesis builds a single carry-save
@@ -96,7 +117,7 @@ module output_stage
     end
 
     always_comb begin
-      total = SUM_WIDTH'(signed'(history[row])) + step;
+      total = base;
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_has_row(lane, row)) begin
           total = total + lane_sum[lane];
@@ -104,25 +125,30 @@ module output_stage
       end
     end
 
-    // Saturation looks at the bits above the result, not at a comparator
+    assign history_next[row] = total;
+
+    // The sum is kept at full width and saturated on its way out, so that
+    // the adder stage carries no range check. Saturation looks at the bits
+    // above the result, not at a comparator.
     always_comb begin
-      if (!total[SUM_WIDTH-1] && |total[SUM_WIDTH-2:VALUE_WIDTH-1]) begin
-        history_next[row] = HIGH[VALUE_WIDTH-1:0];
-      end else if (total[SUM_WIDTH-1] && !(&total[SUM_WIDTH-2:VALUE_WIDTH-1])) begin
-        history_next[row] = LOW[VALUE_WIDTH-1:0];
+      if (!history[row][SUM_WIDTH-1] && |history[row][SUM_WIDTH-2:VALUE_WIDTH-1]) begin
+        current[row] = HIGH[VALUE_WIDTH-1:0];
+      end else if (history[row][SUM_WIDTH-1] && !(&history[row][SUM_WIDTH-2:VALUE_WIDTH-1])) begin
+        current[row] = LOW[VALUE_WIDTH-1:0];
       end else begin
-        history_next[row] = total[VALUE_WIDTH-1:0];
+        current[row] = history[row][VALUE_WIDTH-1:0];
       end
     end
   end
 
   // Old currents arrive from the state memory, new ones replace them. The
-  // two never meet: the next transformer's words are read only after this
-  // transformer's beats have left.
+  // two never meet: the next transformer's words are read no earlier than
+  // the cycle in which this transformer's beats leave, and land two cycles
+  // after their read.
   for (genvar beat = 0; beat < 3; beat++) begin : g_history
-    logic                  history_clk;
-    logic                  arrive;
-    logic [BEAT_WIDTH-1:0] pair;
+    logic                    history_clk;
+    logic                    arrive;
+    logic [2*SUM_WIDTH-1:0]  pair;
 
     assign arrive = state_arrive && state_word == STATE_HISTORY + 4'(beat);
 
@@ -135,14 +161,14 @@ module output_stage
 
     always_ff @(posedge history_clk) begin
       if (arrive) begin
-        pair <= state_rdata;
+        pair <= {SUM_WIDTH'(signed'(state_rdata[63:32])), SUM_WIDTH'(signed'(state_rdata[31:0]))};
       end else begin
         pair <= {history_next[2 * beat + 1], history_next[2 * beat]};
       end
     end
 
-    assign history[2 * beat]     = pair[31:0];
-    assign history[2 * beat + 1] = pair[63:32];
+    assign history[2 * beat]     = pair[SUM_WIDTH-1:0];
+    assign history[2 * beat + 1] = pair[2*SUM_WIDTH-1:SUM_WIDTH];
   end
 
   // ==========================================================================
@@ -178,9 +204,9 @@ module output_stage
 
   always_comb begin
     case (push_beat)
-      2'd0:    push_data = {history[1], history[0]};
-      2'd1:    push_data = {history[3], history[2]};
-      default: push_data = {history[5], history[4]};
+      2'd0:    push_data = {current[1], current[0]};
+      2'd1:    push_data = {current[3], current[2]};
+      default: push_data = {current[5], current[4]};
     endcase
   end
   assign drained   = push && push_beat == 2'd2;

@@ -13,6 +13,8 @@ module prefix_adder #(
   output logic             carry_out
 );
 
+  // Brent-Kung tree as in "Hardware Implementation of 32-Bit High-Speed
+  // Direct Digital Frequency Synthesizer", section 3.1
   localparam int LEVELS = (WIDTH > 1) ? $clog2(WIDTH) : 1;
 
   logic [WIDTH-1:0] bit_propagate;

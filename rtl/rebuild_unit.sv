@@ -32,11 +32,23 @@ module rebuild_unit (
 );
 
   localparam int ORDER  = 9;
-  localparam int LANES  = 4;
-  localparam int SLOTS  = 16;
+  localparam int LANES  = 3;
+  localparam int SLOTS  = 22;
   localparam int PIVOTS = 3;
   localparam int BEATS  = 9;
   localparam int WORDS  = 5;
+
+  // lane operations
+  localparam int OP_NONE   = 0;
+  localparam int OP_UPDATE = 1;
+  localparam int OP_LOW    = 2;
+  localparam int OP_HIGH   = 3;
+
+  // issue to the first step that reads the written entry
+  localparam int WRITE_LATENCY = 5;
+
+  // steps 0 to 6 hold the scale passes
+  localparam int SCALE_STEPS = 7;
 
   // ==========================================================================
   // Static tables
@@ -52,7 +64,7 @@ module rebuild_unit (
 
   // Rows and columns 7 and 8 outside the 6x6 block, listed as rings. Ring 8
   // goes round-robin over the lanes and ring 7 starts one lane on, which
-  // gives every lane 16 entries and keeps pivot 7 at 13 steps.
+  // gives the lanes 22, 21 and 21 entries.
   //   ring 8 : (8,0) .. (8,5), (8,8), (0,8) .. (5,8)
   //   ring 7 : (7,0) .. (7,5), (7,7), (7,8), (0,7) .. (5,7), (8,7)
   function automatic int ring_row(int ring, int item);
@@ -70,13 +82,13 @@ module rebuild_unit (
   endfunction
 
   function automatic int ring_lane(int ring, int item);
-    return (ring == 8) ? item % 4 : (item + 1) % 4;
+    return (ring == 8) ? item % LANES : (item + 1) % LANES;
   endfunction
 
   // Updated entries in issue priority. The diagonals that the next division
   // waits for come first. The 6x6 block follows in column-major order, so
-  // that the last pivot produces one link beat per step, lane l taking entry
-  // 4s+l in step s.
+  // that the last pivot completes the link beats in order, lane l taking
+  // entry 3s+l in step s.
   //   position 0      : M[7][7]
   //   position 1      : M[8][8]
   //   positions 2-37  : 6x6 block, n = position - 2
@@ -115,7 +127,7 @@ module rebuild_unit (
   function automatic int candidate_lane(int position);
     int ring;
     ring = candidate_ring(position);
-    if (ring == 0) return candidate_item(position) % 4;
+    if (ring == 0) return candidate_item(position) % LANES;
     return ring_lane(ring, candidate_item(position));
   endfunction
 
@@ -144,18 +156,6 @@ module rebuild_unit (
     return (line < 6) || (line > 6 + pivot);
   endfunction
 
-  function automatic int scheduled_slot(int lane, int pivot, int step);
-    int count;
-    count = 0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (remaining(owned_row(lane, slot), pivot) && remaining(owned_column(lane, slot), pivot)) begin
-        if (count == step) return slot;
-        count++;
-      end
-    end
-    return -1;
-  endfunction
-
   function automatic int owner_lane(int row, int column);
     for (int position = 0; position < 64; position++) begin
       if (candidate_row(position) == row && candidate_column(position) == column) return candidate_lane(position);
@@ -164,41 +164,229 @@ module rebuild_unit (
   endfunction
 
   function automatic int owner_slot(int row, int column);
+    int lane;
+    int slot;
+    lane = owner_lane(row, column);
+    slot = 0;
+    for (int position = 0; position < 64; position++) begin
+      if (candidate_row(position) == row && candidate_column(position) == column) return slot;
+      if (candidate_lane(position) == lane) slot++;
+    end
+    return -1;
+  endfunction
+
+  // Row 6 is never updated, so its entries take the u of pivot 6 from the
+  // lanes listed here. Rows 7 and 8 take theirs from the lane that updates
+  // the entry, so every entry has one writer.
+  function automatic int scale_lane(int pivot, int column);
+    if (pivot > 0) return owner_lane(6 + pivot, column);
+    case (column)
+      1, 4, 8: return 0;
+      2, 5, 7: return 1;
+      default: return 2;
+    endcase
+  endfunction
+
+  // columns a lane scales for a pivot, 7 and 8 first
+  function automatic int scale_column(int lane, int pivot, int item);
+    int count;
+    count = 0;
+    for (int key = 0; key < ORDER; key++) begin
+      int column;
+      column = (key < 2) ? key + 7 : key - 2;
+      if (remaining(column, pivot) && scale_lane(pivot, column) == lane) begin
+        if (count == item) return column;
+        count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int scale_item(int pivot, int column);
+    for (int item = 0; item < 3; item++) begin
+      if (scale_column(scale_lane(pivot, column), pivot, item) == column) return item;
+    end
+    return -1;
+  endfunction
+
+  // A high half pass goes exactly two steps after its low half, when the
+  // low half is in the result register: low 0, low 1, high 0, high 1, low 2,
+  // gap, high 2.
+  function automatic int low_step(int item);
+    return (item < 2) ? item : 4;
+  endfunction
+
+  function automatic int high_step(int pivot, int column);
+    return low_step(scale_item(pivot, column)) + 2;
+  endfunction
+
+  // every entry written by a lane, with its slot in that lane
+  function automatic int entry_owner(int row, int column);
+    if (row == 6 && column != 6) return scale_lane(0, column);
+    return owner_lane(row, column);
+  endfunction
+
+  function automatic int entry_slot(int row, int column);
+    if (row == 6 && column != 6) return SLOTS + scale_item(0, column);
+    return owner_slot(row, column);
+  endfunction
+
+  function automatic bit live_position(int position, int pivot);
+    return remaining(candidate_row(position), pivot) && remaining(candidate_column(position), pivot);
+  endfunction
+
+  function automatic int update_count(int lane, int pivot);
+    int count;
+    count = 0;
+    for (int position = 0; position < 64; position++) begin
+      if (candidate_lane(position) == lane && live_position(position, pivot)) count++;
+    end
+    return count;
+  endfunction
+
+  // Updates run in lockstep from one step for all lanes, the first at which
+  // every update finds its u written.
+  function automatic int update_start(int pivot);
+    int first;
+    first = SCALE_STEPS;
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (owned_row(lane, slot) == row && owned_column(lane, slot) == column) return slot;
+      int order;
+      order = 0;
+      for (int position = 0; position < 64; position++) begin
+        if (candidate_lane(position) == lane && live_position(position, pivot)) begin
+          int ready;
+          ready = high_step(pivot, candidate_column(position)) + WRITE_LATENCY;
+          if (ready - order > first) first = ready - order;
+          order++;
+        end
       end
     end
-    return -1;
+    return first;
   endfunction
 
-  // scale products: lane l forms u[SCALE_COLUMN] in scale step 0 and 1
-  function automatic int scale_column(int step, int lane);
-    if (step == 0) return (lane < 2) ? 7 + lane : lane - 2;
-    return lane + 2;
-  endfunction
+  localparam int FIRST_0 = update_start(0);
+  localparam int FIRST_1 = update_start(1);
+  localparam int FIRST_2 = update_start(2);
 
-  function automatic int scale_lane(int column);
-    for (int step = 0; step < 2; step++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (scale_column(step, lane) == column) return lane;
-      end
-    end
-    return -1;
+  function automatic int first_update(int pivot);
+    if (pivot == 0) return FIRST_0;
+    if (pivot == 1) return FIRST_1;
+    return FIRST_2;
   endfunction
 
   function automatic int last_step(int pivot);
     int steps;
     steps = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int step = 0; step < SLOTS; step++) begin
-        if (scheduled_slot(lane, pivot, step) >= 0 && step + 1 > steps) steps = step + 1;
-      end
+      if (update_count(lane, pivot) > steps) steps = update_count(lane, pivot);
     end
-    return steps - 1;
+    return first_update(pivot) + steps - 1;
   endfunction
 
-  localparam logic [4*PIVOTS-1:0] LAST_STEP = {4'(last_step(2)), 4'(last_step(1)), 4'(last_step(0))};
+  localparam logic [5*PIVOTS-1:0] FIRST_STEP = {5'(FIRST_2), 5'(FIRST_1), 5'(FIRST_0)};
+
+  localparam logic [5*PIVOTS-1:0] LAST_STEP = {5'(last_step(2)), 5'(last_step(1)), 5'(last_step(0))};
+
+  // scale pass of a lane in a scale step, the column it scales and the
+  // slot it writes
+  function automatic int scale_step_item(int step);
+    case (step)
+      0, 2:    return 0;
+      1, 3:    return 1;
+      4, 6:    return 2;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic int scale_step_column(int lane, int pivot, int step);
+    if (scale_step_item(step) < 0) return -1;
+    return scale_column(lane, pivot, scale_step_item(step));
+  endfunction
+
+  function automatic int scale_kind(int lane, int pivot, int step);
+    if (scale_step_column(lane, pivot, step) < 0) return OP_NONE;
+    return (step == low_step(scale_step_item(step))) ? OP_LOW : OP_HIGH;
+  endfunction
+
+  function automatic int scale_slot(int lane, int pivot, int step);
+    int column;
+    column = scale_step_column(lane, pivot, step);
+    return (column < 0) ? 0 : entry_slot(6 + pivot, column);
+  endfunction
+
+  // packed per-lane tables, indexed by pivot and step or order
+  function automatic logic [PIVOTS*8*2-1:0] scale_kind_table(int lane);
+    logic [PIVOTS*8*2-1:0] table_value;
+    for (int pivot = 0; pivot < PIVOTS; pivot++) begin
+      for (int step = 0; step < 8; step++) table_value[(8 * pivot + step) * 2 +: 2] = 2'(scale_kind(lane, pivot, step));
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [PIVOTS*8*5-1:0] scale_slot_table(int lane);
+    logic [PIVOTS*8*5-1:0] table_value;
+    for (int pivot = 0; pivot < PIVOTS; pivot++) begin
+      for (int step = 0; step < 8; step++) table_value[(8 * pivot + step) * 5 +: 5] = 5'(scale_slot(lane, pivot, step));
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [PIVOTS*8*4-1:0] scale_column_table(int lane);
+    logic [PIVOTS*8*4-1:0] table_value;
+    for (int pivot = 0; pivot < PIVOTS; pivot++) begin
+      for (int step = 0; step < 8; step++) begin
+        int column;
+        column = scale_step_column(lane, pivot, step);
+        table_value[(8 * pivot + step) * 4 +: 4] = 4'((column < 0) ? 0 : column);
+      end
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [PIVOTS*SLOTS-1:0] update_live_table(int lane);
+    logic [PIVOTS*SLOTS-1:0] table_value;
+    table_value = '0;
+    for (int pivot = 0; pivot < PIVOTS; pivot++) begin
+      for (int order = 0; order < update_count(lane, pivot); order++) table_value[SLOTS * pivot + order] = 1'b1;
+    end
+    return table_value;
+  endfunction
+
+  // slots of the live entries in issue order
+  function automatic logic [PIVOTS*SLOTS*5-1:0] update_slot_table(int lane);
+    logic [PIVOTS*SLOTS*5-1:0] table_value;
+    table_value = '0;
+    for (int pivot = 0; pivot < PIVOTS; pivot++) begin
+      int order;
+      int slot;
+      order = 0;
+      slot  = 0;
+      for (int position = 0; position < 64; position++) begin
+        if (candidate_lane(position) == lane) begin
+          if (live_position(position, pivot)) begin
+            table_value[(SLOTS * pivot + order) * 5 +: 5] = 5'(slot);
+            order++;
+          end
+          slot++;
+        end
+      end
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [SLOTS*8-1:0] slot_entry_table(int lane);
+    logic [SLOTS*8-1:0] table_value;
+    int slot;
+    table_value = '0;
+    slot        = 0;
+    for (int position = 0; position < 64; position++) begin
+      if (candidate_lane(position) == lane) begin
+        table_value[slot * 8 +: 8] = {4'(candidate_column(position)), 4'(candidate_row(position))};
+        slot++;
+      end
+    end
+    return table_value;
+  endfunction
 
   // ==========================================================================
   // Control
@@ -208,8 +396,7 @@ module rebuild_unit (
     IDLE,
     LOAD,
     WAIT,
-    SCALE,
-    UPDATE,
+    RUN,
     FINISH
   } state_t;
 
@@ -218,31 +405,41 @@ module rebuild_unit (
   logic       bank_q;
   logic [8:0] seg_q;
   logic [2:0] read_count_q;
-  logic [3:0] step_q;
+  logic [4:0] step_q;
   logic [1:0] pivot_q;
   logic       quotient_ready_q;
+  logic       loading_q;
   logic       divide_start_q;
   logic [1:0] divide_pivot_q;
-  logic [3:0] beats_ready_q;
+  logic [3:0] beats_ready;
   logic [3:0] beat_count_q;
   logic [2:0] words_written_q;
 
-  logic               accept;
-  logic               divider_done;
-  logic signed [31:0] quotient;
-  logic               all_sent;
-  logic               all_written;
+  logic        accept;
+  logic        divider_done;
+  logic [31:0] quotient;
+  logic        quotient_negative;
+  logic        all_sent;
+  logic        all_written;
+  logic        lanes_idle;
 
   // per-lane writeback, filled in below
-  logic                    writeback_valid  [LANES];
-  logic                    writeback_scale  [LANES];
-  logic [3:0]              writeback_index  [LANES];
-  logic [1:0]              writeback_pivot  [LANES];
-  logic [15:0]             lane_result      [LANES];
+  logic        writeback_valid  [LANES];
+  logic        writeback_update [LANES];
+  logic [4:0]  writeback_slot   [LANES];
+  logic [15:0] lane_result      [LANES];
+  logic        lane_busy        [LANES];
 
   assign accept      = close_n && (state_q == IDLE) && start;
   assign all_sent    = (beat_count_q == 4'(BEATS)) && (!sm_valid || sm_ready);
   assign all_written = (words_written_q == 3'(WORDS));
+
+  always_comb begin
+    lanes_idle = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_busy[lane]) lanes_idle = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,6 +451,7 @@ module rebuild_unit (
       step_q           <= '0;
       pivot_q          <= '0;
       quotient_ready_q <= 1'b0;
+      loading_q        <= 1'b0;
       busy             <= 1'b0;
       done             <= 1'b0;
     end
@@ -273,6 +471,7 @@ module rebuild_unit (
             read_count_q     <= 3'd1;
             pivot_q          <= '0;
             quotient_ready_q <= 1'b0;
+            loading_q        <= 1'b1;
             busy             <= 1'b1;
           end
         end
@@ -284,26 +483,19 @@ module rebuild_unit (
           end
         end
 
+        // a pivot starts once the lanes have written the previous one
         WAIT: begin
-          if (quotient_ready_q || divider_done) begin
-            state_q          <= SCALE;
+          if ((quotient_ready_q || divider_done) && lanes_idle) begin
+            state_q          <= RUN;
             step_q           <= '0;
             quotient_ready_q <= 1'b0;
+            loading_q        <= 1'b0;
           end
         end
 
-        // two issue steps, then three cycles until u is written
-        SCALE: begin
-          step_q <= step_q + 4'd1;
-          if (step_q == 4'd4) begin
-            state_q <= UPDATE;
-            step_q  <= '0;
-          end
-        end
-
-        UPDATE: begin
-          step_q <= step_q + 4'd1;
-          if (step_q == LAST_STEP[4 * pivot_q +: 4]) begin
+        RUN: begin
+          step_q <= step_q + 5'd1;
+          if (step_q == LAST_STEP[5 * pivot_q +: 5]) begin
             step_q <= '0;
             if (pivot_q == 2'(PIVOTS - 1)) begin
               state_q <= FINISH;
@@ -469,13 +661,24 @@ module rebuild_unit (
     return value[15:0];
   endfunction
 
+  // The leakage words all arrive before the first pivot runs, so one data
+  // mux per field and lane serves every entry with that pair, switched by a
+  // register to keep its wide fanout off the read valid.
+  logic [15:0] entry_data [8][LANES];
+
+  for (genvar field = 0; field < 8; field++) begin : g_field
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_source
+      assign entry_data[field][lane] = loading_q ? coef_rdata[16 * field +: 16] : lane_result[lane];
+    end
+  end
+
   for (genvar row = 0; row < ORDER; row++) begin : g_row
     for (genvar column = 0; column < ORDER; column++) begin : g_column
       localparam int ENTRY  = leakage_entry(row, column);
       localparam int WORD   = 5 + ENTRY / 8;
       localparam int FIELD  = ENTRY % 8;
-      localparam int OWNER  = owner_lane(row, column);
-      localparam int SLOT   = owner_slot(row, column);
+      localparam int OWNER  = entry_owner(row, column);
+      localparam int SLOT   = entry_slot(row, column);
       localparam bit CORE   = (row == column) && (row >= 6);
 
       logic        load;
@@ -503,10 +706,13 @@ module rebuild_unit (
         assign load       = coef_arrival && (coef_arrival_word == 4'(WORD));
       end
 
-      if (OWNER >= 0) begin : g_owned
-        assign write      = writeback_valid[OWNER] && !writeback_scale[OWNER]
-                         && (writeback_index[OWNER] == 4'(SLOT));
+      if (OWNER >= 0 && CORE) begin : g_owned_core
+        assign write      = writeback_valid[OWNER] && (writeback_slot[OWNER] == 5'(SLOT));
         assign next_value = load ? load_value : lane_result[OWNER];
+      end
+      else if (OWNER >= 0) begin : g_owned
+        assign write      = writeback_valid[OWNER] && (writeback_slot[OWNER] == 5'(SLOT));
+        assign next_value = entry_data[FIELD][OWNER];
       end
       else begin : g_fixed
         assign write      = 1'b0;
@@ -530,7 +736,8 @@ module rebuild_unit (
     end
   end
 
-  // pivot row and column for the multiplier operands
+  // pivot row and column for the multiplier operands, the row holding u
+  // once it is scaled
   logic [15:0] pivot_row_value    [ORDER];
   logic [15:0] pivot_column_value [ORDER];
 
@@ -566,6 +773,12 @@ module rebuild_unit (
     .gclk    (datapath_clock)
   );
 
+  // A pivot only runs once the lanes have drained the previous one, so a
+  // write seen while waiting belongs to the pivot before.
+  logic [1:0] writeback_pivot;
+
+  assign writeback_pivot = (state_q == WAIT) ? pivot_q - 2'd1 : pivot_q;
+
   // Each division starts once its diagonal holds the final value: after the
   // load for pivot 6, after the update by the previous pivot for 7 and 8.
   localparam int LANE_77 = owner_lane(7, 7);
@@ -582,13 +795,11 @@ module rebuild_unit (
     if (coef_arrival && coef_arrival_word == read_word(3'd0)) begin
       diagonal_ready = 1'b1;
     end
-    if (writeback_valid[LANE_77] && !writeback_scale[LANE_77] && writeback_pivot[LANE_77] == 2'd0
-        && writeback_index[LANE_77] == 4'(SLOT_77)) begin
+    if (writeback_update[LANE_77] && writeback_pivot == 2'd0 && writeback_slot[LANE_77] == 5'(SLOT_77)) begin
       diagonal_ready = 1'b1;
       diagonal_pivot = 2'd1;
     end
-    if (writeback_valid[LANE_88] && !writeback_scale[LANE_88] && writeback_pivot[LANE_88] == 2'd1
-        && writeback_index[LANE_88] == 4'(SLOT_88)) begin
+    if (writeback_update[LANE_88] && writeback_pivot == 2'd1 && writeback_slot[LANE_88] == 5'(SLOT_88)) begin
       diagonal_ready = 1'b1;
       diagonal_pivot = 2'd2;
     end
@@ -624,15 +835,12 @@ module rebuild_unit (
     .divisor  (divisor),
     .busy     (),
     .done     (divider_done),
-    .quotient (quotient)
+    .quotient (quotient),
+    .negative (quotient_negative)
   );
-
   // ==========================================================================
   // Multiplier lanes
   // ==========================================================================
-
-  // scaled pivot row u
-  logic [15:0] scaled [ORDER];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
@@ -640,204 +848,199 @@ module rebuild_unit (
     // operand selection and registers
     // ------------------------------------------------------------------------
 
-    logic [4:0] slot_table   [PIVOTS][SLOTS];
-    logic [3:0] row_table    [PIVOTS][SLOTS];
-    logic [3:0] column_table [PIVOTS][SLOTS];
+    // scale passes in the first steps, updates in order from the first update step
+    localparam logic [PIVOTS*8*2-1:0]     SCALE_KIND   = scale_kind_table(lane);
+    localparam logic [PIVOTS*8*5-1:0]     SCALE_SLOT   = scale_slot_table(lane);
+    localparam logic [PIVOTS*8*4-1:0]     SCALE_COLUMN = scale_column_table(lane);
+    localparam logic [PIVOTS*SLOTS-1:0]   UPDATE_LIVE  = update_live_table(lane);
+    localparam logic [PIVOTS*SLOTS*5-1:0] UPDATE_SLOT  = update_slot_table(lane);
+    localparam logic [SLOTS*8-1:0]        SLOT_ENTRY   = slot_entry_table(lane);
 
-    for (genvar pivot = 0; pivot < PIVOTS; pivot++) begin : g_pivot
-      for (genvar step = 0; step < SLOTS; step++) begin : g_step
-        localparam int SLOT   = scheduled_slot(lane, pivot, step);
-        localparam int ROW    = (SLOT < 0) ? 0 : owned_row(lane, SLOT);
-        localparam int COLUMN = (SLOT < 0) ? 0 : owned_column(lane, SLOT);
+    logic [1:0]  issue_kind;
+    logic [4:0]  issue_slot;
+    logic [3:0]  issue_row;
+    logic [3:0]  issue_column;
+    logic        issue_scale;
+    logic        scale_step;
+    logic [4:0]  scale_index;
+    logic [4:0]  first_step;
+    logic [4:0]  update_order;
+    logic [6:0]  update_index;
+    logic [4:0]  update_slot;
+    logic        update_live;
+    logic [15:0] row_pick;
+    logic [15:0] column_pick;
 
-        assign slot_table[pivot][step]   = (SLOT < 0) ? 5'h10 : 5'(SLOT);
-        assign row_table[pivot][step]    = 4'(ROW);
-        assign column_table[pivot][step] = 4'(COLUMN);
-      end
-    end
+    assign scale_step   = (step_q < 5'(SCALE_STEPS));
+    assign scale_index  = {pivot_q, step_q[2:0]};
+    assign first_step   = FIRST_STEP[5 * pivot_q +: 5];
+    assign update_order = step_q - first_step;
+    assign update_index = 7'(SLOTS) * 7'(pivot_q) + 7'(update_order);
+    assign update_slot  = UPDATE_SLOT[5 * update_index +: 5];
+    assign update_live  = (step_q >= first_step) && (update_order < 5'(SLOTS)) && UPDATE_LIVE[update_index];
 
-    localparam int SCALE_FIRST  = scale_column(0, lane);
-    localparam int SCALE_SECOND = scale_column(1, lane);
+    assign issue_kind   = (state_q != RUN) ? 2'(OP_NONE)
+                        : scale_step       ? SCALE_KIND[2 * scale_index +: 2]
+                        : update_live      ? 2'(OP_UPDATE)
+                        :                    2'(OP_NONE);
+    assign issue_slot   = scale_step ? SCALE_SLOT[5 * scale_index +: 5] : update_slot;
+    assign issue_row    = SLOT_ENTRY[8 * update_slot +: 4];
+    assign issue_column = scale_step ? SCALE_COLUMN[4 * scale_index +: 4] : SLOT_ENTRY[8 * update_slot + 4 +: 4];
+    assign issue_scale  = issue_kind[1];
 
-    logic               issue_scale;
-    logic               issue_update;
-    logic [3:0]         issue_index;
-    logic [3:0]         issue_scale_column;
-    logic [4:0]         issue_slot;
-    logic [3:0]         issue_row;
-    logic [3:0]         issue_column;
-    logic [15:0]        operand_a_next;
-    logic [31:0]        operand_b_next;
+    // The pivot row entry is the multiplicand of a scale pass and, once
+    // replaced by u, the multiplier of an update.
+    assign row_pick    = pivot_row_value[issue_column];
+    assign column_pick = pivot_column_value[issue_row];
+
     logic signed [15:0] operand_a;
-    logic signed [31:0] operand_b;
-
-    always_comb begin
-      issue_scale_column = (step_q[0] == 1'b0) ? 4'(SCALE_FIRST) : 4'(SCALE_SECOND);
-      issue_scale        = (state_q == SCALE) && (step_q < 4'd2)
-                        && ((issue_scale_column < 4'd6) || (issue_scale_column > 4'd6 + 4'(pivot_q)));
-      issue_slot         = slot_table[pivot_q][step_q];
-      issue_row          = row_table[pivot_q][step_q];
-      issue_column       = column_table[pivot_q][step_q];
-      issue_update       = (state_q == UPDATE) && !issue_slot[4];
-      issue_index        = issue_scale ? issue_scale_column : issue_slot[3:0];
-
-      if (state_q == SCALE) begin
-        operand_a_next = pivot_row_value[issue_scale_column];
-        operand_b_next = quotient;
-      end
-      else begin
-        operand_a_next = pivot_column_value[issue_row];
-        operand_b_next = {{16{scaled[issue_column][15]}}, scaled[issue_column]};
-      end
-    end
+    logic signed [16:0] operand_b;
+    logic               operand_negate;
 
     always_ff @(posedge datapath_clock) begin
-      operand_a <= operand_a_next;
-      operand_b <= operand_b_next;
+      operand_a      <= issue_scale ? row_pick : column_pick;
+      operand_negate <= issue_scale ? quotient_negative : 1'b1;
+      case (issue_kind)
+        2'(OP_LOW):  operand_b <= {1'b0, quotient[15:0]};
+        2'(OP_HIGH): operand_b <= {1'b0, quotient[31:16]};
+        default:     operand_b <= {row_pick[15], row_pick};
+      endcase
     end
 
     // ------------------------------------------------------------------------
-    // multiplier and tags
+    // tags, one per pipeline register
     // ------------------------------------------------------------------------
 
-    logic signed [47:0] product;
-
-    booth_mult u_mult (
-      .clk     (datapath_clock),
-      .enable  (1'b1),
-      .a       (operand_a),
-      .b       (operand_b),
-      .product (product)
-    );
-
-    // tag stage s travels with multiplier stage s
-    logic [3:0] tag_valid_q;
-    logic [3:0] tag_scale_q;
-    logic [3:0] tag_index_q [4];
-    logic [1:0] tag_pivot_q [4];
+    // stage 0 : operands, 1 : tree, 2 : lower sum, 3 : result
+    logic [1:0] kind_q [4];
+    logic [4:0] slot_q [4];
+    logic       sign_q [3];
 
     always_ff @(posedge datapath_clock or negedge rst_n) begin
       if (!rst_n) begin
-        tag_valid_q <= '0;
+        for (int stage = 0; stage < 4; stage++) kind_q[stage] <= 2'(OP_NONE);
       end
       else begin
-        tag_valid_q <= {tag_valid_q[2:0], issue_scale || issue_update};
+        kind_q[0] <= issue_kind;
+        for (int stage = 1; stage < 4; stage++) kind_q[stage] <= kind_q[stage - 1];
       end
     end
+
+    // Sign of the exact product: a*b for an update, M*q for a scale pass,
+    // whose quotient is never zero.
+    logic operand_a_zero;
+    logic operand_b_zero;
+    logic product_sign;
+
+    assign operand_a_zero = (operand_a == 16'sd0);
+    assign operand_b_zero = (operand_b == 17'sd0);
+    assign product_sign   = (kind_q[0] == 2'(OP_UPDATE))
+                          ? !operand_a_zero && !operand_b_zero && (operand_a[15] ^ operand_b[16])
+                          : !operand_a_zero && (operand_a[15] ^ operand_negate);
 
     always_ff @(posedge datapath_clock) begin
-      tag_scale_q    <= {tag_scale_q[2:0], issue_scale};
-      tag_index_q[0] <= issue_index;
-      tag_pivot_q[0] <= pivot_q;
-      for (int stage = 1; stage < 4; stage++) begin
-        tag_index_q[stage] <= tag_index_q[stage - 1];
-        tag_pivot_q[stage] <= tag_pivot_q[stage - 1];
-      end
+      slot_q[0] <= issue_slot;
+      for (int stage = 1; stage < 4; stage++) slot_q[stage] <= slot_q[stage - 1];
+      sign_q[1] <= product_sign;
+      sign_q[2] <= sign_q[1];
     end
 
-    // Old value of the entry, read one cycle before the product. Only this
-    // lane writes the entry and never twice in a row, so it cannot change in
-    // between.
+    // Old value of the entry, read while the operands are in the tree. Each
+    // entry is updated once per pivot, long after its previous write.
     logic [15:0] owned_value [SLOTS];
     logic [15:0] old_value;
 
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_owned
-      localparam int ROW    = owned_row(lane, slot);
-      localparam int COLUMN = owned_column(lane, slot);
-
-      assign owned_value[slot] = matrix[ROW][COLUMN];
+      assign owned_value[slot] = matrix[owned_row(lane, slot)][owned_column(lane, slot)];
     end
 
     always_ff @(posedge datapath_clock) begin
-      old_value <= owned_value[tag_index_q[2]];
+      old_value <= owned_value[slot_q[0]];
     end
 
     // ------------------------------------------------------------------------
-    // rounding, update and saturation
+    // multiply-add
     // ------------------------------------------------------------------------
 
-    // rnd(x, s) = (x >>> s) + round_up, half away from zero
-    logic round_scale;
-    logic round_update;
-
-    assign round_scale  = product[15] & (~product[47] | (|product[14:0]));
-    assign round_update = product[13] & (~product[47] | (|product[12:0]));
-
-    // u = sat(rnd(p, 16)), the increment only overflows from 7FFF
-    logic [31:0] scale_shifted;
-    logic [15:0] scale_rounded;
-    logic        scale_in_range;
-    logic [15:0] scale_result;
-
-    assign scale_shifted  = product[47:16];
-    assign scale_in_range = (scale_shifted[31:15] == {17{scale_shifted[15]}});
-
-    prefix_adder #(.WIDTH(16), .LATE_CARRY(1'b1)) u_scale_adder (
-      .a         (scale_shifted[15:0]),
-      .b         (16'd0),
-      .carry_in  (round_scale),
-      .sum       (scale_rounded),
-      .carry_out ()
-    );
+    // An update forms old * 2^14 - p + 2^13 - 1 + (p < 0), whose bits 32:14
+    // are M - rnd(p, 14). A high pass adds the low pass shifted down by 16
+    // and its rounding bit, which gives rnd(M * q, 16) in full.
+    logic signed [16:0] result_q;
+    logic               round_q;
+    logic signed [32:0] addend;
+    logic               carry_in;
+    logic signed [32:0] total;
 
     always_comb begin
-      if (!scale_in_range)                                scale_result = scale_shifted[31] ? 16'h8000 : 16'h7FFF;
-      else if (!scale_shifted[15] && scale_rounded[15])   scale_result = 16'h7FFF;
-      else                                                scale_result = scale_rounded;
+      case (kind_q[1])
+        2'(OP_UPDATE): begin
+          addend   = {{3{old_value[15]}}, old_value, 1'b0, 13'h1FFF};
+          carry_in = sign_q[1];
+        end
+        2'(OP_HIGH): begin
+          addend   = {{16{result_q[16]}}, result_q};
+          carry_in = round_q;
+        end
+        default: begin
+          addend   = '0;
+          carry_in = 1'b0;
+        end
+      endcase
     end
 
-    // M - rnd(p, 14) = M + ~(p >>> 14) + 1 - round_up, at most 19 bits
-    logic [18:0] update_total;
-    logic [15:0] update_result;
-
-    prefix_adder #(.WIDTH(19), .LATE_CARRY(1'b1)) u_update_adder (
-      .a         ({{3{old_value[15]}}, old_value}),
-      .b         (~product[32:14]),
-      .carry_in  (~round_update),
-      .sum       (update_total),
-      .carry_out ()
+    booth_mult_add u_mult (
+      .clk      (datapath_clock),
+      .a        (operand_a),
+      .b        (operand_b),
+      .negate   (operand_negate),
+      .addend   (addend),
+      .carry_in (carry_in),
+      .total    (total)
     );
 
+    // ------------------------------------------------------------------------
+    // saturation and result register
+    // ------------------------------------------------------------------------
+
+    logic               update_in_range;
+    logic               scale_in_range;
+    logic signed [16:0] result_next;
+    logic               round_next;
+
+    assign update_in_range = (total[32:29] == {4{total[32]}});
+    assign scale_in_range  = (total[32:15] == {18{total[32]}});
+
+    // The low pass keeps bits 32:16 and the rounding bit for the high pass.
     always_comb begin
-      if (update_total[18:15] != {4{update_total[18]}}) update_result = update_total[18] ? 16'h8000 : 16'h7FFF;
-      else                                              update_result = update_total[15:0];
+      round_next = total[15] & (~sign_q[2] | (|total[14:0]));
+      case (kind_q[2])
+        2'(OP_LOW): begin
+          result_next = total[32:16];
+        end
+        2'(OP_HIGH): begin
+          if (scale_in_range) result_next = {total[15], total[15:0]};
+          else                result_next = total[32] ? 17'h18000 : 17'h07FFF;
+        end
+        default: begin
+          if (update_in_range) result_next = {total[29], total[29:14]};
+          else                 result_next = total[32] ? 17'h18000 : 17'h07FFF;
+        end
+      endcase
     end
 
-    assign lane_result[lane] = tag_scale_q[3] ? scale_result : update_result;
+    always_ff @(posedge datapath_clock) begin
+      result_q <= result_next;
+      round_q  <= round_next;
+    end
 
-    assign writeback_valid[lane] = tag_valid_q[3];
-    assign writeback_scale[lane] = tag_scale_q[3];
-    assign writeback_index[lane] = tag_index_q[3];
-    assign writeback_pivot[lane] = tag_pivot_q[3];
+    assign lane_result[lane]      = result_q[15:0];
+    assign writeback_valid[lane]  = (kind_q[3] == 2'(OP_UPDATE)) || (kind_q[3] == 2'(OP_HIGH));
+    assign writeback_update[lane] = (kind_q[3] == 2'(OP_UPDATE));
+    assign writeback_slot[lane]   = slot_q[3];
+    assign lane_busy[lane]        = (kind_q[0] != 2'(OP_NONE))
+                                 || (kind_q[1] != 2'(OP_NONE)) || (kind_q[2] != 2'(OP_NONE))
+                                 || (kind_q[3] != 2'(OP_NONE));
   end
-
-  // scaled row registers, each written by one lane
-  for (genvar column = 0; column < ORDER; column++) begin : g_scaled
-    if (column == 6) begin : g_unused
-      assign scaled[column] = '0;
-    end
-    else begin : g_entry
-      localparam int WRITER = scale_lane(column);
-
-      logic scaled_clock;
-
-      clock_gate u_scaled_gate (
-        .clk     (clk),
-        .enable  (writeback_valid[WRITER] && writeback_scale[WRITER] && writeback_index[WRITER] == 4'(column)),
-        .test_en (scan_en),
-        .gclk    (scaled_clock)
-      );
-
-      logic [15:0] stored;
-
-      always_ff @(posedge scaled_clock) begin
-        stored <= lane_result[WRITER];
-      end
-
-      assign scaled[column] = stored;
-    end
-  end
-
   // ==========================================================================
   // Matrix link and result words
   // ==========================================================================
@@ -850,22 +1053,29 @@ module rebuild_unit (
     end
   end
 
-  // last pivot results, one beat per step
+  // Every step of the last pivot writes the next LANES entries of the 6x6
+  // block, so a beat is complete once 4 * (beat + 1) entries are written.
+  logic [3:0] last_steps_q;
+  logic [5:0] entries_written;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beats_ready_q <= '0;
+      last_steps_q <= '0;
     end
     else if (accept) begin
-      beats_ready_q <= '0;
+      last_steps_q <= '0;
     end
-    else if (writeback_valid[0] && !writeback_scale[0] && writeback_pivot[0] == 2'(PIVOTS - 1)) begin
-      beats_ready_q <= beats_ready_q + 4'd1;
+    else if (writeback_update[0] && writeback_pivot == 2'(PIVOTS - 1)) begin
+      last_steps_q <= last_steps_q + 4'd1;
     end
   end
 
+  assign entries_written = 6'(LANES) * 6'(last_steps_q);
+  assign beats_ready     = entries_written[5:2];
+
   logic link_clock;
 
-  assign link_load = close_n && (!sm_valid || sm_ready) && (beat_count_q < beats_ready_q);
+  assign link_load = close_n && (!sm_valid || sm_ready) && (beat_count_q < beats_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -28,6 +28,8 @@ module step_sequencer
   output logic                           issue_start,
   output logic [PHASE_WIDTH-1:0]         issue_phase,
   output logic [INDEX_WIDTH-1:0]         issue_index,
+  output logic                           term_valid,
+  output logic [PHASE_WIDTH-1:0]         term_phase,
   output logic                           acc_valid,
   output logic [PHASE_WIDTH-1:0]         acc_phase,
   output logic [INDEX_WIDTH-1:0]         acc_index,
@@ -353,7 +355,7 @@ module step_sequencer
   // Issue and accumulate tags
   // ==========================================================================
 
-  localparam int TAG_STAGES = 4;
+  localparam int TAG_STAGES = 5;
 
   logic [TAG_STAGES-1:0]                  tag_valid;
   logic [TAG_STAGES-1:0][PHASE_WIDTH-1:0] tag_phase;
@@ -362,7 +364,8 @@ module step_sequencer
   assign issue_start = own && phase == '0;
   assign issue_phase = phase;
 
-  // Operand registers, three multiplier stages, then the accumulators
+  // Operand registers, three multiplier stages and the rounded term, then
+  // the accumulators
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= '0;
@@ -376,9 +379,11 @@ module step_sequencer
     tag_index <= {tag_index[TAG_STAGES-2:0], issue_index};
   end
 
-  assign acc_valid = tag_valid[TAG_STAGES-1];
-  assign acc_phase = tag_phase[TAG_STAGES-1];
-  assign acc_index = tag_index[TAG_STAGES-1];
+  assign term_valid = tag_valid[TAG_STAGES-2];
+  assign term_phase = tag_phase[TAG_STAGES-2];
+  assign acc_valid  = tag_valid[TAG_STAGES-1];
+  assign acc_phase  = tag_phase[TAG_STAGES-1];
+  assign acc_index  = tag_index[TAG_STAGES-1];
 
   // ==========================================================================
   // Pending rebuilds
@@ -386,7 +391,9 @@ module step_sequencer
 
   logic [TRANSFORMERS-1:0][4:0] wait_age;
   logic [INDEX_WIDTH-1:0]       last_rebuilt;
+  logic [INDEX_WIDTH-1:0]       choice_next;
   logic [INDEX_WIDTH-1:0]       choice;
+  logic [4:0]                   choice_wait;
   logic                         rebuilt;
   logic [INDEX_WIDTH:0]         still_pending;
   logic                         step_end;
@@ -397,18 +404,34 @@ module step_sequencer
 
   // First pending transformer after the one rebuilt last
   always_comb begin
-    choice = last_rebuilt;
+    choice_next = last_rebuilt;
     for (int offset = TRANSFORMERS; offset >= 1; offset--) begin
       if (pending[4'(last_rebuilt + offset)]) begin
-        choice = 4'(last_rebuilt + offset);
+        choice_next = 4'(last_rebuilt + offset);
       end
     end
   end
 
-  always_comb begin
-    still_pending = '0;
-    for (int index = 0; index < TRANSFORMERS; index++) begin
-      still_pending = still_pending + 5'(pending[index]);
+  // The choice and its wait are taken a cycle ahead. Pending bits, wait
+  // ages and the last rebuilt index never change in the cycle before a
+  // rebuild starts, so the copies are current when it does.
+  always_ff @(posedge clk) begin
+    choice      <= choice_next;
+    choice_wait <= wait_age[choice_next];
+  end
+
+  // The number of pending bits is counted as they are set and cleared, so
+  // no population count precedes the defer counter. A clear always hits a
+  // set bit, and a mark never sets a bit that is already set.
+  logic newly_pending;
+
+  assign newly_pending = mark && mark_changed && !pending[mark_index];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      still_pending <= '0;
+    end else begin
+      still_pending <= still_pending + (INDEX_WIDTH + 1)'(newly_pending) - (INDEX_WIDTH + 1)'(rebuild_begin);
     end
   end
 
@@ -419,15 +442,15 @@ module step_sequencer
       last_rebuilt <= 4'd15;
       max_wait     <= '0;
     end else begin
-      if (mark && mark_changed && !pending[mark_index]) begin
+      if (newly_pending) begin
         pending[mark_index]  <= 1'b1;
         wait_age[mark_index] <= '0;
       end
       if (rebuild_begin) begin
         pending[choice] <= 1'b0;
         last_rebuilt    <= choice;
-        if (wait_age[choice] > max_wait) begin
-          max_wait <= wait_age[choice];
+        if (choice_wait > max_wait) begin
+          max_wait <= choice_wait;
         end
       end
       if (step_end) begin
@@ -437,6 +460,15 @@ module step_sequencer
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (still_pending == (INDEX_WIDTH + 1)'($countones(pending)));
+    end
+    if (rst_n && rebuild_begin) begin
+      assert (choice == choice_next && choice_wait == wait_age[choice_next]);
     end
   end
 
@@ -462,6 +494,33 @@ module step_sequencer
 
   assign rebuild_bank = active_bank[rebuild_index];
 
+  // Counter sums are formed a cycle ahead in 16-bit halves, so that no
+  // 32-bit carry chain follows the step end. The counters and the pending
+  // count never change in the cycle before a step end.
+  logic [16:0] step_low;
+  logic [15:0] step_high;
+  logic [16:0] rebuild_low;
+  logic [15:0] rebuild_high;
+  logic [16:0] defer_low;
+  logic [15:0] defer_high;
+
+  always_ff @(posedge clk) begin
+    step_low     <= 17'(step_count[15:0]) + 17'd1;
+    step_high    <= step_count[31:16] + 16'd1;
+    rebuild_low  <= 17'(rebuild_count[15:0]) + 17'd1;
+    rebuild_high <= rebuild_count[31:16] + 16'd1;
+    defer_low    <= 17'(defer_count[15:0]) + 17'(still_pending);
+    defer_high   <= defer_count[31:16] + 16'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && step_end) begin
+      assert (step_low == 17'(step_count[15:0]) + 17'd1);
+      assert (rebuild_low == 17'(rebuild_count[15:0]) + 17'd1);
+      assert (defer_low == 17'(defer_count[15:0]) + 17'(still_pending));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_bank   <= '0;
@@ -471,11 +530,11 @@ module step_sequencer
     end else if (bank_write) begin
       active_bank <= bank_wdata;
     end else if (step_end) begin
-      step_count  <= step_count + 1'b1;
-      defer_count <= defer_count + 32'(still_pending);
+      step_count  <= {step_low[16] ? step_high : step_count[31:16], step_low[15:0]};
+      defer_count <= {defer_low[16] ? defer_high : defer_count[31:16], defer_low[15:0]};
       if (rebuilt) begin
         active_bank[rebuild_index] <= ~active_bank[rebuild_index];
-        rebuild_count              <= rebuild_count + 1'b1;
+        rebuild_count              <= {rebuild_low[16] ? rebuild_high : rebuild_count[31:16], rebuild_low[15:0]};
       end
     end
   end

@@ -12,7 +12,8 @@ module divider_tb;
   logic signed [15:0] divisor;
   logic               busy;
   logic               done;
-  logic signed [31:0] quotient;
+  logic        [31:0] quotient;
+  logic               negative;
 
   divider u_dut (
     .clk      (clk),
@@ -21,18 +22,22 @@ module divider_tb;
     .divisor  (divisor),
     .busy     (busy),
     .done     (done),
-    .quotient (quotient)
+    .quotient (quotient),
+    .negative (negative)
   );
 
   initial clk = 1'b0;
   always #5 clk = ~clk;
 
-  // q = trunc(2^30 / d), 2^31 - 1 for d = 0
-  function automatic logic signed [31:0] golden(input logic signed [15:0] d);
+  // |q| and sign of q = trunc(2^30 / d), 2^31 - 1 for d = 0
+  function automatic logic [32:0] golden(input logic signed [15:0] d);
     longint numerator;
+    longint magnitude;
     numerator = 64'sd1 << 30;
-    if (d == 0) return 32'sh7FFF_FFFF;
-    return 32'(numerator / longint'(d));
+    if (d == 0) return {1'b0, 32'h7FFF_FFFF};
+    magnitude = numerator / longint'(d);
+    if (magnitude < 0) return {1'b1, 32'(-magnitude)};
+    return {1'b0, 32'(magnitude)};
   endfunction
 
   int errors;
@@ -50,7 +55,7 @@ module divider_tb;
 
     for (int value = 0; value < 65536; value++) begin
       int cycles;
-      logic signed [31:0] expected;
+      logic        [32:0] expected;
 
       // the input is only valid in the start cycle
       divisor = 16'(value);
@@ -70,15 +75,18 @@ module divider_tb;
         latency_errors++;
         if (latency_errors < 5) $display("ERROR d=%0d done after %0d cycles", $signed(16'(value)), cycles);
       end
-      if (quotient !== expected) begin
+      if ({negative, quotient} !== expected) begin
         errors++;
-        if (errors < 10) $display("ERROR d=%0d q=%0d expected %0d", $signed(16'(value)), quotient, expected);
+        if (errors < 10) begin
+          $display("ERROR d=%0d sign %0d |q|=%0d, expected sign %0d |q|=%0d", $signed(16'(value)), negative,
+                   quotient, expected[32], expected[31:0]);
+        end
       end
 
       // the result holds until the next start
       repeat ($urandom_range(0, 2)) begin
         @(negedge clk);
-        if (quotient !== expected || done || busy) errors++;
+        if ({negative, quotient} !== expected || done || busy) errors++;
       end
     end
 

@@ -22,11 +22,12 @@ declare -A sources
 sources[compressor_4to2]="$rtl/compressor_4to2.sv"
 sources[prefix_adder]="$rtl/prefix_adder.sv"
 sources[booth_mult]="$rtl/booth_mult.sv $rtl/compressor_4to2.sv $rtl/prefix_adder.sv"
+sources[booth_mult_add]="$rtl/booth_mult_add.sv $rtl/compressor_4to2.sv $rtl/prefix_adder.sv"
 sources[divider]="$rtl/divider.sv $rtl/prefix_adder.sv"
-sources[rebuild_unit]="$rtl/rebuild_unit.sv $rtl/divider.sv $rtl/booth_mult.sv $rtl/compressor_4to2.sv \
+sources[rebuild_unit]="$rtl/rebuild_unit.sv $rtl/divider.sv $rtl/booth_mult_add.sv $rtl/compressor_4to2.sv \
 $rtl/prefix_adder.sv $unit/clock_gate_model.sv"
 
-tests=${*:-"compressor_4to2 prefix_adder booth_mult divider rebuild_unit rebuild_unit_four_state"}
+tests=${*:-"compressor_4to2 prefix_adder booth_mult booth_mult_add divider rebuild_unit rebuild_unit_four_state"}
 passed=0
 failed=0
 
