@@ -480,11 +480,13 @@ module step_sequencer
     if (!rst_n) begin
       rebuild_start <= 1'b0;
       rebuild_index <= '0;
+      rebuild_bank  <= 1'b0;
       rebuilt       <= 1'b0;
     end else begin
       rebuild_start <= rebuild_begin;
       if (rebuild_begin) begin
         rebuild_index <= choice;
+        rebuild_bank  <= active_bank[choice];
         rebuilt       <= 1'b1;
       end else if (step_end) begin
         rebuilt       <= 1'b0;
@@ -492,7 +494,9 @@ module step_sequencer
     end
   end
 
-  assign rebuild_bank = active_bank[rebuild_index];
+  // The bank is registered with the index, since it selects 128 bits of
+  // read data for the rebuild. Bank bits change only at a step boundary,
+  // after the rebuild has ended.
 
   // Counter sums are formed a cycle ahead in 16-bit halves, so that no
   // 32-bit carry chain follows the step end. The counters and the pending
