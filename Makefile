@@ -1,0 +1,116 @@
+# ============================================================================
+# Makefile : build stages of xfmr_engine
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+OPENROAD  ?= openroad
+PLATFORM   = ihp-sg13g2
+DESIGN     = xfmr_engine
+
+BUILD    ?= build/flow
+RESULTS   = $(BUILD)/results/$(PLATFORM)/$(DESIGN)/base
+DB        = $(BUILD)/db
+REPORTS   = $(BUILD)/reports
+LOGS      = $(BUILD)/logs
+STAMPS    = $(BUILD)/stamps
+
+export NUM_CORES
+export QT_QPA_PLATFORM ?= offscreen
+export PROJECT_DIR := $(CURDIR)
+export BUILD_DIR   := $(CURDIR)/$(BUILD)
+
+# design.json's file list, package first, each file once
+RTL_FILES ?= $(shell python3 -c 'import glob, json; seen = []; [seen.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in seen]; print(" ".join(seen))')
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+         VERILOG_FILES="$(abspath $(RTL_FILES))"
+
+RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: synth floorplan place check-placed check-floorplan signoff-early ci-flow clean-flow
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Up-to-date keys
+# ----------------------------------------------------------------------------
+
+# A stage's stamp is named by a hash of its inputs and of the stage before
+# it, so a stage reruns exactly when something it reads has changed.
+key = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
+
+SYNTH_KEY     := $(call key,synth,$(RTL_FILES) flow/config.mk constraints/xfmr_engine_func.sdc)
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/settings.tcl flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl flow/pin_order.txt flow/scripts/pdn.tcl)
+PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),flow/settings.tcl flow/scripts/global_place.tcl flow/scripts/scan.tcl flow/scripts/detail_place.tcl flow/scripts/pictures.tcl constraints/xfmr_engine_func.sdc)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(STAMPS)/synth.$(SYNTH_KEY)
+
+$(STAMPS)/synth.$(SYNTH_KEY):
+	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
+	rm -f $(STAMPS)/synth.* $(RESULTS)/1_*
+	mkdir -p $(STAMPS)
+	$(ORFS) synth
+	awk '$$3 ~ /^sg13g2_/ && $$3 !~ /_(buf|tie)/ { cells += $$1; area += $$2 } \
+	     END { printf "logic cells %d\nlogic area  %.0f um2\n", cells, area }' \
+	  $(BUILD)/reports/$(PLATFORM)/$(DESIGN)/base/synth_stat.txt | tee $(BUILD)/synth_cells.txt
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros, pins, power grid
+# ----------------------------------------------------------------------------
+
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+
+$(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
+	rm -f $(STAMPS)/floorplan.* $(DB)/2_*
+	mkdir -p $(DB) $(REPORTS) $(LOGS)
+	$(RUN_OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/scripts/floorplan.tcl
+	$(RUN_OPENROAD) -log $(LOGS)/2_2_macros.log    flow/scripts/macros.tcl
+	$(RUN_OPENROAD) -log $(LOGS)/2_3_pins.log      flow/scripts/pins.tcl
+	$(RUN_OPENROAD) -log $(LOGS)/2_4_pdn.log       flow/scripts/pdn.tcl
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Placement and scan chains
+# ----------------------------------------------------------------------------
+
+place: $(STAMPS)/place.$(PLACE_KEY)
+
+$(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+	rm -f $(STAMPS)/place.* $(DB)/3_*
+	$(RUN_OPENROAD) -log $(LOGS)/3_1_global_place.log flow/scripts/global_place.tcl
+	$(RUN_OPENROAD) -log $(LOGS)/3_2_scan.log         flow/scripts/scan.tcl
+	$(RUN_OPENROAD) -log $(LOGS)/3_3_detail_place.log flow/scripts/detail_place.tcl
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+ci-flow: place
+	$(MAKE) --no-print-directory check-placed
+
+# A warning while the SDC is read means that a name in it matched nothing.
+check-placed:
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode $(RUN_OPENROAD) -log $(LOGS)/check_placed_$$mode.log flow/scripts/check_placed.tcl || exit 1; \
+	  if sed -n '/^constraints: reading/,/^constraints: done/p' $(LOGS)/check_placed_$$mode.log | grep "STA-"; then \
+	    echo "ci-flow: the $$mode SDC names an object that does not exist"; exit 1; \
+	  fi; \
+	done
+	$(RUN_OPENROAD) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
+
+check-floorplan: place
+	$(RUN_OPENROAD) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
+
+signoff-early: place
+	signoff run signoff/$(DESIGN).toml --early $(DB)/3_3_place.odb
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,122 @@
+# ============================================================================
+# floorplan.tcl : L-shaped outline sized from the synthesized area
+# ============================================================================
+
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+open_stage $synth_dir/1_synth.odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Netlist clean-up
+# ----------------------------------------------------------------------------
+
+# ABC leaves about one buffer per gate; placement repair buffers again
+remove_buffers
+
+# one tie cell per load, as the tie nets reach flops across the whole block
+foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+  set lib_cell [lindex [get_lib_cells [file dirname $tie]] 0]
+  set library  [get_name [get_property $lib_cell library]]
+  repair_tie_fanout -separation 5 $library/$tie
+}
+
+# Scan flops go in now, ahead of the power grid (scan_replace crashes on a
+# database with a grid), and count towards the utilization below.
+scan_replace
+
+# ----------------------------------------------------------------------------
+# Area
+# ----------------------------------------------------------------------------
+
+set dbu         [$block getDbUnitsPerMicron]
+set cell_area   0.0
+set macro_area  0.0
+set cell_count  0
+set logic_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+    if {![string match sg13g2_tie* [$master getName]]} {
+      incr logic_count
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The L is the bounding core less its lower-right quarter, so the L holds
+# (1 - notch_fraction^2) of the bounding area.
+foreach library [[ord::get_db] getLibs] {
+  if {[set site [$library findSite CoreSite]] ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+set l_area     [expr {($cell_area + $macro_area) / $utilization}]
+set bound_area [expr {$l_area / (1.0 - $notch_fraction * $notch_fraction)}]
+set width_raw  [expr {sqrt($bound_area * $aspect_ratio)}]
+set height_raw [expr {$width_raw / $aspect_ratio}]
+
+# notch corner on the site and row grid, outline twice that
+set notch_x [expr {round($width_raw * $notch_fraction / $site_width) * $site_width}]
+set notch_y [expr {round($height_raw * $notch_fraction / $row_height) * $row_height}]
+set width   [expr {$notch_x / $notch_fraction}]
+set height  [expr {$notch_y / $notch_fraction}]
+
+set outline [list 0 0  $notch_x 0  $notch_x $notch_y  $width $notch_y  $width $height  0 $height]
+initialize_floorplan -die_area $outline -core_area $outline -site CoreSite
+
+# pdngen lays no rail along the notch's top edge, as the rail would stand
+# half outside the outline, so the first row above that edge is blocked. It
+# also keeps the link pins there clear of cells.
+create_blockage -region [list $notch_x $notch_y $width [expr {$notch_y + $row_height}]]
+
+# ----------------------------------------------------------------------------
+# Tracks and layers
+# ----------------------------------------------------------------------------
+
+# Tracks on the cells' own grid (0.48 by 0.42) let the router reach pins
+# without off-grid jogs.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+set_routing_layers -signal $signal_layers
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+set l_core [expr {$width * $height - ($width - $notch_x) * $notch_y}]
+
+file mkdir $report_dir
+set report [open $report_dir/floorplan.txt w]
+puts $report [format "%-28s %12d" "standard cells"           $cell_count]
+puts $report [format "%-28s %12d" "cells without tie cells"  $logic_count]
+puts $report [format "%-28s %12.1f um2" "standard cell area" $cell_area]
+puts $report [format "%-28s %12.1f um2" "macro area"         $macro_area]
+puts $report [format "%-28s %12.2f x %.2f um" "bounding core" $width $height]
+puts $report [format "%-28s %12.2f x %.2f um" "notch"        [expr {$width - $notch_x}] $notch_y]
+puts $report [format "%-28s %12.1f um2" "L-shaped core"      $l_core]
+puts $report [format "%-28s %12.1f um2" "row area"           $row_area]
+puts $report [format "%-28s %12.2f %%" "utilization over the L" [expr {100.0 * ($cell_area + $macro_area) / $l_core}]]
+close $report
+puts [exec cat $report_dir/floorplan.txt]
+
+save_stage 2_1_floorplan

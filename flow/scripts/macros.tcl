@@ -1,0 +1,89 @@
+# ============================================================================
+# macros.tcl : SRAM pairs placed by the floorplan plan
+# ============================================================================
+
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+open_stage $db_dir/2_1_floorplan.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+
+set die        [$block getDieArea]
+set width      [expr {[$die xMax] / double($dbu)}]
+set height     [expr {[$die yMax] / double($dbu)}]
+set row        [lindex [$block getRows] 0]
+set site       [$row getSite]
+set site_width [expr {[$site getWidth]  / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set corner_y   [expr {[lindex [inner_corner $block] 1] / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+set srams [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    dict set srams [$inst getName] $inst
+  }
+}
+if {[dict size $srams] != [llength $sram_plan] / 4} {
+  error "found [dict size $srams] $sram_master instances, the plan has [expr {[llength $sram_plan] / 4}]"
+}
+
+set master      [[ord::get_db] findMaster $sram_master]
+set sram_width  [expr {[$master getWidth]  / double($dbu)}]
+set sram_height [expr {[$master getHeight] / double($dbu)}]
+
+# Top rows count down from the top edge, bank A then bank B across a
+# channel. Bottom rows stack facing pairs up the left leg: a channel inside
+# each pair, the pairs back to back.
+foreach {name column row orientation} $sram_plan {
+  if {![dict exists $srams $name]} {
+    error "no $sram_master instance $name"
+  }
+  lassign [split $row -] side index
+
+  if {$column eq "left"} {
+    set x $sram_margin
+  } else {
+    set x [expr {$width - $sram_margin - $sram_width}]
+  }
+  if {$side eq "top"} {
+    set y [expr {$height - $sram_margin - ($index + 1) * $sram_height - $index * $sram_channel}]
+  } else {
+    set pair   [expr {$index / 2}]
+    set inside [expr {$index % 2}]
+    set y [expr {$sram_margin + $pair * (2 * $sram_height + $sram_channel) + $inside * ($sram_height + $sram_channel)}]
+  }
+
+  if {$side eq "bottom" && $y + $sram_height > $corner_y - $sram_margin} {
+    error "$name does not fit in the left leg: the outline is too small for the SRAM stack"
+  }
+
+  set x [expr {round($x / $site_width) * $site_width}]
+  set y [expr {round($y / $row_height) * $row_height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [dict get $srams $name] setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# Rows end a halo short of every SRAM. The halo equals the margin to the
+# die edge, so no sliver of rows is left between an SRAM and the edge.
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+foreach name [dict keys $srams] {
+  set inst [dict get $srams $name]
+  set box  [$inst getBBox]
+  puts [format "%-20s %-3s %9.2f %9.2f %9.2f %9.2f" $name [$inst getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+save_stage 2_2_macros
