@@ -15,6 +15,13 @@ create_clock -name clk_fabric -period 14.084 -waveform {0 7.042} [get_ports clk_
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# The chip may skew the two clock pins by up to 0.10 ns (integration notes),
+# which the block's own tree cannot see, so crossings carry it on top.
+set_clock_uncertainty -setup 0.31 -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
+set_clock_uncertainty -setup 0.31 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_clock_uncertainty -hold  0.15 -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
+set_clock_uncertainty -hold  0.15 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

@@ -44,6 +44,6 @@ export CORNERS   = slow fast
 
 # The area script maps for delay and met the period where the speed script
 # missed it by over a nanosecond on this library.
-export ABC_AREA           = 1
+export ABC_AREA          ?= 1
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_INSBUF       = 0

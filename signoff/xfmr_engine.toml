@@ -21,6 +21,54 @@ gds   = "build/flow/6_final.gds"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# every port: a neighbour's buffer in, a short abutting load out
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10.0
+
+# scan ports carry no functional data: half a core period in function
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# shift mode, 20 MHz on both clocks
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name      = "sv_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name      = "sh_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name      = "sm_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
