@@ -163,14 +163,14 @@ module mac_lane
 
   // One adder serves every row of the lane, since a lane adds one product
   // per cycle. The first product of a row in the slot replaces the old sum.
-  // The row is decoded from the tag of the term stage and registered with
-  // the term, so that no decode precedes the adder.
+  // The row is decoded from the tag of the term stage, and its old sum is
+  // selected a cycle ahead, so that only the add remains before the row
+  // register. A lane never adds to one row in two cycles running, since
+  // LANES is not a multiple of six, so the selected sum is never stale.
   logic [TERMINALS-1:0]        row_hit_next;
   logic                        first_next;
   logic [2:0]                  row_next;
   logic [TERMINALS-1:0]        row_hit;
-  logic                        first;
-  logic [2:0]                  row;
   logic signed [SUM_WIDTH-1:0] base;
   logic [SUM_WIDTH:0]          sum_carry;
   logic signed [SUM_WIDTH-1:0] sum_next;
@@ -190,11 +190,14 @@ module mac_lane
 
   always_ff @(posedge run_clk) begin
     row_hit <= row_hit_next;
-    first   <= first_next;
-    row     <= row_next;
+    base    <= first_next ? '0 : partial[row_next];
   end
 
-  assign base     = first ? '0 : partial[row];
+  always_ff @(posedge clk) begin
+    if (!hold && |row_hit_next && !first_next) begin
+      assert (!row_hit[row_next]);
+    end
+  end
   assign sum_carry = {base, 1'b1} + {addend, addend_carry};
   assign sum_next  = sum_carry[SUM_WIDTH:1];
 

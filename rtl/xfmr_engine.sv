@@ -469,7 +469,6 @@ module xfmr_engine
   // Tags follow each datapath read to its data, whatever the stall, so that
   // every word is captured on arrival and none is lost while a consumer is
   // held.
-  logic                           coef_bank_tag;
   logic                           mag_read_tag;
   logic [7:0]                     mag_addr_tag;
   logic                           mag_arrive;
@@ -497,7 +496,6 @@ module xfmr_engine
   end
 
   always_ff @(posedge clk_core) begin
-    coef_bank_tag  <= coef_bank;
     mag_addr_tag   <= mag_addr;
     mag_tag        <= mag_addr_tag;
     state_word_tag <= state_addr[3:0];
@@ -512,25 +510,52 @@ module xfmr_engine
   // never run together with the datapath
   logic                                  state_side;
   logic                                  coef_side;
-  logic                                  newest_bank;
   logic [WIDE_WIDTH-1:0]                 newest;
   logic [63:0]                           window_rdata;
 
-  assign mag_rdata   = {mem_rdata[MAG + 1], mem_rdata[MAG]};
-  assign state_side  = busy ? pingpong : win_select[0];
-  assign state_rdata = state_side ? mem_rdata[STATE + 1] : mem_rdata[STATE];
+  // Side tags
+  // Each read records which memory of a pair it went to, and the tag moves
+  // with the data, so the read multiplexers select from flip-flops and not
+  // from the engine's mode.
+  logic coef_read_a;
+  logic coef_read_b;
+  logic state_read_0;
+  logic state_read_1;
+  logic coef_tag_valid;
+  logic coef_tag_side;
+  logic state_tag_valid;
+  logic state_tag_side;
 
-  always_comb begin
-    if (rebuild_busy) begin
-      coef_side = rebuild_bank;
-    end else if (busy) begin
-      coef_side = newest_bank;
+  assign coef_read_a  = (mem_enable[COEF_A] && !mem_write[COEF_A]) || (mem_enable[COEF_A + 1] && !mem_write[COEF_A + 1]);
+  assign coef_read_b  = (mem_enable[COEF_B] && !mem_write[COEF_B]) || (mem_enable[COEF_B + 1] && !mem_write[COEF_B + 1]);
+  assign state_read_0 = mem_enable[STATE] && !mem_write[STATE];
+  assign state_read_1 = mem_enable[STATE + 1] && !mem_write[STATE + 1];
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      coef_tag_valid  <= 1'b0;
+      coef_tag_side   <= 1'b0;
+      coef_side       <= 1'b0;
+      state_tag_valid <= 1'b0;
+      state_tag_side  <= 1'b0;
+      state_side      <= 1'b0;
     end else begin
-      coef_side = win_select[1];
+      coef_tag_valid  <= coef_read_a || coef_read_b;
+      coef_tag_side   <= coef_read_b;
+      state_tag_valid <= state_read_0 || state_read_1;
+      state_tag_side  <= state_read_1;
+      if (coef_tag_valid) begin
+        coef_side <= coef_tag_side;
+      end
+      if (state_tag_valid) begin
+        state_side <= state_tag_side;
+      end
     end
   end
 
-  assign newest = coef_side ? {mem_rdata[COEF_B + 1], mem_rdata[COEF_B]} : {mem_rdata[COEF_A + 1], mem_rdata[COEF_A]};
+  assign mag_rdata   = {mem_rdata[MAG + 1], mem_rdata[MAG]};
+  assign state_rdata = state_side ? mem_rdata[STATE + 1] : mem_rdata[STATE];
+  assign newest      = coef_side ? {mem_rdata[COEF_B + 1], mem_rdata[COEF_B]} : {mem_rdata[COEF_A + 1], mem_rdata[COEF_A]};
 
   always_comb begin
     case (win_select[2:1])
@@ -562,7 +587,6 @@ module xfmr_engine
   );
 
   always_ff @(posedge staging_clk) begin
-    newest_bank <= coef_bank_tag;
     staging[0]  <= newest;
     for (int copy = 1; copy < COEF_STAGE; copy++) begin
       staging[copy] <= staging[copy - 1];
