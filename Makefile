@@ -114,3 +114,51 @@ signoff-early: place
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+check-xstate:
+	python3 tests/xstate/run.py
+
+check-scan: place
+	python3 tests/scan/run.py --db $(DB)/3_3_place.odb
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff_bench -j $(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Function and layout run side by side; each part leaves a result line, and
+# the summary counts them, so a part that could not run counts as failed.
+CI_OUT = build/ci
+CI_PARTS = model xstate function flow early scan
+
+ci:
+	rm -rf $(CI_OUT)
+	mkdir -p $(CI_OUT)
+	-$(MAKE) --no-print-directory -k -j 2 ci-function ci-physical
+	@passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	  if [ -f $(CI_OUT)/$$part.pass ]; then echo "PASS $$part"; passed=$$((passed + 1)); \
+	  else echo "FAIL $$part"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	-python3 model/test_model.py > $(CI_OUT)/model.log 2>&1 && touch $(CI_OUT)/model.pass
+	-python3 tests/xstate/run.py > $(CI_OUT)/xstate.log 2>&1 && touch $(CI_OUT)/xstate.pass
+	-signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_OUT)/function -j 6 \
+	  > $(CI_OUT)/function.log 2>&1 && touch $(CI_OUT)/function.pass
+	-tail -n 12 $(CI_OUT)/function.log
+
+ci-physical:
+	-$(MAKE) --no-print-directory ci-flow > $(CI_OUT)/flow.log 2>&1 && touch $(CI_OUT)/flow.pass
+	-signoff run signoff/$(DESIGN).toml --early $(DB)/3_3_place.odb --out $(CI_OUT)/early -j 4 \
+	  > $(CI_OUT)/early.log 2>&1 && touch $(CI_OUT)/early.pass
+	-python3 tests/scan/run.py --db $(DB)/3_3_place.odb > $(CI_OUT)/scan.log 2>&1 && touch $(CI_OUT)/scan.pass
+	-tail -n 8 $(CI_OUT)/early.log

@@ -39,8 +39,8 @@ Unit                  Instances  Function
 ``flux_integrator``   3          One per limb: flux update, segment count, offset step,
                                  segment registers of the 16 transformers
 ``rebuild_unit``      1          Forms the 9 x 9 matrix, eliminates the core nodes with one
-                                 ``divider`` and four ``booth_mult``, writes and sends the
-                                 Norton matrix
+                                 ``divider`` and three ``booth_mult_add``, writes and sends
+                                 the Norton matrix
 ``output_stage``      1          Adds the lane sums, the old history current and the offset
                                  step, saturates, writes the state, drives the history link
 ``step_sequencer``    1          Slot schedule, input pacing, memory addresses, bank and
@@ -96,14 +96,17 @@ defined at the ports in ``interface.rst`` section 3.2.
 ==========================  =====================================================  ======  =====
 Budget                      Derivation                                             Design  Limit
 ==========================  =====================================================  ======  =====
-History latency             beats 0 to 2, issue 3 to 11, multiplier 3, rounding    20      23
-                            and accumulation 1, output sum and saturation 2,
+History latency             beats 0 to 2, issue 3 to 11, multiplier 3, rounded     21      23
+                            term 1, accumulate 1, output sum and saturation 2,
                             three beats
-Rebuild                     11 reads, three pivots of 17-cycle division, scaling   120     150
-                            and update on four multipliers with the next pivot's
-                            division overlapped, five writes and nine beats
-Step, 16 transformers       16 slots of 9, drain 20, rebuild 120, boundary 4       288     355
+Rebuild                     11 reads, three pivots of 17-cycle division, scaling   110     150
+                            in two passes and update on three multiply-adders,
+                            five writes and nine beats
+Step, 16 transformers       16 slots of 9, prime slot 7, drain, rebuild, boundary  273     355
 ==========================  =====================================================  ======  =====
+
+The design column gives the figures that the testbench measures at the ports
+in its workload run.
 
 4. Memories
 ===========
@@ -153,3 +156,90 @@ The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
 with seven ``clk_core`` chains and one ``clk_fabric`` chain. Clock gates are
 ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, with ``scan_en``
 on their test enable. In test mode the SRAM enables are held low.
+
+6. Size and lane count
+======================
+
+Trial synthesis at four lanes gave about 45,600 mapped cells, against a plan
+of about 32,000. Each lane costs about 3,200 cells with its multiplier. The
+rebuild unit was first 17,500 cells with four 16 x 32 multipliers and was
+cut to 11,400 by three 16 x 17 multiply-adders that scale in two passes over
+the halves of the reciprocal. Three lanes would bring the count nearest to
+32,000, but the history latency would then be 23 cycles, exactly the limit,
+and no stage could be added for timing. Four lanes are used. The flow's
+synthesis counts 48,366 logic cells (0.751 mm², buffers and ties aside),
+which is within the specification's ceiling of 64,000.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+Utilization is taken as OpenROAD counts it, standard-cell and macro area
+over the core, with the L (notch excluded) as the core. The sizes follow
+from the synthesized area, as listed below.
+
+==============================  =================================================
+Quantity                        Value
+==============================  =================================================
+Standard cells at placement     0.919 mm², scan flops and tie cells included
+SRAMs                           8 x 93,180 µm² = 0.745 mm²
+L-shaped core                   (0.919 + 0.745) / 0.53 = 3.14 mm²
+Bounding core                   L / 0.75 = 4.19 mm², 2421 x 1731 µm at 1.4:1
+Notch                           lower-right quarter, 1211 x 866 µm
+==============================  =================================================
+
+The die is the L polygon itself, which the floorplan command accepts.
+
+7.2 Memories
+------------
+
+Every SRAM lies flat (R0 or MX), because its signal pins are Metal2 stubs on
+one long edge under a full Metal3 obstruction and its supply stripes run on
+Metal4 across the short side. The SRAMs form facing pairs, so every pin edge
+opens onto a channel of logic about 130 µm wide, as listed below.
+
+==========================  ===============================================  ===========
+Pair                        Place                                            Orientation
+==========================  ===============================================  ===========
+Bank A                      top edge, one each side of the centre gap        R0
+Bank B                      below bank A across a 130 µm channel             MX
+State                       left leg, bottom, facing across a channel        MX, R0
+Magnetizing tables          left leg, above the state pair, facing           MX, R0
+==========================  ===============================================  ===========
+
+The centre gap above the inner corner carries the clock and register entry
+and the coefficient traffic. The lanes, input stage, sequencer and rebuild
+unit sit in the top band around the inner corner, so the voltage broadcast
+stays short. The integrators and the state and table port registers use the
+left band.
+
+7.3 Pins
+--------
+
+The voltage pins run down the notch's vertical edge from the inner corner on
+Metal3. The history pins run east along the notch's top edge from the inner
+corner on Metal4, followed by the matrix pins. Register, clock, reset and
+test pins sit at the centre of the top edge on Metal4. ``flow/pin_order.txt``
+holds the order.
+
+7.4 Power grid
+--------------
+
+The grid has Metal1 follow-pins and TopMetal1 straps, which are the block's
+supply pins. Over every SRAM, Metal5 straps cross its Metal4 supply stripes
+in both the VDD! band next to the pin edge and the VDDARRAY! band. Metal5
+carries no core-wide straps, which leaves it to signals. TopMetal2 is left to
+the chip.
+
+8. Clock trees
+==============
+
+``clk_core`` enters at the top centre and is to run as a trunk down the
+centre gap to the inner corner, then along the top band and down the left
+band. Leaves drive at most eight sinks, the library's fanout limit. The SRAM
+clock pins are to be tapped about 1 ns ahead of the logic registers, limited
+by the ``A_MEN`` setup. ``clk_fabric`` gets its own tree in the centre gap,
+built to the core tree's insertion delay at the crossing registers. The
+trees are not built yet.

@@ -1,0 +1,22 @@
+..
+   ==========================================================================
+   runs.rst : table of flow runs
+   ==========================================================================
+
+==========
+Flow runs
+==========
+
+Every run that decided something is listed below, with its record. Timing is
+at the slow corner (setup) and the fast corner (hold) with ideal clocks, the
+SDC's 5% derates and uncertainty. Overflow and DRC counts need global and
+detailed routing, which no run has reached yet.
+
+======  =========  =========  ===========  =========  ==========  ========  ====  ==========  ==========================
+Run     RTL        Stage      WNS (ns)     TNS (ns)   Hold (ns)   Overflow  DRC   Cell area   Record
+======  =========  =========  ===========  =========  ==========  ========  ====  ==========  ==========================
+R001    95d0238    placement  -3.512       -3301      -0.061      n/a       n/a   0.966 mm²   ``R001_first_placement``
+R002    72c7e06    placement  -1.714       -184.8     -0.046      n/a       n/a   0.919 mm²   ``R002_pipelined_rtl``
+R003    4950d0e    placement  -1.942       -119.6     -0.069      n/a       n/a   0.921 mm²   ``R003_R004_mapping``
+R004    4950d0e    placement  -1.957       -199.5     -0.225      n/a       n/a   0.970 mm²   ``R003_R004_mapping``
+======  =========  =========  ===========  =========  ==========  ========  ====  ==========  ==========================
