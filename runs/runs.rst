@@ -19,4 +19,5 @@ R001    95d0238    placement  -3.512       -3301      -0.061      n/a       n/a 
 R002    72c7e06    placement  -1.714       -184.8     -0.046      n/a       n/a   0.919 mm²   ``R002_pipelined_rtl``
 R003    4950d0e    placement  -1.942       -119.6     -0.069      n/a       n/a   0.921 mm²   ``R003_R004_mapping``
 R004    4950d0e    placement  -1.957       -199.5     -0.225      n/a       n/a   0.970 mm²   ``R003_R004_mapping``
+R005    75b06e9    placement  -1.433       -101.7     -0.108      n/a       n/a   0.926 mm²   ``R005_read_tags``
 ======  =========  =========  ===========  =========  ==========  ========  ====  ==========  ==========================

@@ -9,7 +9,7 @@ transformer's Norton matrix. It is hardened as a flat IHP SG13G2 block with
 eight 256x64 SRAMs on an L-shaped outline, whose notch holds the solver's
 factorization block.
 
-![placed layout](runs/R003_place_layout.png)
+![placed layout](runs/R005_place_layout.png)
 
 The block is **not signed off**. The design is at the trial-netlist stage:
 full RTL, testbench, constraints and a placed database on the L floorplan.
@@ -19,8 +19,8 @@ Clock trees, routing, GDS and the full sign-off run are still open.
 
 The table compares the specification's targets with the latest measured
 results. Bench figures come from `signoff run --only design,bench` on the
-RTL of commit 75b06e9. Layout figures come from run R003 (`runs/`), which
-placed the RTL of commit 4950d0e.
+RTL of commit 75b06e9. Layout figures come from run R005 (`runs/`), which
+placed the RTL of commit 75b06e9.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -28,10 +28,10 @@ placed the RTL of commit 4950d0e.
 | History latency | ≤ 23 cycles | 21 | met (bench) |
 | Rebuild with matrix sent | ≤ 150 cycles | 110 | met (bench) |
 | Bit-exact against the model | every beat | 10 of 10 bench runs | met (bench) |
-| Clock | 142 MHz, slow corner, 5% OCV, 0.21 ns | WNS -1.94 ns at placement (R003) | open |
+| Clock | 142 MHz, slow corner, 5% OCV, 0.21 ns | WNS -1.43 ns at placement (R005) | open |
 | Hold | fast corner, 0.05 ns | not built (no clock tree yet) | open |
-| Size | about 32,000 cells | 48,366 logic cells | over plan, under the 64,000 ceiling |
-| Starting utilization | 53% | 52.95% over the L | met |
+| Size | about 32,000 cells | 47,882 logic cells | over plan, under the 64,000 ceiling |
+| Starting utilization | 53% | 53.05% over the L | met |
 | Static IR drop | 3% per rail | not analysed | open |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | met at placement |
 
@@ -52,7 +52,8 @@ Closed at this commit:
   (`flow/check_floorplan.tcl`).
 
 Open:
-- placed setup timing is not yet within the 0.35 ns aim (run R003);
+- placed setup timing is not yet within the 0.35 ns aim (run R005: -1.43 ns,
+  mostly in the rebuild unit and the SRAM enable arbitration);
 - clock trees, routing, antenna repair, fill, GDS, LEF and Liberty views;
 - the full `signoff` run, coverage, IR drop, DRC and LVS (`signoff/pending`);
 - the design is about 1.5 times the planned cell count.
