@@ -56,7 +56,11 @@ Open:
   mostly in the rebuild unit and the SRAM enable arbitration);
 - clock trees, routing, antenna repair, fill, GDS, LEF and Liberty views;
 - the full `signoff` run, coverage, IR drop, DRC and LVS (`signoff/pending`);
-- the design is about 1.5 times the planned cell count.
+- the design is about 1.5 times the planned cell count;
+- five mutants survive the bench (the mutants check still passes its bars):
+  bit 14 of the deferral counter, extra table reads, two divider control
+  conditions and the window-data capture condition. None changes a port
+  within a bench run's length, and no better test has been written yet.
 
 ## Lane count
 
