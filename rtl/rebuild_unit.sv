@@ -283,8 +283,6 @@ module rebuild_unit (
     return first_update(pivot) + steps - 1;
   endfunction
 
-  localparam logic [5*PIVOTS-1:0] FIRST_STEP = {5'(FIRST_2), 5'(FIRST_1), 5'(FIRST_0)};
-
   localparam logic [5*PIVOTS-1:0] LAST_STEP = {5'(last_step(2)), 5'(last_step(1)), 5'(last_step(0))};
 
   // scale pass of a lane in a scale step, the column it scales and the
@@ -314,78 +312,65 @@ module rebuild_unit (
     return (column < 0) ? 0 : entry_slot(6 + pivot, column);
   endfunction
 
-  // packed per-lane tables, indexed by pivot and step or order
-  function automatic logic [PIVOTS*8*2-1:0] scale_kind_table(int lane);
-    logic [PIVOTS*8*2-1:0] table_value;
-    for (int pivot = 0; pivot < PIVOTS; pivot++) begin
-      for (int step = 0; step < 8; step++) table_value[(8 * pivot + step) * 2 +: 2] = 2'(scale_kind(lane, pivot, step));
-    end
-    return table_value;
-  endfunction
+  // Issue of a lane in each step of each pivot, decoded at elaboration:
+  // {kind, slot, row, column}, zero where the lane is idle.
+  localparam int ISSUE_BITS = 15;
 
-  function automatic logic [PIVOTS*8*5-1:0] scale_slot_table(int lane);
-    logic [PIVOTS*8*5-1:0] table_value;
-    for (int pivot = 0; pivot < PIVOTS; pivot++) begin
-      for (int step = 0; step < 8; step++) table_value[(8 * pivot + step) * 5 +: 5] = 5'(scale_slot(lane, pivot, step));
-    end
-    return table_value;
-  endfunction
-
-  function automatic logic [PIVOTS*8*4-1:0] scale_column_table(int lane);
-    logic [PIVOTS*8*4-1:0] table_value;
-    for (int pivot = 0; pivot < PIVOTS; pivot++) begin
-      for (int step = 0; step < 8; step++) begin
-        int column;
-        column = scale_step_column(lane, pivot, step);
-        table_value[(8 * pivot + step) * 4 +: 4] = 4'((column < 0) ? 0 : column);
-      end
-    end
-    return table_value;
-  endfunction
-
-  function automatic logic [PIVOTS*SLOTS-1:0] update_live_table(int lane);
-    logic [PIVOTS*SLOTS-1:0] table_value;
-    table_value = '0;
-    for (int pivot = 0; pivot < PIVOTS; pivot++) begin
-      for (int order = 0; order < update_count(lane, pivot); order++) table_value[SLOTS * pivot + order] = 1'b1;
-    end
-    return table_value;
-  endfunction
-
-  // slots of the live entries in issue order
-  function automatic logic [PIVOTS*SLOTS*5-1:0] update_slot_table(int lane);
-    logic [PIVOTS*SLOTS*5-1:0] table_value;
-    table_value = '0;
-    for (int pivot = 0; pivot < PIVOTS; pivot++) begin
-      int order;
-      int slot;
-      order = 0;
-      slot  = 0;
-      for (int position = 0; position < 64; position++) begin
-        if (candidate_lane(position) == lane) begin
-          if (live_position(position, pivot)) begin
-            table_value[(SLOTS * pivot + order) * 5 +: 5] = 5'(slot);
-            order++;
-          end
-          slot++;
-        end
-      end
-    end
-    return table_value;
-  endfunction
-
-  function automatic logic [SLOTS*8-1:0] slot_entry_table(int lane);
-    logic [SLOTS*8-1:0] table_value;
+  function automatic logic [ISSUE_BITS-1:0] issue_entry(int lane, int pivot, int step);
+    int order;
     int slot;
-    table_value = '0;
-    slot        = 0;
+    if (step < SCALE_STEPS) begin
+      if (scale_kind(lane, pivot, step) == OP_NONE) return '0;
+      return {2'(scale_kind(lane, pivot, step)), 5'(scale_slot(lane, pivot, step)), 4'd0,
+              4'(scale_step_column(lane, pivot, step))};
+    end
+    order = 0;
+    slot  = 0;
     for (int position = 0; position < 64; position++) begin
       if (candidate_lane(position) == lane) begin
-        table_value[slot * 8 +: 8] = {4'(candidate_column(position)), 4'(candidate_row(position))};
+        if (live_position(position, pivot)) begin
+          if (first_update(pivot) + order == step) begin
+            return {2'(OP_UPDATE), 5'(slot), 4'(candidate_row(position)), 4'(candidate_column(position))};
+          end
+          order++;
+        end
         slot++;
       end
     end
+    return '0;
+  endfunction
+
+  function automatic logic [PIVOTS*32*ISSUE_BITS-1:0] issue_table(int lane);
+    logic [PIVOTS*32*ISSUE_BITS-1:0] table_value;
+    table_value = '0;
+    for (int pivot = 0; pivot < PIVOTS; pivot++) begin
+      for (int step = 0; step < 32; step++) table_value[(32 * pivot + step) * ISSUE_BITS +: ISSUE_BITS] = issue_entry(lane, pivot, step);
+    end
     return table_value;
+  endfunction
+
+  // Steps of a pivot in which a lane selects an operand entry. Select 0 is
+  // the pivot row entry of a scale pass, 1 the pivot column entry of an
+  // update and 2 the pivot row entry of an update.
+  function automatic logic [31:0] select_steps(logic [PIVOTS*32*ISSUE_BITS-1:0] issues, int select, int pivot, int line);
+    logic [31:0] steps;
+    steps = '0;
+    for (int step = 0; step < 32; step++) begin
+      int base;
+      int kind;
+      int row;
+      int column;
+      base   = (32 * pivot + step) * ISSUE_BITS;
+      kind   = int'(issues[base + 13 +: 2]);
+      row    = int'(issues[base + 4 +: 4]);
+      column = int'(issues[base +: 4]);
+      case (select)
+        0:       steps[step] = (kind == OP_LOW || kind == OP_HIGH) && (column == line);
+        1:       steps[step] = (kind == OP_UPDATE) && (row == line);
+        default: steps[step] = (kind == OP_UPDATE) && (column == line);
+      endcase
+    end
+    return steps;
   endfunction
 
   // ==========================================================================
@@ -650,6 +635,34 @@ module rebuild_unit (
   assign arrival_segment     = seg_q[3 * mag_arrival_limb +: 3];
   assign arrival_conductance = mag_rdata[16 * arrival_segment +: 16];
 
+  // The conductance is registered on arrival, added to its diagonal in the
+  // next cycle and saturated into the entry in the one after, to keep the
+  // word select and the carry chain in separate cycles. The leakage load of
+  // each diagonal lands in or before its table arrival cycle.
+  logic [2:0]  table_add_q;
+  logic [2:0]  table_write_q;
+  logic [15:0] table_conductance_q;
+  logic [16:0] table_sum_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_add_q   <= '0;
+      table_write_q <= '0;
+    end
+    else begin
+      for (int limb = 0; limb < 3; limb++) begin
+        table_add_q[limb] <= mag_arrival && (mag_arrival_limb == 2'(limb));
+      end
+      table_write_q <= table_add_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mag_arrival) begin
+      table_conductance_q <= arrival_conductance;
+    end
+  end
+
   // ==========================================================================
   // Working matrix
   // ==========================================================================
@@ -660,6 +673,31 @@ module rebuild_unit (
     if (value[16] != value[15]) return value[16] ? 16'h8000 : 16'h7FFF;
     return value[15:0];
   endfunction
+
+  // shared diagonal add
+  logic [15:0] table_base;
+  logic [16:0] table_sum;
+  logic [15:0] table_value;
+
+  assign table_base = ({16{table_add_q[0]}} & matrix[6][6])
+                    | ({16{table_add_q[1]}} & matrix[7][7])
+                    | ({16{table_add_q[2]}} & matrix[8][8]);
+
+  prefix_adder #(.WIDTH(17)) u_table_adder (
+    .a         ({table_base[15], table_base}),
+    .b         ({table_conductance_q[15], table_conductance_q}),
+    .carry_in  (1'b0),
+    .sum       (table_sum),
+    .carry_out ()
+  );
+
+  always_ff @(posedge clk) begin
+    if (|table_add_q) begin
+      table_sum_q <= table_sum;
+    end
+  end
+
+  assign table_value = saturate16(table_sum_q);
 
   // The leakage words all arrive before the first pivot runs, so one data
   // mux per field and lane serves every entry with that pair, switched by a
@@ -687,19 +725,13 @@ module rebuild_unit (
       logic [15:0] next_value;
       logic        entry_clock;
 
-      // core diagonal adds the conductance when its table word arrives
+      // core diagonal takes its leakage value, then the sum with the conductance
       if (CORE) begin : g_core
-        logic        leakage_load;
-        logic        table_load;
-        logic [15:0] base;
-        logic [15:0] addend;
+        logic leakage_load;
 
         assign leakage_load = coef_arrival && (coef_arrival_word == 4'(WORD));
-        assign table_load   = mag_arrival && (mag_arrival_limb == 2'(row - 6));
-        assign base         = leakage_load ? coef_rdata[16 * FIELD +: 16] : matrix[row][column];
-        assign addend       = table_load ? arrival_conductance : 16'd0;
-        assign load_value   = saturate16({base[15], base} + {addend[15], addend});
-        assign load         = leakage_load || table_load;
+        assign load_value   = leakage_load ? coef_rdata[16 * FIELD +: 16] : table_value;
+        assign load         = leakage_load || table_write_q[row - 6];
       end
       else begin : g_leakage
         assign load_value = coef_rdata[16 * FIELD +: 16];
@@ -736,30 +768,6 @@ module rebuild_unit (
     end
   end
 
-  // pivot row and column for the multiplier operands, the row holding u
-  // once it is scaled
-  logic [15:0] pivot_row_value    [ORDER];
-  logic [15:0] pivot_column_value [ORDER];
-
-  always_comb begin
-    for (int line = 0; line < ORDER; line++) begin
-      case (pivot_q)
-        2'd0: begin
-          pivot_row_value[line]    = matrix[6][line];
-          pivot_column_value[line] = matrix[line][6];
-        end
-        2'd1: begin
-          pivot_row_value[line]    = matrix[7][line];
-          pivot_column_value[line] = matrix[line][7];
-        end
-        default: begin
-          pivot_row_value[line]    = matrix[8][line];
-          pivot_column_value[line] = matrix[line][8];
-        end
-      endcase
-    end
-  end
-
   // ==========================================================================
   // Pivot reciprocal
   // ==========================================================================
@@ -780,7 +788,8 @@ module rebuild_unit (
   assign writeback_pivot = (state_q == WAIT) ? pivot_q - 2'd1 : pivot_q;
 
   // Each division starts once its diagonal holds the final value: after the
-  // load for pivot 6, after the update by the previous pivot for 7 and 8.
+  // conductance is added for pivot 6, after the update by the previous pivot
+  // for 7 and 8.
   localparam int LANE_77 = owner_lane(7, 7);
   localparam int SLOT_77 = owner_slot(7, 7);
   localparam int LANE_88 = owner_lane(8, 8);
@@ -792,7 +801,7 @@ module rebuild_unit (
   always_comb begin
     diagonal_ready = 1'b0;
     diagonal_pivot = 2'd0;
-    if (coef_arrival && coef_arrival_word == read_word(3'd0)) begin
+    if (table_write_q[0]) begin
       diagonal_ready = 1'b1;
     end
     if (writeback_update[LANE_77] && writeback_pivot == 2'd0 && writeback_slot[LANE_77] == 5'(SLOT_77)) begin
@@ -848,62 +857,120 @@ module rebuild_unit (
     // operand selection and registers
     // ------------------------------------------------------------------------
 
-    // scale passes in the first steps, updates in order from the first update step
-    localparam logic [PIVOTS*8*2-1:0]     SCALE_KIND   = scale_kind_table(lane);
-    localparam logic [PIVOTS*8*5-1:0]     SCALE_SLOT   = scale_slot_table(lane);
-    localparam logic [PIVOTS*8*4-1:0]     SCALE_COLUMN = scale_column_table(lane);
-    localparam logic [PIVOTS*SLOTS-1:0]   UPDATE_LIVE  = update_live_table(lane);
-    localparam logic [PIVOTS*SLOTS*5-1:0] UPDATE_SLOT  = update_slot_table(lane);
-    localparam logic [SLOTS*8-1:0]        SLOT_ENTRY   = slot_entry_table(lane);
+    localparam logic [PIVOTS*32*ISSUE_BITS-1:0] ISSUES = issue_table(lane);
 
-    logic [1:0]  issue_kind;
-    logic [4:0]  issue_slot;
-    logic [3:0]  issue_row;
-    logic [3:0]  issue_column;
-    logic        issue_scale;
-    logic        scale_step;
-    logic [4:0]  scale_index;
-    logic [4:0]  first_step;
-    logic [4:0]  update_order;
-    logic [6:0]  update_index;
-    logic [4:0]  update_slot;
-    logic        update_live;
-    logic [15:0] row_pick;
-    logic [15:0] column_pick;
+    logic [6:0] issue;
+    logic [1:0] issue_kind;
+    logic [4:0] issue_slot;
+    logic       issue_scale;
 
-    assign scale_step   = (step_q < 5'(SCALE_STEPS));
-    assign scale_index  = {pivot_q, step_q[2:0]};
-    assign first_step   = FIRST_STEP[5 * pivot_q +: 5];
-    assign update_order = step_q - first_step;
-    assign update_index = 7'(SLOTS) * 7'(pivot_q) + 7'(update_order);
-    assign update_slot  = UPDATE_SLOT[5 * update_index +: 5];
-    assign update_live  = (step_q >= first_step) && (update_order < 5'(SLOTS)) && UPDATE_LIVE[update_index];
+    assign issue       = ISSUES[ISSUE_BITS * {pivot_q, step_q} + 8 +: 7];
+    assign issue_kind  = (state_q == RUN) ? issue[6:5] : 2'(OP_NONE);
+    assign issue_slot  = issue[4:0];
+    assign issue_scale = issue_kind[1];
 
-    assign issue_kind   = (state_q != RUN) ? 2'(OP_NONE)
-                        : scale_step       ? SCALE_KIND[2 * scale_index +: 2]
-                        : update_live      ? 2'(OP_UPDATE)
-                        :                    2'(OP_NONE);
-    assign issue_slot   = scale_step ? SCALE_SLOT[5 * scale_index +: 5] : update_slot;
-    assign issue_row    = SLOT_ENTRY[8 * update_slot +: 4];
-    assign issue_column = scale_step ? SCALE_COLUMN[4 * scale_index +: 4] : SLOT_ENTRY[8 * update_slot + 4 +: 4];
-    assign issue_scale  = issue_kind[1];
+    // The issue is decoded into one-hot entry selects a cycle ahead of the
+    // operand registers, so only an AND-OR of the matrix remains in front of
+    // them. Selects that no step of the lane raises are left out.
+    //   row a    : M[6+p][c], multiplicand of a scale pass
+    //   column a : M[r][6+p], multiplicand of an update
+    //   row b    : M[6+p][c], u as multiplier of an update
+    logic [PIVOTS*ORDER-1:0] row_a_select;
+    logic [PIVOTS*ORDER-1:0] column_a_select;
+    logic [PIVOTS*ORDER-1:0] row_b_select;
+    logic [1:0]              select_kind;
+    logic [4:0]              select_slot;
+    logic                    select_scale;
 
-    // The pivot row entry is the multiplicand of a scale pass and, once
-    // replaced by u, the multiplier of an update.
-    assign row_pick    = pivot_row_value[issue_column];
-    assign column_pick = pivot_column_value[issue_row];
+    always_ff @(posedge datapath_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        select_kind <= 2'(OP_NONE);
+      end
+      else begin
+        select_kind <= issue_kind;
+      end
+    end
+
+    always_ff @(posedge datapath_clock) begin
+      select_slot  <= issue_slot;
+      select_scale <= issue_scale;
+    end
+
+    for (genvar pivot = 0; pivot < PIVOTS; pivot++) begin : g_select_pivot
+      for (genvar line = 0; line < ORDER; line++) begin : g_select_line
+        localparam int          BIT          = ORDER * pivot + line;
+        localparam logic [31:0] ROW_A_STEPS    = select_steps(ISSUES, 0, pivot, line);
+        localparam logic [31:0] COLUMN_A_STEPS = select_steps(ISSUES, 1, pivot, line);
+        localparam logic [31:0] ROW_B_STEPS    = select_steps(ISSUES, 2, pivot, line);
+
+        if (ROW_A_STEPS != 0) begin : g_row_a
+          logic select_q;
+
+          always_ff @(posedge datapath_clock) begin
+            select_q <= (state_q == RUN) && (pivot_q == 2'(pivot)) && ROW_A_STEPS[step_q];
+          end
+
+          assign row_a_select[BIT] = select_q;
+        end
+        else begin : g_row_a_unused
+          assign row_a_select[BIT] = 1'b0;
+        end
+
+        if (COLUMN_A_STEPS != 0) begin : g_column_a
+          logic select_q;
+
+          always_ff @(posedge datapath_clock) begin
+            select_q <= (state_q == RUN) && (pivot_q == 2'(pivot)) && COLUMN_A_STEPS[step_q];
+          end
+
+          assign column_a_select[BIT] = select_q;
+        end
+        else begin : g_column_a_unused
+          assign column_a_select[BIT] = 1'b0;
+        end
+
+        if (ROW_B_STEPS != 0) begin : g_row_b
+          logic select_q;
+
+          always_ff @(posedge datapath_clock) begin
+            select_q <= (state_q == RUN) && (pivot_q == 2'(pivot)) && ROW_B_STEPS[step_q];
+          end
+
+          assign row_b_select[BIT] = select_q;
+        end
+        else begin : g_row_b_unused
+          assign row_b_select[BIT] = 1'b0;
+        end
+      end
+    end
+
+    // operand AND-OR over the selected entries
+    logic [15:0] pick_a;
+    logic [15:0] pick_b;
+
+    always_comb begin
+      pick_a = '0;
+      pick_b = '0;
+      for (int pivot = 0; pivot < PIVOTS; pivot++) begin
+        for (int line = 0; line < ORDER; line++) begin
+          pick_a = pick_a | ({16{row_a_select[ORDER * pivot + line]}} & matrix[6 + pivot][line]);
+          pick_a = pick_a | ({16{column_a_select[ORDER * pivot + line]}} & matrix[line][6 + pivot]);
+          pick_b = pick_b | ({16{row_b_select[ORDER * pivot + line]}} & matrix[6 + pivot][line]);
+        end
+      end
+    end
 
     logic signed [15:0] operand_a;
     logic signed [16:0] operand_b;
     logic               operand_negate;
 
     always_ff @(posedge datapath_clock) begin
-      operand_a      <= issue_scale ? row_pick : column_pick;
-      operand_negate <= issue_scale ? quotient_negative : 1'b1;
-      case (issue_kind)
+      operand_a      <= pick_a;
+      operand_negate <= select_scale ? quotient_negative : 1'b1;
+      case (select_kind)
         2'(OP_LOW):  operand_b <= {1'b0, quotient[15:0]};
         2'(OP_HIGH): operand_b <= {1'b0, quotient[31:16]};
-        default:     operand_b <= {row_pick[15], row_pick};
+        default:     operand_b <= {pick_b[15], pick_b};
       endcase
     end
 
@@ -921,7 +988,7 @@ module rebuild_unit (
         for (int stage = 0; stage < 4; stage++) kind_q[stage] <= 2'(OP_NONE);
       end
       else begin
-        kind_q[0] <= issue_kind;
+        kind_q[0] <= select_kind;
         for (int stage = 1; stage < 4; stage++) kind_q[stage] <= kind_q[stage - 1];
       end
     end
@@ -939,7 +1006,7 @@ module rebuild_unit (
                           : !operand_a_zero && (operand_a[15] ^ operand_negate);
 
     always_ff @(posedge datapath_clock) begin
-      slot_q[0] <= issue_slot;
+      slot_q[0] <= select_slot;
       for (int stage = 1; stage < 4; stage++) slot_q[stage] <= slot_q[stage - 1];
       sign_q[1] <= product_sign;
       sign_q[2] <= sign_q[1];
@@ -1037,7 +1104,7 @@ module rebuild_unit (
     assign writeback_valid[lane]  = (kind_q[3] == 2'(OP_UPDATE)) || (kind_q[3] == 2'(OP_HIGH));
     assign writeback_update[lane] = (kind_q[3] == 2'(OP_UPDATE));
     assign writeback_slot[lane]   = slot_q[3];
-    assign lane_busy[lane]        = (kind_q[0] != 2'(OP_NONE))
+    assign lane_busy[lane]        = (select_kind != 2'(OP_NONE)) || (kind_q[0] != 2'(OP_NONE))
                                  || (kind_q[1] != 2'(OP_NONE)) || (kind_q[2] != 2'(OP_NONE))
                                  || (kind_q[3] != 2'(OP_NONE));
   end
