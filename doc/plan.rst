@@ -99,10 +99,10 @@ Budget                      Derivation                                          
 History latency             beats 0 to 2, issue 3 to 11, multiplier 3, rounded     21      23
                             term 1, accumulate 1, output sum and saturation 2,
                             three beats
-Rebuild                     11 reads, three pivots of 17-cycle division, scaling   110     150
+Rebuild                     11 reads, three pivots of 17-cycle division, scaling   115     150
                             in two passes and update on three multiply-adders,
                             five writes and nine beats
-Step, 16 transformers       16 slots of 9, prime slot 7, drain, rebuild, boundary  273     355
+Step, 16 transformers       16 slots of 9, prime slot 7, drain, rebuild, boundary  278     355
 ==========================  =====================================================  ======  =====
 
 The design column gives the figures that the testbench measures at the ports

@@ -20,4 +20,5 @@ R002    72c7e06    placement  -1.714       -184.8     -0.046      n/a       n/a 
 R003    4950d0e    placement  -1.942       -119.6     -0.069      n/a       n/a   0.921 mm²   ``R003_R004_mapping``
 R004    4950d0e    placement  -1.957       -199.5     -0.225      n/a       n/a   0.970 mm²   ``R003_R004_mapping``
 R005    75b06e9    placement  -1.433       -101.7     -0.108      n/a       n/a   0.926 mm²   ``R005_read_tags``
+R006    efb2658    placement  -0.673       -11.35     -0.112      n/a       n/a   0.934 mm²   ``R006_rebuild_selects``
 ======  =========  =========  ===========  =========  ==========  ========  ====  ==========  ==========================

@@ -9,7 +9,7 @@ transformer's Norton matrix. It is hardened as a flat IHP SG13G2 block with
 eight 256x64 SRAMs on an L-shaped outline, whose notch holds the solver's
 factorization block.
 
-![placed layout](runs/R005_place_layout.png)
+![placed layout](runs/R006_place_layout.png)
 
 The block is **not signed off**. The design is at the trial-netlist stage:
 full RTL, testbench, constraints and a placed database on the L floorplan.
@@ -19,19 +19,19 @@ Clock trees, routing, GDS and the full sign-off run are still open.
 
 The table compares the specification's targets with the latest measured
 results. Bench figures come from `signoff run --only design,bench` on the
-RTL of commit 75b06e9. Layout figures come from run R005 (`runs/`), which
-placed the RTL of commit 75b06e9.
+RTL of commit efb2658. Layout figures come from run R006 (`runs/`), which
+placed the same RTL.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Step, 16 transformers, one rebuild | ≤ 355 cycles | 273 | met (bench) |
+| Step, 16 transformers, one rebuild | ≤ 355 cycles | 278 | met (bench) |
 | History latency | ≤ 23 cycles | 21 | met (bench) |
-| Rebuild with matrix sent | ≤ 150 cycles | 110 | met (bench) |
+| Rebuild with matrix sent | ≤ 150 cycles | 115 | met (bench) |
 | Bit-exact against the model | every beat | 10 of 10 bench runs | met (bench) |
-| Clock | 142 MHz, slow corner, 5% OCV, 0.21 ns | WNS -1.43 ns at placement (R005) | open |
+| Clock | 142 MHz, slow corner, 5% OCV, 0.21 ns | WNS -0.67 ns at placement (R006) | open |
 | Hold | fast corner, 0.05 ns | not built (no clock tree yet) | open |
-| Size | about 32,000 cells | 47,882 logic cells | over plan, under the 64,000 ceiling |
-| Starting utilization | 53% | 53.05% over the L | met |
+| Size | about 32,000 cells | 48,138 logic cells | over plan, under the 64,000 ceiling |
+| Starting utilization | 53% | 52.95% over the L | met |
 | Static IR drop | 3% per rail | not analysed | open |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | met at placement |
 
@@ -52,8 +52,10 @@ Closed at this commit:
   (`flow/check_floorplan.tcl`).
 
 Open:
-- placed setup timing is not yet within the 0.35 ns aim (run R005: -1.43 ns,
-  mostly in the rebuild unit and the SRAM enable arbitration);
+- placed setup timing is not yet within the 0.35 ns aim (run R006: -0.67 ns,
+  47 endpoints, on 40-bit adds in the lanes, the output sum and the
+  integrator; the SRAM enable arbitration must also come from flip-flops
+  before the SRAM clocks are tapped early);
 - clock trees, routing, antenna repair, fill, GDS, LEF and Liberty views;
 - the full `signoff` run, coverage, IR drop, DRC and LVS (`signoff/pending`);
 - the design is about 1.5 times the planned cell count;
