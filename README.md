@@ -59,10 +59,11 @@ Open:
 - clock trees, routing, antenna repair, fill, GDS, LEF and Liberty views;
 - the full `signoff` run, coverage, IR drop, DRC and LVS (`signoff/pending`);
 - the design is about 1.5 times the planned cell count;
-- five mutants survive the bench (the mutants check still passes its bars):
-  bit 14 of the deferral counter, extra table reads, two divider control
-  conditions and the window-data capture condition. None changes a port
-  within a bench run's length, and no better test has been written yet.
+- four mutants survive the bench at commit efb2658 (the mutants check still
+  passes its bars): bit 14 of the deferral counter, extra table reads, a
+  divider control condition and the window-data capture condition. None
+  changes a port within a bench run's length, and no better test has been
+  written yet.
 
 ## Lane count
 
