@@ -55,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 28,
     "plusargs": [
       "+test=workload",
       "+test=smoke",

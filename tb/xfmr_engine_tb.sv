@@ -1929,7 +1929,7 @@ module xfmr_engine_tb;
     ready_random[0]    = shuffle(32'h9E37_79B9 ^ (32'(seed) << 16));
     ready_random[1]    = shuffle(32'h7F4A_7C15 ^ (32'(seed) << 4));
     case (test)
-      "backpressure":                           name = "workload";
+      "backpressure":                           name = "deferral";
       "svgaps", "core_reset", "fabric_reset":   name = "traffic";
       "window":                                 name = "smoke";
       default:                                  name = test;

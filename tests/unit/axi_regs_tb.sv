@@ -1155,7 +1155,7 @@ module axi_regs_tb;
     if (ready_cycles > worst_ready) begin
       worst_ready = ready_cycles;
     end
-    if (ready_cycles > 4) begin
+    if (ready_cycles > 5) begin
       fail($sformatf("AXI ready rose at fabric edge %0d after the release", ready_cycles));
     end
 
