@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route final gds signoff bench check-power-sources check-scan-final check-placed check-floorplan signoff-early ci-flow clean-flow
+.PHONY: synth floorplan place cts grt route eco final gds signoff bench check-power-sources check-scan-final check-placed check-floorplan signoff-early ci-flow clean-flow
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -46,7 +46,8 @@ PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),flow/settings.tcl flow/scripts/glob
 CTS_KEY       := $(call key,$(PLACE_KEY),flow/settings.tcl flow/scripts/cts.tcl flow/scripts/cts_repair.tcl)
 GRT_KEY       := $(call key,$(CTS_KEY),flow/settings.tcl flow/scripts/global_route.tcl)
 ROUTE_KEY     := $(call key,$(GRT_KEY),flow/settings.tcl flow/scripts/detail_route.tcl)
-FINAL_KEY     := $(call key,$(ROUTE_KEY),flow/scripts/final.tcl flow/config.mk)
+ECO_KEY       := $(call key,$(ROUTE_KEY),flow/settings_eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
+FINAL_KEY     := $(call key,$(ECO_KEY),flow/scripts/final.tcl flow/config.mk)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -123,13 +124,23 @@ $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(GRT_KEY)
 	$(RUN_OPENROAD) -log $(LOGS)/5_2_detail_route.log flow/scripts/detail_route.tcl
 	touch $@
 
+# Timing repair on extracted parasitics of the routed database; the changed
+# nets are routed again
+eco: $(STAMPS)/eco.$(ECO_KEY)
+
+$(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco.* $(DB)/5_3_* $(BUILD)/eco/*.spef
+	ECO_SOURCE=5_2_route $(RUN_OPENROAD) -log $(LOGS)/5_3_eco_extract.log flow/scripts/eco_extract.tcl
+	$(RUN_OPENROAD) -log $(LOGS)/5_3_eco.log flow/scripts/eco.tcl
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Final database and GDS
 # ----------------------------------------------------------------------------
 
 final: $(STAMPS)/final.$(FINAL_KEY)
 
-$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/final.* $(BUILD)/6_final.* $(RESULTS)/6_*
 	$(RUN_OPENROAD) -log $(LOGS)/6_1_final.log flow/scripts/final.tcl
 	POWER_DB=$(BUILD)/6_final.odb POWER_SOURCES=$(BUILD)/power_sources.toml \

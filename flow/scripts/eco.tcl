@@ -1,0 +1,152 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+# One round on extracted parasitics: setup, then hold, with both corners
+# loaded. Only new, resized and moved cells are legalized; the wires of
+# every net whose pins changed are taken out and routed again, then the
+# antenna rounds and fill follow as in detailed routing.
+
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+source $::env(PROJECT_DIR)/flow/settings_eco.tcl
+set ::clock_tree_built 1
+open_stage $db_dir/5_2_route.odb
+
+# scan paths get hold repair, as at global route
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_input_delay 2.0 -clock clk_core [get_ports {scan_en test_mode}]
+
+# Fill comes out first, since any edit after the parasitics are read
+# leaves them inconsistent for the repair commands (EST-0104)
+remove_fillers
+
+# Nets that a repair changes are estimated from placement; every other net
+# keeps its extracted parasitics
+estimate_parasitics -placement
+read_spef -corner slow $build_dir/eco/slow.spef
+read_spef -corner fast $build_dir/eco/fast.spef
+report_stage_timing eco_before
+
+# ----------------------------------------------------------------------------
+# Snapshot: placement and pins of every net before repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set before_inst [dict create]
+foreach inst [$block getInsts] {
+  dict set before_inst [$inst getName] [inst_state $inst]
+}
+set before_net [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_net [$net getName] [net_pins $net]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -slew_margin 10 -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+  -max_passes $eco_max_passes -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+report_stage_timing eco_repaired
+
+# Cells that kept their master and place are locked, so that legalization
+# moves only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_inst $name] && [dict get $before_inst $name] eq [inst_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reroute the changed nets
+# ----------------------------------------------------------------------------
+
+set changed_insts 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_inst $name] && [dict get $before_inst $name] eq [inst_state $inst]} {
+    continue
+  }
+  incr changed_insts
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed_insts cells new, resized or moved; [dict size $touched] nets touched, $destroyed wires taken out"
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $report_dir/eco_congestion.rpt
+global_connect
+
+set_thread_count $route_threads
+set route_args [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+  if {![check_antennas]} {
+    break
+  }
+  repair_antennas $antenna_diode
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $report_dir/eco_antennas.txt
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+save_stage 5_3_eco

@@ -1,0 +1,22 @@
+# ============================================================================
+# eco_extract.tcl : parasitics of the routed database for the ECO stage
+# ============================================================================
+
+# Run in a session of its own: extraction drops the router's patches, so
+# the database read here is never written back. The slow corner takes the
+# resistance and capacitance 11% over nominal and the fast corner 11% under
+# them, as the sign-off extraction does for this kit.
+
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+source $::env(PROJECT_DIR)/flow/settings_eco.tcl
+set ::clock_tree_built 1
+open_stage $db_dir/$::env(ECO_SOURCE).odb
+
+file mkdir $build_dir/eco
+define_process_corner -ext_model_index 0 X
+foreach {corner factor} $eco_rc_factors {
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  write_spef $build_dir/eco/$corner.spef
+  puts "eco: wrote $build_dir/eco/$corner.spef at [format %.2f $factor] of nominal"
+}

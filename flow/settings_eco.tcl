@@ -1,0 +1,11 @@
+# ============================================================================
+# settings_eco.tcl : settings of the ECO stage on the routed database
+# ============================================================================
+
+# Kept apart from settings.tcl, which keys every stage from the floorplan
+# on, so that a change here reruns only the ECO stage and what follows.
+
+# extracted resistance and capacitance against nominal, by corner
+set eco_rc_factors   {slow 1.11 fast 0.89}
+set eco_setup_margin 0.05
+set eco_max_passes   10
