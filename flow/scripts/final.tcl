@@ -31,6 +31,32 @@ report_stage_timing final
 report_design_area
 report_clock_skew > $report_dir/final_skew.txt
 
+# Insertion delay of each tree at the registers and the SRAM clock pins
+set report [open $report_dir/final_tree.txt w]
+foreach clock {clk_core clk_fabric} {
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+      lappend times [dict get $corners $corner]
+    }
+    set times [lsort -real $times]
+    puts $report [format "%-10s %-5s registers %5d  min %6.3f  mean %6.3f  max %6.3f ns" $clock $corner \
+      [llength $times] [expr {[lindex $times 0] * 1e9}] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}] [expr {[lindex $times end] * 1e9}]]
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set vertex [lindex [[sta::get_pin_error pin [$inst getName]/A_CLK] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  puts $report [format "%-28s slow %6.3f  fast %6.3f ns" [$inst getName]/A_CLK \
+    [expr {[dict get $times clk_core slow] * 1e9}] [expr {[dict get $times clk_core fast] * 1e9}]]
+}
+close $report
+puts [exec cat $report_dir/final_tree.txt]
+
 # Hold buffers in front of SRAM inputs, counted back from each pin
 set block [ord::get_db_block]
 set sram_hold 0
