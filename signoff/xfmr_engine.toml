@@ -91,6 +91,22 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# AXI responses
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave returns only OKAY (00) and SLVERR (10), whose bit 0 is zero"
+
+# AXI word addresses
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so address bits 1 and 0 are ignored as the interface specifies"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 

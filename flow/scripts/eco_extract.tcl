@@ -14,8 +14,10 @@ open_stage $db_dir/$::env(ECO_SOURCE).odb
 
 file mkdir $build_dir/eco
 define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+
+# adjust_rc scales from the factor that it applied last, not from nominal
 foreach {corner factor} $eco_rc_factors {
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
   adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
   write_spef $build_dir/eco/$corner.spef
   puts "eco: wrote $build_dir/eco/$corner.spef at [format %.2f $factor] of nominal"
