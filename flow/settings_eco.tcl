@@ -9,3 +9,11 @@
 set eco_rc_factors   {slow 1.11 fast 0.89}
 set eco_setup_margin 0.05
 set eco_max_passes   10
+
+set eco_port_buffer  sg13g2_buf_4
+
+# Register clock pins over this slew at the slow corner get a leaf buffer.
+# The specification's 150 ps at the typical corner read about 12% higher
+# at the slow corner on the wire-bound nets of R011.
+set eco_clock_slew   0.15
+set eco_clock_buffer sg13g2_buf_8

@@ -19,19 +19,12 @@ set_input_delay 2.0 -clock clk_core [get_ports {scan_en test_mode}]
 # Fill comes out first, since any edit after the parasitics are read
 # leaves them inconsistent for the repair commands (EST-0104)
 remove_fillers
-
-# Nets that a repair changes are estimated from placement; every other net
-# keeps its extracted parasitics
-estimate_parasitics -placement
-read_spef -corner slow $build_dir/eco/slow.spef
-read_spef -corner fast $build_dir/eco/fast.spef
-report_stage_timing eco_before
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Snapshot: placement and pins of every net before repair
 # ----------------------------------------------------------------------------
-
-set block [ord::get_db_block]
 
 proc net_pins {net} {
   set pins {}
@@ -60,13 +53,79 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+buffer_ports -inputs -outputs -buffer_cell $eco_port_buffer
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# Some upper tree buffers also drive a few registers far from them, whose
+# clock slew then misses its limit. Those registers, listed with the
+# extraction, move behind a buffer of their own at their centre, and timing
+# repair sees the added delay.
+set far_pins [dict create]
+set list [open $build_dir/eco/clock_leaves.txt]
+while {[gets $list line] >= 0} {
+  lassign $line net_name inst_name
+  dict lappend far_pins $net_name [[$block findInst $inst_name] findITerm CLK]
+}
+close $list
+
+set leaf_count 0
+dict for {net_name far} $far_pins {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set name clkleaf_$leaf_count
+  incr leaf_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_buffer] $name]
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm X] connect $leaf_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+puts "eco: $leaf_count clock leaf buffers added"
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Nets that an edit or a repair changes are estimated from placement; every
+# other net keeps its extracted parasitics
+estimate_parasitics -placement
+read_spef -corner slow $build_dir/eco/slow.spef
+read_spef -corner fast $build_dir/eco/fast.spef
+report_stage_timing eco_before
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
 repair_design -slew_margin 10 -max_wire_length $max_wire_length
+
+# Buffer removal merges two routed nets, and incremental global routing
+# then stops with GRT-0703 (R011), so existing buffers stay
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-  -max_passes $eco_max_passes -skip_last_gasp
+  -max_passes $eco_max_passes -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 report_stage_timing eco_repaired
 

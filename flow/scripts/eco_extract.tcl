@@ -22,3 +22,25 @@ foreach {corner factor} $eco_rc_factors {
   write_spef $build_dir/eco/$corner.spef
   puts "eco: wrote $build_dir/eco/$corner.spef at [format %.2f $factor] of nominal"
 }
+
+# ----------------------------------------------------------------------------
+# Clock pins over the slew limit
+# ----------------------------------------------------------------------------
+
+read_spef -corner slow $build_dir/eco/slow.spef
+read_spef -corner fast $build_dir/eco/fast.spef
+set list [open $build_dir/eco/clock_leaves.txt w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {$pin ne "" && [get_property $pin slew_max] > $eco_clock_slew} {
+    puts $list [list [[$iterm getNet] getName] [$inst getName]]
+    incr count
+  }
+}
+close $list
+puts "eco: $count register clock pins over [format %.3f $eco_clock_slew] ns at the slow corner"
