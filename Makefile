@@ -124,14 +124,18 @@ $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(GRT_KEY)
 	$(RUN_OPENROAD) -log $(LOGS)/5_2_detail_route.log flow/scripts/detail_route.tcl
 	touch $@
 
-# Timing repair on extracted parasitics of the routed database; the changed
-# nets are routed again
+# Two rounds of timing repair on extracted parasitics of the routed
+# database; the changed nets are routed again in each
 eco: $(STAMPS)/eco.$(ECO_KEY)
 
 $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
-	rm -f $(STAMPS)/eco.* $(DB)/5_3_* $(BUILD)/eco/*.spef
+	rm -f $(STAMPS)/eco.* $(DB)/5_3_* $(DB)/5_4_* $(BUILD)/eco/*
 	ECO_SOURCE=5_2_route $(RUN_OPENROAD) -log $(LOGS)/5_3_eco_extract.log flow/scripts/eco_extract.tcl
-	$(RUN_OPENROAD) -log $(LOGS)/5_3_eco.log flow/scripts/eco.tcl
+	ECO_SOURCE=5_2_route ECO_TARGET=5_3_eco ECO_ROUND=1 \
+	  $(RUN_OPENROAD) -log $(LOGS)/5_3_eco.log flow/scripts/eco.tcl
+	ECO_SOURCE=5_3_eco $(RUN_OPENROAD) -log $(LOGS)/5_4_eco_extract.log flow/scripts/eco_extract.tcl
+	ECO_SOURCE=5_3_eco ECO_TARGET=5_4_eco ECO_ROUND=2 \
+	  $(RUN_OPENROAD) -log $(LOGS)/5_4_eco.log flow/scripts/eco.tcl
 	touch $@
 
 # ----------------------------------------------------------------------------

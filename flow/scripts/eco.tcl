@@ -3,14 +3,16 @@
 # ============================================================================
 
 # One round on extracted parasitics: setup, then hold, with both corners
-# loaded. Only new, resized and moved cells are legalized; the wires of
+# loaded. The stage runs two rounds, since nets that the first round adds
+# are repaired on estimates and route differently. Only new, resized and moved cells are legalized; the wires of
 # every net whose pins changed are taken out and routed again, then the
 # antenna rounds and fill follow as in detailed routing.
 
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/settings_eco.tcl
 set ::clock_tree_built 1
-open_stage $db_dir/5_2_route.odb
+set eco_round $::env(ECO_ROUND)
+open_stage $db_dir/$::env(ECO_SOURCE).odb
 
 # scan paths get hold repair, as at global route
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -61,7 +63,9 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-buffer_ports -inputs -outputs -buffer_cell $eco_port_buffer
+if {$eco_round == 1} {
+  buffer_ports -inputs -outputs -buffer_cell $eco_port_buffer
+}
 
 # ----------------------------------------------------------------------------
 # Clock leaves
@@ -88,7 +92,7 @@ dict for {net_name far} $far_pins {
     incr x_sum $x
     incr y_sum $y
   }
-  set name clkleaf_$leaf_count
+  set name clkleaf${eco_round}_$leaf_count
   incr leaf_count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_buffer] $name]
   set leaf_net [odb::dbNet_create $block ${name}_net]
@@ -114,7 +118,7 @@ puts "eco: $leaf_count clock leaf buffers added"
 estimate_parasitics -placement
 read_spef -corner slow $build_dir/eco/slow.spef
 read_spef -corner fast $build_dir/eco/fast.spef
-report_stage_timing eco_before
+report_stage_timing eco${eco_round}_before
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -127,7 +131,7 @@ repair_design -slew_margin 10 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -max_passes $eco_max_passes -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-report_stage_timing eco_repaired
+report_stage_timing eco${eco_round}_repaired
 
 # Cells that kept their master and place are locked, so that legalization
 # moves only new and resized cells
@@ -189,11 +193,11 @@ foreach name [dict keys $touched] {
 puts "eco: $changed_insts cells new, resized or moved; [dict size $touched] nets touched, $destroyed wires taken out"
 
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $report_dir/eco_congestion.rpt
+  -congestion_report_file $report_dir/eco${eco_round}_congestion.rpt
 global_connect
 
 set_thread_count $route_threads
-set route_args [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $report_dir/eco${eco_round}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 for {set round 0} {$round < $antenna_rounds} {incr round} {
@@ -203,9 +207,9 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
   repair_antennas $antenna_diode
   detailed_route {*}$route_args
 }
-check_antennas -report_file $report_dir/eco_antennas.txt
+check_antennas -report_file $report_dir/eco${eco_round}_antennas.txt
 
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-save_stage 5_3_eco
+save_stage $::env(ECO_TARGET)
