@@ -45,6 +45,11 @@ set sram_channel   130.0
 set sram_halo      10.0
 set sram_port_strip 35.0
 
+# Pairs stacked back to back stand a halo apart. Abutted at 2.18 um (R011),
+# the sign-off DRC view of the SRAMs kept their array NWell columns without
+# taps, and NW.b1 flagged 516 PWell gaps inside them.
+set sram_stack_gap  10.0
+
 # facing pairs, each with a channel of port registers between them
 set sram_pairs {
   u_coef_a0.u_macro  u_coef_b0.u_macro

@@ -57,7 +57,7 @@ foreach {name column row orientation} $sram_plan {
   } else {
     set pair   [expr {$index / 2}]
     set inside [expr {$index % 2}]
-    set y [expr {$sram_margin + $pair * (2 * $sram_height + $sram_channel) + $inside * ($sram_height + $sram_channel)}]
+    set y [expr {$sram_margin + $pair * (2 * $sram_height + $sram_channel + $sram_stack_gap) + $inside * ($sram_height + $sram_channel)}]
   }
 
   if {$side eq "bottom" && $y + $sram_height > $corner_y - $sram_margin} {
