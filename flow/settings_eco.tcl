@@ -7,7 +7,7 @@
 
 # extracted resistance and capacitance against nominal, by corner
 set eco_rc_factors   {slow 1.11 fast 0.89}
-set eco_setup_margin 0.05
+set eco_setup_margin 0.10
 set eco_max_passes   10
 
 set eco_port_buffer  sg13g2_buf_4
@@ -17,3 +17,5 @@ set eco_port_buffer  sg13g2_buf_4
 # at the slow corner on the wire-bound nets of R011.
 set eco_clock_slew   0.15
 set eco_clock_buffer sg13g2_buf_8
+
+set eco_electrical_buffer sg13g2_buf_8

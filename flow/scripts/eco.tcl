@@ -4,9 +4,10 @@
 
 # One round on extracted parasitics: setup, then hold, with both corners
 # loaded. The stage runs two rounds, since nets that the first round adds
-# are repaired on estimates and route differently. Only new, resized and moved cells are legalized; the wires of
-# every net whose pins changed are taken out and routed again, then the
-# antenna rounds and fill follow as in detailed routing.
+# are repaired on estimates and route differently. Only new, resized and
+# moved cells are legalized. The wires of every net whose pins changed are
+# taken out and routed again, then the antenna rounds and fill follow as
+# in detailed routing.
 
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/settings_eco.tcl
@@ -108,6 +109,70 @@ dict for {net_name far} $far_pins {
 }
 global_connect
 puts "eco: $leaf_count clock leaf buffers added"
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance on extracted wires
+# ----------------------------------------------------------------------------
+
+# repair_design judges wires from placement, so it leaves the misses that
+# only the extracted, detoured routes show (R011: a nand4_1 on 0.20 pF, an
+# SRAM data pin at 1.1 ns). A weak driver gets a buffer beside it, and each
+# failing load of a strong driver gets one beside the load.
+proc add_buffer {name location net loads} {
+  global block eco_electrical_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_electrical_buffer] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
+
+set miss_nets [dict create]
+set list [open $build_dir/eco/electrical.txt]
+while {[gets $list line] >= 0} {
+  lassign $line net_name inst_name pin_name
+  dict lappend miss_nets $net_name [[$block findInst $inst_name] findITerm $pin_name]
+}
+close $list
+
+set electrical_count 0
+dict for {net_name iterms} $miss_nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_cell [[[$driver getInst] getMaster] getName]
+  if {$driver_cell eq $sram_master || [regexp {_[12]$} $driver_cell]} {
+    lassign [$driver getAvgXY] found x y
+    add_buffer eco${eco_round}_drive_$electrical_count [list $x $y] $net $loads
+    incr electrical_count
+    continue
+  }
+  foreach iterm [lsort -unique $iterms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    add_buffer eco${eco_round}_load_$electrical_count [list $x $y] $net [list $iterm]
+    incr electrical_count
+  }
+}
+global_connect
+puts "eco: $electrical_count buffers for slew and capacitance"
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -44,3 +44,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $list
 puts "eco: $count register clock pins over [format %.3f $eco_clock_slew] ns at the slow corner"
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance misses
+# ----------------------------------------------------------------------------
+
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+
+set list [open $build_dir/eco/electrical.txt w]
+set count 0
+foreach line [split $violations "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    puts $list [list [[$iterm getNet] getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    incr count
+  }
+}
+close $list
+puts "eco: $count pins over their slew or capacitance limit"
