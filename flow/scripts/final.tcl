@@ -57,6 +57,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 close $report
 puts [exec cat $report_dir/final_tree.txt]
 
+# Worst setup and hold between the two clocks
+set report [open $report_dir/final_crossings.txt w]
+foreach {from to} {clk_fabric clk_core clk_core clk_fabric} {
+  foreach {corner delay} {slow max fast min slow min} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -scenes $corner]
+    set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+    puts $report [format "%-10s to %-10s %-5s %-5s %8s ns" $from $to $corner [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
+  }
+}
+close $report
+puts [exec cat $report_dir/final_crossings.txt]
+
 # Hold buffers in front of SRAM inputs, counted back from each pin
 set block [ord::get_db_block]
 set sram_hold 0
