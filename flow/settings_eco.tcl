@@ -19,3 +19,9 @@ set eco_clock_slew   0.15
 set eco_clock_buffer sg13g2_buf_8
 
 set eco_electrical_buffer sg13g2_buf_8
+
+# Port registers further than this from the clk_core mean at the slow
+# corner (the specification allows 0.5 ns) move to a tree buffer that
+# arrives within the window of the mean
+set eco_port_skew       0.45
+set eco_port_tap_window 0.15

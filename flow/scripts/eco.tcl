@@ -111,6 +111,22 @@ global_connect
 puts "eco: $leaf_count clock leaf buffers added"
 
 # ----------------------------------------------------------------------------
+# Port register clocks
+# ----------------------------------------------------------------------------
+
+# A register on a port path whose clock arrives too far from the mean moves
+# to a tree buffer near the mean, listed with the extraction
+set list [open $build_dir/eco/port_registers.txt]
+while {[gets $list line] >= 0} {
+  lassign $line inst_name tap_name
+  set clock_pin [[$block findInst $inst_name] findITerm CLK]
+  set tap_net [[[$block findInst $tap_name] findITerm X] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $tap_net
+}
+close $list
+
+# ----------------------------------------------------------------------------
 # Slew and capacitance on extracted wires
 # ----------------------------------------------------------------------------
 

@@ -71,3 +71,100 @@ foreach line [split $violations "\n"] {
 }
 close $list
 puts "eco: $count pins over their slew or capacitance limit"
+
+# ----------------------------------------------------------------------------
+# Port registers far from the mean clock arrival
+# ----------------------------------------------------------------------------
+
+# Each such flip-flop is listed with the nearest buffer of its own tree
+# that arrives near the mean and has room for a load. Trees are told apart
+# by the root net in the tree builder's net names, so a gated register
+# stays behind its gate.
+set block [ord::get_db_block]
+set core_mean [mean_clock_arrival clk_core slow]
+set clock_ports [get_ports {clk_core clk_fabric}]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $clock_ports $port] < 0} {
+    lappend data_inputs $port
+  }
+}
+set port_pins [concat \
+  [get_fanout -from $data_inputs -endpoints_only -flat] \
+  [get_fanin -to [all_outputs] -startpoints_only -flat]]
+
+proc tree_root {net_name} {
+  if {![string match clknet_* $net_name]} {
+    return ""
+  }
+  return [regsub {^clknet_(leaf_)?([0-9]+_)+(_?leaf_)?} $net_name ""]
+}
+
+proc slow_arrival {pin_name} {
+  set vertex [lindex [[sta::get_pin_error pin $pin_name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times clk_core slow]} {
+    return ""
+  }
+  return [expr {[dict get $times clk_core slow] * 1e9}]
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > $cts_cluster_size} {
+    continue
+  }
+  set arrival [slow_arrival [$inst getName]/X]
+  if {$arrival eq "" || abs($arrival - $core_mean) > $eco_port_tap_window} {
+    continue
+  }
+  lassign [$output getAvgXY] found x y
+  lappend taps [list $x $y $inst [tree_root [$net getName]]]
+}
+
+set list [open $build_dir/eco/port_registers.txt w]
+set count 0
+set port_registers {}
+foreach pin $port_pins {
+  if {![catch {get_cells -quiet -of_objects $pin} cell] && $cell ne ""} {
+    lappend port_registers [[sta::sta_to_db_inst $cell] getName]
+  }
+}
+foreach inst_name [lsort -unique $port_registers] {
+  set inst [$block findInst $inst_name]
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [tree_root [[[$inst findITerm CLK] getNet] getName]]
+  if {$root eq ""} {
+    continue
+  }
+  set arrival [slow_arrival $inst_name/CLK]
+  if {$arrival eq "" || abs($arrival - $core_mean) <= $eco_port_skew} {
+    continue
+  }
+  lassign [[$inst findITerm CLK] getAvgXY] found reg_x reg_y
+  set best ""
+  foreach tap $taps {
+    lassign $tap x y tap_inst tap_root
+    if {$tap_root ne $root} {
+      continue
+    }
+    set distance [expr {abs($x - $reg_x) + abs($y - $reg_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $tap_inst]
+    }
+  }
+  if {$best ne ""} {
+    puts $list [list $inst_name [[lindex $best 1] getName]]
+    puts [format "eco: port register %s at %.3f ns (mean %.3f) moves to %s" $inst_name $arrival $core_mean [[lindex $best 1] getName]]
+    incr count
+  }
+}
+close $list
+puts "eco: $count port registers to move"
