@@ -62,8 +62,8 @@ Bench runs are named by their plusargs (``test=workload`` and so on).
      - Every SRAM lies flat (R0 or MX) in facing pairs. Metal5 straps cross
        the VDD! and VDDARRAY! bands of every SRAM.
      - floorplan check in CI (orientation), grid check of the placed
-       database; run R009 places all eight SRAMs flat with their Metal5
-       straps, and the full sign-off run judges macros and grid
+       database; run R011's sign-off passes macros, grid (every supply pin
+       on its net) and LVS on the routed layout
    * - DR-5
      - SRAM input hold is up to 1.11 ns at the slow corner. With a 0.5 ns
        early clock tap, about 1,100 pins miss hold by 0.38 ns, and a larger
@@ -72,10 +72,10 @@ Bench runs are named by their plusargs (``test=workload`` and so on).
      - SRAM clocks are tapped about 1 ns early, limited by input setup. Bit
        masks are tied high. The remaining hold is fixed by delay cells in the
        channels, budgeted at 1,100.
-     - run R009: SRAM clocks 0.8 to 1.3 ns early at the slow corner, every
-       SRAM input from a register, hold met at both corners after the tree
-       (fast corner worst 0.038 ns) with 715 hold buffers in all; the count
-       on SRAM inputs is in the routed run's record
+     - run R011: SRAM clocks 0.8 to 1.2 ns ahead of the registers' mean at
+       the slow corner, every SRAM input from a register, 42 hold buffers
+       on SRAM inputs, hold met in sign-off at the slow, typical and fast
+       corners in both modes
    * - DR-6
      - One division per pivot gives ``1/a``, which overflows 16 bits for any
        pivot below 0.5; a radix-2 quotient makes the rebuild about 152 cycles.
@@ -135,9 +135,11 @@ Bench runs are named by their plusargs (``test=workload`` and so on).
      - ``clk_fabric``'s tree is built to the core tree's insertion delay at the
        crossing registers. The integration notes give one insertion figure for
        both clock pins.
-     - run R009: crossing registers at 2.622 ns (core) and 2.584 ns
-       (fabric) at the slow corner; crossing hold after the tree 0.465 and
-       0.273 ns at the slow corner, 0.049 and 0.046 ns at the fast corner
+     - run R011, final database: fabric-to-core hold +0.081 ns at the fast
+       corner and +0.485 ns at the slow corner, core-to-fabric +0.138 and
+       +0.527 ns; insertion delay 2.598 ns (clk_core mean) and 2.558 ns
+       (clk_fabric mean) at the slow corner; hold met in sign-off at every
+       corner
 
 2. Findings of the second review
 ================================

@@ -43,20 +43,20 @@ clocks to the block's pins within 0.10 ns of each other at every corner,
 and check that limit in its own timing.
 
 The block's clock trees are built so that both clock pins see the same
-insertion delay at the crossing registers. The insertion delays of run R009
-(after the tree, placement parasitics) are listed below. They are estimates
-until the routed, extracted figures replace them, and the chip's tree must
-be balanced against the figures of the final views.
+insertion delay at the crossing registers. The insertion delays of the
+routed database of run R011 (final stage, nominal extraction) are listed
+below. The chip's tree must be balanced against the figures of the final
+views.
 
 ============  ==============================  ==============================
 Clock         Registers, slow corner (ns)     Registers, fast corner (ns)
 ============  ==============================  ==============================
-clk_core      2.229 to 2.988, mean 2.733      1.119 to 1.570, mean 1.351
-clk_fabric    2.634 to 2.669, mean 2.651      1.164 to 1.200, mean 1.180
+clk_core      2.211 to 3.600, mean 2.598      0.966 to 1.838, mean 1.162
+clk_fabric    2.547 to 2.572, mean 2.558      1.083 to 1.099, mean 1.089
 ============  ==============================  ==============================
 
-The SRAM clock pins are tapped 0.8 to 1.3 ns ahead of the registers' mean
-at the slow corner (1.40 to 1.89 ns).
+The SRAM clock pins are tapped ahead of the registers' mean, at 1.38 to
+1.80 ns at the slow corner and 0.62 to 0.80 ns at the fast corner.
 
 3. Resets and modes
 ===================

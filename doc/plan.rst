@@ -19,7 +19,8 @@ its network solver, whose factorization block abuts the engine in the notch
 of its L-shaped outline.
 
 The block is hardened flat in IHP SG13G2 with eight
-``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs. Ports, registers, memory maps and
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs. It has one level, so its own
+sign-off timing is the flat timing, and no step times paths across levels. Ports, registers, memory maps and
 the bit-exact arithmetic are given in the interface specification
 (``interface.rst``). This document gives the structure, the schedule, the
 floorplan and the clocking, and derives their main sizes and margins.
