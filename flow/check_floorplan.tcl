@@ -127,6 +127,8 @@ if {[$block getMaxRoutingLayer] > $top_signal} {
 if {[[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel] > $top_signal} {
   fail "the flow's signal layers $signal_layers reach above Metal5"
 }
+set decoder  [odb::dbWireDecoder]
+set wire_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {
@@ -138,8 +140,9 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in $wire_ops && [[$decoder getLayer] getRoutingLevel] > $top_signal} {
         fail "signal [$net getName] routes above Metal5"
         break
       }
@@ -166,8 +169,8 @@ foreach name {VDD VSS} {
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Scan data pins and ports that a net reaches, through the buffers that
-# placement repair put in.
+# Scan data pins and ports that a net reaches, through the buffers and
+# delay cells that repair puts in
 proc scan_loads {net} {
   set loads {}
   foreach bterm [$net getBTerms] {
@@ -177,7 +180,7 @@ proc scan_loads {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend loads [list flop $inst]
-    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
       lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
     }
   }
