@@ -14,23 +14,28 @@ propagated clocks and placement parasitics after the tree, global-route
 parasitics at global route. The RTL column names the commit of the RTL,
 and the record names the flow's.
 
-======  =========  =========  ===========  =========  ==========  ========  ====  ==========  ==========================
-Run     RTL        Stage      WNS (ns)     TNS (ns)   Hold (ns)   Overflow  DRC   Cell area   Record
-======  =========  =========  ===========  =========  ==========  ========  ====  ==========  ==========================
-R001    95d0238    placement  -3.512       -3301      -0.061      n/a       n/a   0.966 mm²   ``R001_first_placement``
-R002    72c7e06    placement  -1.714       -184.8     -0.046      n/a       n/a   0.919 mm²   ``R002_pipelined_rtl``
-R003    4950d0e    placement  -1.942       -119.6     -0.069      n/a       n/a   0.921 mm²   ``R003_R004_mapping``
-R004    4950d0e    placement  -1.957       -199.5     -0.225      n/a       n/a   0.970 mm²   ``R003_R004_mapping``
-R005    75b06e9    placement  -1.433       -101.7     -0.108      n/a       n/a   0.926 mm²   ``R005_read_tags``
-R006    efb2658    placement  -0.673       -11.35     -0.112      n/a       n/a   0.934 mm²   ``R006_rebuild_selects``
-R007    efb2658    glob. rt.  -0.254 (1)   -1.32 (1)  0.031 (1)   2,131     n/a   0.934 mm²   ``R007_first_route``
-R008    a2d3d8a    glob. rt.  -0.874 (1)   -4.38 (1)  0.035 (1)   469       n/a   0.927 mm²   ``R008_registered_ports``
-R009    a2d3d8a    det. rt.   -3.642       -254.4     -0.637      0         0     0.927 mm²   ``R009_channel_strips``
-R010    9e83d81    glob. rt.  -1.269       -76.27     -0.124      0         n/a   0.927 mm²   ``R010_frozen_rtl``
-======  =========  =========  ===========  =========  ==========  ========  ====  ==========  ==========================
+====  =======  =========  ==========  =========  =========  ========  =======  =========  =========================
+Run   RTL      Stage      WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DRC      Cell area  Record
+====  =======  =========  ==========  =========  =========  ========  =======  =========  =========================
+R001  95d0238  placement  -3.512      -3301      -0.061     n/a       n/a      0.966 mm²  ``R001_first_placement``
+R002  72c7e06  placement  -1.714      -184.8     -0.046     n/a       n/a      0.919 mm²  ``R002_pipelined_rtl``
+R003  4950d0e  placement  -1.942      -119.6     -0.069     n/a       n/a      0.921 mm²  ``R003_R004_mapping``
+R004  4950d0e  placement  -1.957      -199.5     -0.225     n/a       n/a      0.970 mm²  ``R003_R004_mapping``
+R005  75b06e9  placement  -1.433      -101.7     -0.108     n/a       n/a      0.926 mm²  ``R005_read_tags``
+R006  efb2658  placement  -0.673      -11.35     -0.112     n/a       n/a      0.934 mm²  ``R006_rebuild_selects``
+R007  efb2658  glob. rt.  -0.254 (1)  -1.32 (1)  0.031 (1)  2,131     n/a      0.934 mm²  ``R007_first_route``
+R008  a2d3d8a  glob. rt.  -0.874 (1)  -4.38 (1)  0.035 (1)  469       n/a      0.927 mm²  ``R008_registered_ports``
+R009  a2d3d8a  det. rt.   -3.642      -254.4     -0.637     0         0        0.927 mm²  ``R009_channel_strips``
+R010  9e83d81  glob. rt.  -1.269      -76.27     -0.124     0         n/a      0.927 mm²  ``R010_frozen_rtl``
+R011  9e83d81  final      -2.180 (2)  -113.2     -0.197     0         n/a (3)  0.927 mm²  ``R011_routed``
+R011  9e83d81  ECO 1      -0.960 (2)  -17.83     -0.247     0         0        0.927 mm²  ``R011_routed``
+R011  9e83d81  ECO 2      -0.632 (2)  -6.292     +0.021     0         0        0.927 mm²  ``R011_routed``
+====  =======  =========  ==========  =========  =========  ========  =======  =========  =========================
 
 (1) after the tree; R007 and R008 stopped in global routing before its
-timing report. The DRC
-column counts the router's markers after detailed routing; sign-off's DRC
-has not run. R009's timing is on global-route parasitics. Cell area is the
-standard-cell area at placement, tie and scan cells included.
+timing report. (2) from ``signoff run`` on the extracted layout. The DRC
+column counts the router's markers after detailed routing up to R010, and
+sign-off's DRC markers outside the SRAMs from R011 on. R009's and R010's
+timing is on global-route parasitics. Cell area is the standard-cell area
+at placement, tie and scan cells included. (3) the first R011 sign-off run
+was stopped before three of its DRC decks had ended.

@@ -9,37 +9,41 @@ transformer's Norton matrix. It is hardened as a flat IHP SG13G2 block with
 eight 256x64 SRAMs on an L-shaped outline, whose notch holds the solver's
 factorization block.
 
-![layout](runs/R010_place_layout.png)
+![layout](runs/R011_final_layout.png)
 
-The block is **not signed off**. Run R009 routed the RTL of commit a2d3d8a
-with no global-route overflow and a detailed route that ended with no
-router marker, and run R010 takes the frozen RTL through the same flow with
-every path met after the clock tree. No run has yet recorded the final
-database, GDS or a full `signoff` run.
+The block is **not signed off**. Run R011 took the frozen RTL through
+detailed routing, two ECO rounds on the extracted database, the final
+stage and the GDS, and a full `signoff run` judged it in both modes at
+the slow, typical and fast corners (`signoff_R011c`, listed in
+`runs/R011_routed.rst`). The verdict is SIGNOFF FAIL. Every miss is in
+`signoff/pending` with its figure. The figures below come from R011, whose
+stages ran on the RTL of commit 9e83d81 with the flow of commits ad7625a
+(detailed routing) to c0c376b (second ECO round and final stage); section 3
+of the run record gives the commit of each stage.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-results. Bench figures come from `signoff run --only design,bench` on the
-RTL of commit 9e83d81 (the frozen RTL). Layout figures come from run R010
-(`runs/`), which took that RTL through the flow of commit 81bb825, and from
-run R009 for the stages that R010 had not reached.
+results. Bench figures come from `signoff run` on the RTL of commit
+9e83d81 (the frozen RTL). Layout and timing figures come from the sign-off
+run `signoff_R011c` of run R011.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Step, 16 transformers, one rebuild | ≤ 355 cycles | 278 | met (bench) |
 | History latency | ≤ 23 cycles | 21 | met (bench) |
 | Rebuild with matrix sent | ≤ 150 cycles | 115 | met (bench) |
-| Bit-exact against the model | every beat | 10 of 10 bench runs | met (bench) |
+| Bit-exact against the model | every beat | 10 of 10 bench runs, RTL and both netlists | met |
 | Coverage | 90% of lines and branches | 99.8% and 99.8% | met |
-| Placed setup, slow corner | WNS ≥ -0.35 ns | -0.285 ns (R010) | met |
-| Clock, 142 MHz, slow corner, 5% OCV | WNS ≥ 0 | +0.114 ns after the tree, -1.269 ns on global-route parasitics (R010) | open |
-| Hold, fast corner | WNS ≥ 0 | +0.002 ns after the tree (R010) | open until routed |
+| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | -0.632 ns, 69 endpoints (R011) | open |
+| Hold, every corner | WNS ≥ 0 | +0.021 ns worst (fast corner), both modes, all three corners (R011) | met |
 | Size | about 32,000 cells | 46,665 logic cells | over plan, under the 64,000 ceiling |
-| Starting utilization | 53% over the L | 53.06% (R010) | met |
-| Static IR drop | 3% per rail | not analysed yet | open |
-| DRC, LVS | clean | not run yet | open |
+| Starting utilization | 53% over the L | 53.06% (R010, R011) | met |
+| Static IR drop | 3% per rail | 0.10% (VDD), 0.13% (VSS) (R011) | met |
+| DRC | clean | clean (R011) | met |
+| LVS | clean | clean (R011) | met |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | met |
+| Power, sustained workload | not specified | 58.5 mW (R011) | for information |
 
 ## What is closed and what is open
 
@@ -49,38 +53,48 @@ Closed at this commit:
 - bit-exact reference model (`model/`) and its cases (`tests/cases/`);
 - full RTL at four lanes, every unit at full size (`rtl/`), with every SRAM
   input driven from a register of its own;
-- self-checking top-level testbench, ten runs, all passing (`tb/`), with
-  coverage on at 99.8% of lines and branches and three reasoned exclusions;
+- self-checking top-level testbench, ten runs in 28 s, all passing on the
+  RTL and on both netlists (`tb/`), with coverage on at 99.8% of lines and
+  branches and three reasoned exclusions;
 - constraints for the `func` and `shift` modes (`constraints/`);
-- the flow through detailed routing (`flow/`, `Makefile`), run in R009: L
-  floorplan, SRAM pairs with blocked channel middles, pins in the written
-  order, power grid, scan chains, placement, clock trees with early SRAM
-  taps and a matched fabric tree, repair at both corners, global and
-  detailed routing, antenna repair, fill;
+- the flow to GDS (`flow/`, `Makefile`): L floorplan, SRAM pairs with
+  blocked channel middles, pins in the written order, power grid, scan
+  chains, placement, clock trees with early SRAM taps and a matched fabric
+  tree, repair at both corners, global and detailed routing, antenna
+  repair, fill, two ECO rounds on the extracted routed database, final
+  database, GDS and hand-off views;
 - own checks: four-state reset simulation (`tests/xstate/`), scan shift
   simulation of all eight chains (`tests/scan/`), floorplan, utilization and
   scan targets (`flow/check_floorplan.tcl`), abstract check of the LEF
-  (`flow/check_abstract.tcl`), each seen to fail once on a bad input.
+  (`flow/check_abstract.tcl`), each seen to fail once on a bad input;
+- in R011's sign-off: DRC, LVS, grid, macros, placement, routing, antennas,
+  IR drop, power, equivalence, gate-level simulation, crossings, clocks
+  except one port register, hold in every mode and corner;
+- on R011's final database: the hand-off views (`make views`), the
+  abstract check, the scan shift simulation of all eight chains and the
+  floorplan check pass.
 
-Open:
-- the final stage (database, DEF, netlist, SPEF, GDS), the hand-off views
-  and `make signoff` are written but have not completed in a recorded run;
-  the views and the abstract check were tried on a scratch routed copy only;
-- the full `signoff` run in both modes at every corner, and with it the
-  routed and extracted timing, IR drop, DRC and LVS (`signoff/pending`);
-- `signoff/xfmr_engine.power.toml` (the IR feed points) was generated from
-  a trial layout whose die predates the core margin; `make signoff` fails
-  its power-sources check until it is regenerated from the final layout;
-- run R010 has not finished detailed routing, and R009's routed database is
-  of the RTL before the freeze;
-- setup on global-route parasitics is -1.269 ns over 267 endpoints in R010
-  (-3.64 ns in R009), led by the single bank-side select register that
-  fans out across the top band, and by router detours; no repair stage
-  runs on the routed database yet;
+Open (each with its figure in `signoff/pending`):
+- setup at the slow corner: -0.632 ns over 69 endpoints after two ECO
+  rounds, led by the AXI window's write path to the SRAM write enables
+  (15 levels) and by the SRAM read-data selects, whose single registers
+  fan out across the top band;
+- slew on three nets whose routes detour around the SRAMs and capacitance
+  on one SRAM output; the ECO of commit fa466cb buffers these and has not
+  yet run on a recorded database;
+- one port register (`mem_enable[6]`) clocked 0.518 ns after the
+  clk_core mean, over the 0.5 ns limit;
+- the `rtl` check: synthesis removes a constant register bit in three
+  rebuild multipliers, and the check starts the RTL's copy from a free
+  value;
+- `runs/signoff.csv` is not written, since the R011 runs were made
+  without `--record`;
+- sign-off's DRC notes that it did not check density, and it does not
+  look inside the kit's SRAMs;
 - the design is about 1.5 times the planned cell count;
-- mutants pass their bars at commit 9e83d81 (29 of 30, and 16 of 20 in
-  control logic), with five survivors and no better test yet. By reasoning,
-  not proof, none changes a port within a bench run:
+- mutants pass their bars (29 of 30, and 16 of 20 in control logic), with
+  five survivors and no better test. By reasoning, not proof, none changes
+  a port within a bench run:
   - bit 14 of the deferral counter, which needs at least 1,093 steps; a run
     of 1,100 steps caught it but took three times the bench's 40 s budget;
   - the divider's last-iteration condition, since the quotient is read only
@@ -91,10 +105,12 @@ Open:
     a time and a fabric reset blocks issue before it clears the data;
   - the stall term of a history clock-gate enable, since the history link is
     empty again before the stall could hold that cycle;
-- the unit testbench `axi_regs_tb` (`tests/unit/run_host.sh`) fails, on RTL
-  unchanged since it was written; the top-level bench covers the same slave
-  and passes;
-- the bench's ten runs take about 41 s together, over the 40 s aim.
+- the unit testbench `axi_regs_tb` (`tests/unit/run_host.sh`) fails: a core
+  reset pulse that only one synchronizer sample sees lets the port close
+  signal reopen for one cycle before the logic enters reset, and a fabric
+  clock edge can miss the pulse. The specification gives no minimum reset
+  pulse width. The RTL is unchanged since the freeze, and the top-level
+  bench passes.
 
 ## RTL freeze
 
@@ -122,7 +138,7 @@ machine), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make ci` | the test command: model self-checks, four-state check, `signoff --only lock,design,bench,coverage,mutants`, flow through placement with its checks, `signoff --early`, scan shift simulation |
 | `make signoff` | every result from the committed files to GDS and the hand-off views, then `signoff` and the own checks (hours) |
 | `make bench` | the testbench through `signoff` |
-| `make place`, `make cts`, `make route`, `make final` | the flow up to that stage, in `build/flow/` |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to that stage, in `build/flow/` |
 | `make views` | LEF, Liberty per corner, netlist, SPEF and SDC in `build/flow/views/` |
 | `make check-xstate`, `make check-scan`, `make check-abstract` | the project's own checks |
 
