@@ -15,18 +15,21 @@ The block is **not signed off**. Run R011 took the frozen RTL through
 detailed routing, two ECO rounds on the extracted database, the final
 stage and the GDS, and a full `signoff run` judged it in both modes at
 the slow, typical and fast corners (`signoff_R011c`, listed in
-`runs/R011_routed.rst`). The verdict is SIGNOFF FAIL. Every miss is in
-`signoff/pending` with its figure. The figures below come from R011, whose
-stages ran on the RTL of commit 9e83d81 with the flow of commits ad7625a
-(detailed routing) to c0c376b (second ECO round and final stage); section 3
-of the run record gives the commit of each stage.
+`runs/R011_routed.rst`). Its verdict is SIGNOFF FAIL. Run R013 added a
+third ECO round with the scripts of commit eb4e50a; its sign-off had
+judged timing, electrical limits, clocks and the layout checks below when
+this README was written, and its DRC, LVS, IR and power had not ended.
+Every miss is in `signoff/pending` with its figure. R011's stages ran on
+the RTL of commit 9e83d81 with the flow of commits ad7625a (detailed
+routing) to c0c376b (second ECO round and final stage); section 3 of its
+record gives the commit of each stage.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
 results. Bench figures come from `signoff run` on the RTL of commit
-9e83d81 (the frozen RTL). Layout and timing figures come from the sign-off
-run `signoff_R011c` of run R011.
+9e83d81 (the frozen RTL). Timing figures come from `signoff_R013`, the
+rest of the layout figures from `signoff_R011c`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -35,8 +38,8 @@ run `signoff_R011c` of run R011.
 | Rebuild with matrix sent | ≤ 150 cycles | 115 | met (bench) |
 | Bit-exact against the model | every beat | 10 of 10 bench runs, RTL and both netlists | met |
 | Coverage | 90% of lines and branches | 99.8% and 99.8% | met |
-| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | -0.632 ns, 69 endpoints (R011) | open |
-| Hold, every corner | WNS ≥ 0 | +0.021 ns worst (fast corner), both modes, all three corners (R011) | met |
+| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | -0.319 ns, 14 endpoints (R013) | open |
+| Hold, every corner | WNS ≥ 0 | +0.020 ns worst (fast corner), both modes, all three corners (R013) | met |
 | Size | about 32,000 cells | 46,665 logic cells | over plan, under the 64,000 ceiling |
 | Starting utilization | 53% over the L | 53.06% (R010, R011) | met |
 | Static IR drop | 3% per rail | 0.10% (VDD), 0.13% (VSS) (R011) | met |
@@ -75,20 +78,24 @@ Closed at this commit:
   floorplan check pass.
 
 Open (each with its figure in `signoff/pending`):
-- setup at the slow corner: -0.632 ns over 69 endpoints after two ECO
-  rounds, led by the AXI window's write path to the SRAM write enables
-  (15 levels) and by the SRAM read-data selects, whose single registers
-  fan out across the top band;
-- slew on three nets whose routes detour around the SRAMs and capacitance
-  on one SRAM output; the ECO of commit fa466cb buffers these and has not
-  yet run on a recorded database;
-- one port register (`mem_enable[6]`) clocked 0.518 ns after the
-  clk_core mean, over the 0.5 ns limit;
+- setup at the slow corner: -0.319 ns over 14 endpoints after three ECO
+  rounds (R013), led by the AXI window's write path to the SRAM write
+  enables (15 levels) and by the output stage's history sum;
+- one SRAM output 0.93 fF over its capacitance limit after rerouting
+  (R013); the slew misses of R011 are gone;
+- clocks: one port register (`mem_enable[4]`) 0.500 ns from the clk_core
+  mean, at the 0.5 ns limit, and the re-tapped `mem_enable[6]` at 330 ps
+  of clock slew at the typical corner (R013); a fourth ECO round with a
+  0.40 ns threshold was running at this commit;
+- the committed flow, with the ECO rounds as they stand now and the
+  back-to-back SRAM pairs 10 um apart (commit 79e3f81), has not completed
+  a run from a clean checkout; R012, its first try, was stopped in
+  detailed routing;
 - the `rtl` check: synthesis removes a constant register bit in three
   rebuild multipliers, and the check starts the RTL's copy from a free
   value;
-- `runs/signoff.csv` is not written, since the R011 runs were made
-  without `--record`;
+- `runs/signoff.csv` is not written yet: the R011 runs were made without
+  `--record`, and R013's recording run had not ended;
 - sign-off's DRC notes that it did not check density, and it does not
   look inside the kit's SRAMs;
 - the design is about 1.5 times the planned cell count;
