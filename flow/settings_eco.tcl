@@ -5,8 +5,10 @@
 # Kept apart from settings.tcl, which keys every stage from the floorplan
 # on, so that a change here reruns only the ECO stage and what follows.
 
-# extracted resistance and capacitance against nominal, by corner
-set eco_rc_factors   {slow 1.11 fast 0.89}
+# extracted capacitance against nominal, by corner. With 1.11 on both
+# resistance and capacitance, R013's extraction missed an SRAM output that
+# sign-off read at 64.93 fF against 64.
+set eco_rc_factors   {slow 1.12 fast 0.88}
 set eco_setup_margin 0.10
 set eco_max_passes   10
 

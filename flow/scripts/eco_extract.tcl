@@ -4,8 +4,8 @@
 
 # Run in a session of its own: extraction drops the router's patches, so
 # the database read here is never written back. The slow corner takes the
-# resistance and capacitance 11% over nominal and the fast corner 11% under
-# them, as the sign-off extraction does for this kit.
+# capacitance 12% over nominal and the fast corner 12% under it, as the
+# sign-off extraction does for this kit, with nominal resistance.
 
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/settings_eco.tcl
@@ -18,9 +18,9 @@ extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 
 # adjust_rc scales from the factor that it applied last, not from nominal
 foreach {corner factor} $eco_rc_factors {
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $build_dir/eco/$corner.spef
-  puts "eco: wrote $build_dir/eco/$corner.spef at [format %.2f $factor] of nominal"
+  puts "eco: wrote $build_dir/eco/$corner.spef with [format %.2f $factor] of nominal capacitance"
 }
 
 # ----------------------------------------------------------------------------
