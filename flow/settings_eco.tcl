@@ -6,8 +6,8 @@
 # on, so that a change here reruns only the ECO stage and what follows.
 
 # extracted capacitance against nominal, by corner. With 1.11 on both
-# resistance and capacitance, R013's extraction missed an SRAM output that
-# sign-off read at 64.93 fF against 64.
+# resistance and capacitance, the fourth round's extraction (R014) missed
+# an SRAM output that sign-off read at 64.93 fF against 64 in R013.
 set eco_rc_factors   {slow 1.12 fast 0.88}
 set eco_setup_margin 0.10
 set eco_max_passes   10
