@@ -15,10 +15,11 @@ The block is **not signed off**. Run R011 took the frozen RTL through
 detailed routing, two ECO rounds on the extracted database, the final
 stage and the GDS, and a full `signoff run` judged it in both modes at
 the slow, typical and fast corners (`signoff_R011c`, listed in
-`runs/R011_routed.rst`). Its verdict is SIGNOFF FAIL. Run R013 added a
-third ECO round with the scripts of commit eb4e50a; its sign-off had
-judged timing, electrical limits, clocks and the layout checks below when
-this README was written, and its DRC, LVS, IR and power had not ended.
+`runs/R011_routed.rst`). Its verdict is SIGNOFF FAIL. Runs R013 and R014
+added a third and a fourth ECO round on that database. R013's full
+sign-off had passed LVS, IR drop, power, gate-level simulation and the
+mutants, with its DRC not ended, when this README was written; R014's
+sign-off judged only the layout and timing groups.
 Every miss is in `signoff/pending` with its figure. R011's stages ran on
 the RTL of commit 9e83d81 with the flow of commits ad7625a (detailed
 routing) to c0c376b (second ECO round and final stage); section 3 of its
@@ -28,8 +29,8 @@ record gives the commit of each stage.
 
 The table compares the specification's targets with the latest measured
 results. Bench figures come from `signoff run` on the RTL of commit
-9e83d81 (the frozen RTL). Timing figures come from `signoff_R013`, the
-rest of the layout figures from `signoff_R011c`.
+9e83d81 (the frozen RTL). Timing figures come from `signoff_R014`, the
+rest of the layout figures from `signoff_R011c` and `signoff_R013`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -38,13 +39,13 @@ rest of the layout figures from `signoff_R011c`.
 | Rebuild with matrix sent | ≤ 150 cycles | 115 | met (bench) |
 | Bit-exact against the model | every beat | 10 of 10 bench runs, RTL and both netlists | met |
 | Coverage | 90% of lines and branches | 99.8% and 99.8% | met |
-| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | -0.319 ns, 14 endpoints (R013) | open |
-| Hold, every corner | WNS ≥ 0 | +0.020 ns worst (fast corner), both modes, all three corners (R013) | met |
+| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | -0.186 ns, 9 endpoints (R014) | open |
+| Hold, every corner | WNS ≥ 0 | +0.029 ns worst, both modes, all three corners (R014) | met |
 | Size | about 32,000 cells | 46,665 logic cells | over plan, under the 64,000 ceiling |
 | Starting utilization | 53% over the L | 53.06% (R010, R011) | met |
-| Static IR drop | 3% per rail | 0.10% (VDD), 0.13% (VSS) (R011) | met |
+| Static IR drop | 3% per rail | 0.10% (VDD), 0.13% (VSS) (R011, R013) | met |
 | DRC | clean | clean (R011) | met |
-| LVS | clean | clean (R011) | met |
+| LVS | clean | clean (R011, R013) | met |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | met |
 | Power, sustained workload | not specified | 58.5 mW (R011) | for information |
 
@@ -78,15 +79,15 @@ Closed at this commit:
   floorplan check pass.
 
 Open (each with its figure in `signoff/pending`):
-- setup at the slow corner: -0.319 ns over 14 endpoints after three ECO
-  rounds (R013), led by the AXI window's write path to the SRAM write
-  enables (15 levels) and by the output stage's history sum;
+- setup at the slow corner: -0.186 ns over 9 endpoints after four ECO
+  rounds (R014), all in the output stage's history sum (24 levels); the
+  AXI window's write path to the SRAM write enables meets since round 4;
 - one SRAM output 0.93 fF over its capacitance limit after rerouting
-  (R013); the slew misses of R011 are gone;
-- clocks: one port register (`mem_enable[4]`) 0.500 ns from the clk_core
-  mean, at the 0.5 ns limit, and the re-tapped `mem_enable[6]` at 330 ps
-  of clock slew at the typical corner (R013); a fourth ECO round with a
-  0.40 ns threshold was running at this commit;
+  (R013, R014); the slew misses of R011 are gone;
+- one port register (`mem_enable[6]`) 0.601 ns from the clk_core mean
+  (R014): its re-tap went to a far tree buffer, and the leaf buffer that
+  then cured its clock slew made it late; a re-tap needs a buffer of its
+  own beside the register;
 - the committed flow, with the ECO rounds as they stand now and the
   back-to-back SRAM pairs 10 um apart (commit 79e3f81), has not completed
   a run from a clean checkout; R012, its first try, was stopped in
