@@ -28,3 +28,6 @@ set eco_electrical_buffer sg13g2_buf_8
 # register 0.500 ns out after rerouting.
 set eco_port_skew       0.40
 set eco_port_tap_window 0.15
+
+# delay of the buffer that a re-tapped port register gets beside it
+set eco_port_tap_delay  0.15

@@ -77,9 +77,11 @@ puts "eco: $count pins over their slew or capacitance limit"
 # ----------------------------------------------------------------------------
 
 # Each such flip-flop is listed with the nearest buffer of its own tree
-# that arrives near the mean and has room for a load. Trees are told apart
-# by the root net in the tree builder's net names, so a gated register
-# stays behind its gate.
+# that arrives one buffer delay ahead of the mean and has room for a load.
+# The ECO puts a buffer of its own beside the flip-flop, fed from there.
+# Trees are told apart by the root net in the tree builder's net names,
+# traced back through leaf buffers, so a gated register stays behind its
+# gate.
 set block [ord::get_db_block]
 set core_mean [mean_clock_arrival clk_core slow]
 set clock_ports [get_ports {clk_core clk_fabric}]
@@ -93,11 +95,23 @@ set port_pins [concat \
   [get_fanout -from $data_inputs -endpoints_only -flat] \
   [get_fanin -to [all_outputs] -startpoints_only -flat]]
 
-proc tree_root {net_name} {
-  if {![string match clknet_* $net_name]} {
+proc tree_root {net} {
+  for {set depth 0} {$depth < 4 && ![string match clknet_* [$net getName]]} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {![string match clknet_* [$net getName]]} {
     return ""
   }
-  return [regsub {^clknet_(leaf_)?([0-9]+_)+(_?leaf_)?} $net_name ""]
+  return [regsub {^clknet_(leaf_)?([0-9]+_)+(_?leaf_)?} [$net getName] ""]
 }
 
 proc slow_arrival {pin_name} {
@@ -120,11 +134,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set arrival [slow_arrival [$inst getName]/X]
-  if {$arrival eq "" || abs($arrival - $core_mean) > $eco_port_tap_window} {
+  if {$arrival eq "" || abs($arrival + $eco_port_tap_delay - $core_mean) > $eco_port_tap_window} {
     continue
   }
   lassign [$output getAvgXY] found x y
-  lappend taps [list $x $y $inst [tree_root [$net getName]]]
+  lappend taps [list $x $y $inst [tree_root $net]]
 }
 
 set list [open $build_dir/eco/port_registers.txt w]
@@ -140,7 +154,7 @@ foreach inst_name [lsort -unique $port_registers] {
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
     continue
   }
-  set root [tree_root [[[$inst findITerm CLK] getNet] getName]]
+  set root [tree_root [[$inst findITerm CLK] getNet]]
   if {$root eq ""} {
     continue
   }
