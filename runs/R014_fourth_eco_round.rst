@@ -74,3 +74,30 @@ register, fed from a tap that arrives early by that buffer's delay. The
 SRAM output at 64.93 fF read under its limit in the round's extraction,
 which scaled capacitance by 1.11; commit c38f221 scales it by 1.12 as
 sign-off does.
+
+4. Round 5 (R015)
+=================
+
+R015 ran a fifth round with the scripts of commit f730a76 on R014's
+database: capacitance scaled by 1.12 and 0.88 only, and the late port
+register ``mem_enable[6]`` given a clock buffer of its own beside it, fed
+from a tree buffer 0.15 ns ahead of the mean. The extraction now read that
+register exactly as sign-off had (3.292 ns against a mean of 2.691 ns),
+but it still missed the SRAM output at 64.93 fF. The round made things
+worse, and R014 stays the best database.
+
+.. code-block:: text
+
+   R015 setup/func/slow: -0.723 ns, u_output.g_history[1].pair[0] -> u_output.g_sum[2].low[2];
+                         27 of 16217 endpoints miss, by 2.276 ns in all
+   R015 port_skew:       mem_enable[7]/CLK at 3.241 ns, mean 2.694 ns
+   R015 capacitance:     u_coef_b0.u_macro/A_DOUT[47] 64.93 fF (at most 64)
+
+On nominal extraction after the round the history sum read -0.540 ns and
+the ``sm_ready`` paths to the SRAM enables -0.289 ns over eight
+endpoints, where the round's own estimate had been -0.237 ns before
+rerouting. Rerouting 153 nets moved the history-sum paths by about
+0.3 ns, more than any round's margin. Further rounds on this database
+trade one path family for another; the history sum (24 levels through
+the output stage's adder) and the window write path need their logic
+shortened, which is an RTL change with these records as its reason.

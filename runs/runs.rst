@@ -33,6 +33,7 @@ R011  9e83d81  ECO 2      -0.632 (2)  -6.292     +0.021     0         0        0
 R012  9e83d81  glob. rt.  -1.460      -129.6     -0.302     0         n/a      n/a        ``R013_third_eco_round``
 R013  9e83d81  ECO 3      -0.319 (2)  -1.389     +0.020     0         n/a (4)  0.927 mm²  ``R013_third_eco_round``
 R014  9e83d81  ECO 4      -0.186 (2)  -0.543     +0.029     0         n/a (5)  0.927 mm²  ``R014_fourth_eco_round``
+R015  9e83d81  ECO 5      -0.723 (2)  -2.276     +0.048     0         n/a (5)  0.927 mm²  ``R014_fourth_eco_round``
 ====  =======  =========  ==========  =========  =========  ========  =======  =========  =========================
 
 (1) after the tree; R007 and R008 stopped in global routing before its
@@ -43,4 +44,4 @@ R009, R010 and R012 is on global-route parasitics. Cell area is the standard-cel
 at placement, tie and scan cells included. (3) the first R011 sign-off run
 was stopped before three of its DRC decks had ended. (4) not ended when
 the record was written. R012 has no record of its own; R013's record
-gives its figures. (5) not run.
+gives its figures, and R014's record those of R015. (5) not run.
