@@ -99,9 +99,21 @@ The setup misses are the AXI window's write path to the SRAM write enables
 (15 levels) and the output stage's history sum. Neither changed in three
 rounds by more than resizing.
 
-4. Not checked at this commit
-=============================
+4. Verdict
+==========
 
-DRC, LVS, IR drop, power, gate-level simulation, the ``rtl`` check and the
-mutants of ``signoff_R013`` had not ended when this record was written,
-and neither had the verdict or ``runs/signoff.csv``.
+The full run ended SIGNOFF FAIL with 25 checks passed, among them DRC,
+LVS, IR drop (0.10% and 0.13%), power (58.5 mW), gate-level simulation,
+equivalence, coverage and mutants. ``rtl``, ``slack``, ``clocks`` and
+``electrical`` were open on their pending rows. The one failed check was
+``record``: the run wrote ``runs/signoff.csv`` (``--record``), so the
+pending row that said the file was missing had nothing left under it.
+That row is now removed, so every check that this run failed or left
+open stands on the pending list; no run has confirmed the verdict since.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5453 s
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL xfmr_engine (not signed off): 25 passed; failed: record;
+     open: rtl, slack, clocks, electrical

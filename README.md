@@ -15,12 +15,13 @@ The block is **not signed off**. Run R011 took the frozen RTL through
 detailed routing, two ECO rounds on the extracted database, the final
 stage and the GDS, and a full `signoff run` judged it in both modes at
 the slow, typical and fast corners (`signoff_R011c`, listed in
-`runs/R011_routed.rst`). Its verdict is SIGNOFF FAIL. Runs R013 and R014
-added a third and a fourth ECO round on that database. R013's full
-sign-off had passed LVS, IR drop, power, gate-level simulation and the
-mutants, with its DRC not ended, when this README was written; R014's
-sign-off judged only the layout and timing groups.
-Every miss is in `signoff/pending` with its figure. R011's stages ran on
+`runs/R011_routed.rst`). Runs R013 and R014 added a third and a fourth
+ECO round on that database. R013's full run, made with `--record`, ended
+SIGNOFF FAIL with 25 checks passed, four open on their pending rows (rtl,
+slack, clocks, electrical) and one failed (record), only because its own
+recording had emptied a pending row, which is now removed. R014's
+sign-off judged only the layout and timing groups. A fifth round (R015)
+made setup worse. Every miss is in `signoff/pending` with its figure. R011's stages ran on
 the RTL of commit 9e83d81 with the flow of commits ad7625a (detailed
 routing) to c0c376b (second ECO round and final stage); section 3 of its
 record gives the commit of each stage.
@@ -30,7 +31,7 @@ record gives the commit of each stage.
 The table compares the specification's targets with the latest measured
 results. Bench figures come from `signoff run` on the RTL of commit
 9e83d81 (the frozen RTL). Timing figures come from `signoff_R014`, the
-rest of the layout figures from `signoff_R011c` and `signoff_R013`.
+rest of the layout figures from `signoff_R013`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -43,11 +44,11 @@ rest of the layout figures from `signoff_R011c` and `signoff_R013`.
 | Hold, every corner | WNS ≥ 0 | +0.029 ns worst, both modes, all three corners (R014) | met |
 | Size | about 32,000 cells | 46,665 logic cells | over plan, under the 64,000 ceiling |
 | Starting utilization | 53% over the L | 53.06% (R010, R011) | met |
-| Static IR drop | 3% per rail | 0.10% (VDD), 0.13% (VSS) (R011, R013) | met |
-| DRC | clean | clean (R011) | met |
-| LVS | clean | clean (R011, R013) | met |
+| Static IR drop | 3% per rail | 0.10% (VDD), 0.13% (VSS) (R013) | met |
+| DRC | clean | clean (R013) | met |
+| LVS | clean | clean (R013) | met |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | met |
-| Power, sustained workload | not specified | 58.5 mW (R011) | for information |
+| Power, sustained workload | not specified | 58.5 mW (R013) | for information |
 
 ## What is closed and what is open
 
@@ -71,7 +72,7 @@ Closed at this commit:
   simulation of all eight chains (`tests/scan/`), floorplan, utilization and
   scan targets (`flow/check_floorplan.tcl`), abstract check of the LEF
   (`flow/check_abstract.tcl`), each seen to fail once on a bad input;
-- in R011's sign-off: DRC, LVS, grid, macros, placement, routing, antennas,
+- in R013's sign-off: DRC, LVS, grid, macros, placement, routing, antennas,
   IR drop, power, equivalence, gate-level simulation, crossings, clocks
   except one port register, hold in every mode and corner;
 - on R011's final database: the hand-off views (`make views`), the
@@ -95,8 +96,6 @@ Open (each with its figure in `signoff/pending`):
 - the `rtl` check: synthesis removes a constant register bit in three
   rebuild multipliers, and the check starts the RTL's copy from a free
   value;
-- `runs/signoff.csv` is not written yet: the R011 runs were made without
-  `--record`, and R013's recording run had not ended;
 - sign-off's DRC notes that it did not check density, and it does not
   look inside the kit's SRAMs;
 - the design is about 1.5 times the planned cell count;
