@@ -36,9 +36,18 @@ foreach inst [$start_block getInsts] {
 }
 set start_utilization [expr {$area / $l_area}]
 puts [format "utilization over the L at the start of placement: %.2f %%" [expr {100 * $start_utilization}]]
-if {abs($start_utilization - $utilization) > 0.01} {
-  fail [format "utilization %.3f, planned %.3f" $start_utilization $utilization]
+if {$start_utilization > $max_start_utilization} {
+  fail [format "utilization %.3f over the L, above %.3f" $start_utilization $max_start_utilization]
 }
+set planned_width  [expr {round((2 * [lindex $core_notch 0] + 2 * $core_margin_x) * $dbu)}]
+set planned_height [expr {round((2 * [lindex $core_notch 1] + 2 * $core_margin_y) * $dbu)}]
+if {$width != $planned_width || $height != $planned_height} {
+  fail [format "bounding die %.2f x %.2f um, fixed outline %.2f x %.2f um" \
+    [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] \
+    [expr {$planned_width / double($dbu)}] [expr {$planned_height / double($dbu)}]]
+}
+puts [format "bounding die: %.2f x %.2f um, %.0f um2" [expr {$width / double($dbu)}] \
+  [expr {$height / double($dbu)}] [expr {double($width) * $height / ($dbu * $dbu)}]]
 
 # ----------------------------------------------------------------------------
 # Macros and keep-outs

@@ -28,9 +28,15 @@ set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set utilization    0.53
-set aspect_ratio   1.4
+# The outline is fixed at the RTL freeze: the L that 53% starting
+# utilization and a 1.4:1 bounding rectangle gave for the frozen RTL
+# (R011, 4,233,213 um2 of bounding die). The notch corner is on the site
+# and row grid; the bounding core is twice it.
+set core_notch     {1213.44 865.62}
 set notch_fraction 0.5
+
+# the floorplan check fails a netlist that fills the fixed L beyond this
+set max_start_utilization 0.58
 
 # die beyond the core, on the cells' track grid (8 sites, one row)
 set core_margin_x  3.84

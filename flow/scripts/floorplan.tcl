@@ -61,14 +61,12 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-set l_area     [expr {($cell_area + $macro_area) / $utilization}]
-set bound_area [expr {$l_area / (1.0 - $notch_fraction * $notch_fraction)}]
-set width_raw  [expr {sqrt($bound_area * $aspect_ratio)}]
-set height_raw [expr {$width_raw / $aspect_ratio}]
-
-# notch corner on the site and row grid, outline twice that
-set notch_x [expr {round($width_raw * $notch_fraction / $site_width) * $site_width}]
-set notch_y [expr {round($height_raw * $notch_fraction / $row_height) * $row_height}]
+set notch_x [lindex $core_notch 0]
+set notch_y [lindex $core_notch 1]
+if {abs($notch_x / $site_width - round($notch_x / $site_width)) > 1e-6 ||
+    abs($notch_y / $row_height - round($notch_y / $row_height)) > 1e-6} {
+  error "floorplan: notch corner $core_notch is off the site and row grid"
+}
 set width   [expr {$notch_x / $notch_fraction}]
 set height  [expr {$notch_y / $notch_fraction}]
 
