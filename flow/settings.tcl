@@ -21,6 +21,9 @@ set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 
+# wire capacitance against nominal, as sign-off extracts each corner
+set rc_factors   {slow 1.12 fast 0.88}
+
 set func_sdc     $project_dir/constraints/xfmr_engine_func.sdc
 set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -120,8 +123,23 @@ set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer      sg13g2_buf_16
 set cts_cluster_size     8
 set cts_cluster_diameter 60
-set cts_buffer_distance  250
+set cts_buffer_distance  400
 set cts_split_buffer     sg13g2_buf_8
+
+# The builder puts the clock gates on a tree of their own, as macros, and
+# left alone it clustered them four at a time over up to 1,569 um, so that
+# one buffer drove gates across the block (R016).
+set cts_gate_cluster_size     4
+set cts_gate_cluster_diameter 60
+
+# Balance on the timer's arrivals after the builder: every register within
+# the window of the latest at the slow corner, by delay buffers of about
+# the step delay each. Repeaters every 400 um rather than 250 took the
+# balanced tree's mean arrival from 3.16 to 2.91 ns on R016's placement.
+set tree_window        0.25
+set tree_step_delay    0.10
+set tree_delay_buffer  sg13g2_buf_2
+set tree_balance_passes 3
 
 # SRAM clock pins run ahead of the registers' mean arrival at the slow
 # corner, taken from a tree buffer that arrives in the window below.
@@ -134,12 +152,21 @@ set fabric_chain_buffer    sg13g2_buf_4
 set fabric_match_tolerance 0.05
 set fabric_chain_limit     60
 
+# Tree check (ns): spread of the clk_core registers at the slow corner,
+# and every port register from its clock's mean arrival at every corner
+set tree_spread_limit 0.40
+set port_skew_limit   0.50
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
-set setup_margin 0.2
-set hold_margin  0.05
+set setup_margin       0.2
+set hold_margin        0.05
+
+# setup repair on the global route estimate, ahead of detailed routing
+set route_setup_margin 0.05
+set route_setup_passes 6
 
 # ----------------------------------------------------------------------------
 # Routing

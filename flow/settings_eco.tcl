@@ -21,13 +21,3 @@ set eco_clock_slew   0.15
 set eco_clock_buffer sg13g2_buf_8
 
 set eco_electrical_buffer sg13g2_buf_8
-
-# Port registers further than this from the clk_core mean at the slow
-# corner (the specification allows 0.5 ns) move to a tree buffer that
-# arrives within the window of the mean. At 0.45 ns, R013 left one
-# register 0.500 ns out after rerouting.
-set eco_port_skew       0.40
-set eco_port_tap_window 0.15
-
-# delay of the buffer that a re-tapped port register gets beside it
-set eco_port_tap_delay  0.15

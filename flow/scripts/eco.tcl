@@ -111,34 +111,6 @@ global_connect
 puts "eco: $leaf_count clock leaf buffers added"
 
 # ----------------------------------------------------------------------------
-# Port register clocks
-# ----------------------------------------------------------------------------
-
-# A register on a port path whose clock arrives too far from the mean gets
-# a buffer of its own beside it, fed from the tree buffer that the
-# extraction listed
-set list [open $build_dir/eco/port_registers.txt]
-set port_count 0
-while {[gets $list line] >= 0} {
-  lassign $line inst_name tap_name
-  set clock_pin [[$block findInst $inst_name] findITerm CLK]
-  set name clkport${eco_round}_$port_count
-  incr port_count
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_buffer] $name]
-  set port_net [odb::dbNet_create $block ${name}_net]
-  $port_net setSigType CLOCK
-  [$buffer findITerm A] connect [[[$block findInst $tap_name] findITerm X] getNet]
-  [$buffer findITerm X] connect $port_net
-  lassign [$clock_pin getAvgXY] found x y
-  $clock_pin disconnect
-  $clock_pin connect $port_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-close $list
-global_connect
-
-# ----------------------------------------------------------------------------
 # Slew and capacitance on extracted wires
 # ----------------------------------------------------------------------------
 

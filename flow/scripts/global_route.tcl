@@ -31,11 +31,21 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
-# Setup is repaired after the tree with a margin instead: here every move
-# reroutes incrementally, and one pass over 573 endpoints had not finished
-# its first iteration in 15 minutes (run R007).
+# Slew and capacitance first, with the cells legalized and their nets
+# routed again, then setup and hold on the routed estimate. The resizer
+# times its own changes on placement estimates; the routes of the changed
+# nets follow once, after legalization.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -max_wire_length $max_wire_length
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+puts [format "setup WNS before repair, slow: %.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes $route_setup_passes
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 global_route -start_incremental

@@ -23,7 +23,28 @@ proc open_stage {db_file {sdc_file ""}} {
   read_sdc $sdc_file
   puts "constraints: done"
   source $platform_dir/setRC.tcl
+  scale_wire_capacitance
   set_dont_use $dont_use
+}
+
+# Sign-off extracts the slow corner at max RC and the fast one at min RC,
+# with the wire capacitance 12% above and below nominal. The estimates of
+# every stage take the same factors, so that placement, tree and global
+# route repair judge the wires as sign-off will.
+proc scale_wire_capacitance {} {
+  global platform_dir rc_factors
+  set fh [open $platform_dir/setRC.tcl]
+  set lines [split [read $fh] "\n"]
+  close $fh
+  foreach {corner factor} $rc_factors {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $factor}]
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+        set_wire_rc -corner $corner $kind -resistance $res -capacitance [expr {$cap * $factor}]
+      }
+    }
+  }
 }
 
 proc save_stage {name} {
