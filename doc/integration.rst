@@ -62,7 +62,11 @@ The SRAM clock pins are tapped ahead of the registers' mean, at 1.38 to
 ===================
 
 Each reset is asynchronous at the pin and synchronized inside the block for
-both assertion and release. It needs its clock running. In shift mode
+both assertion and release. It needs its clock running. The chip must hold
+each reset pin low for at least two periods of that pin's own clock, which
+is 14.1 ns on ``rst_core_n`` and 28.2 ns on ``rst_fabric_n``, because a
+shorter pulse can pass between the synchronizer's samples and be ignored.
+The two resets can be asserted and released in any order. In shift mode
 (``test_mode`` 1, ``scan_en`` 1) both clock pins run at 20 MHz, the logic
 resets are held inactive and the SRAM enables are held low. Scan chains 0
 to 6 shift on ``clk_core`` and chain 7 on ``clk_fabric``.

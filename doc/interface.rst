@@ -253,6 +253,17 @@ effect. It is never applied in part, twice, or lost. After ``rst_fabric_n``
 rises, the AXI ready outputs rise within 5 ``clk_fabric`` cycles and every
 access then completes normally.
 
+A reset input must be held low for at least two periods of its own
+domain's clock, as listed below. A shorter pulse is either ignored or acts
+as a full reset with the outcome given above.
+
+==================  ================  ================
+Reset               Clock             Minimum low time
+==================  ================  ================
+``rst_core_n``      ``clk_core``      14.1 ns
+``rst_fabric_n``    ``clk_fabric``    28.2 ns
+==================  ================  ================
+
 4. Registers
 ============
 

@@ -330,7 +330,8 @@ module axi_regs (
   // ==========================================================================
 
   // Neither register is reset. STATUS.CORE_RESET survives a fabric reset and
-  // is set by every core reset, the one at power-up included.
+  // is set by every core reset, the one at power-up included. The core close
+  // lasts at least four core cycles, so at least two fabric edges sample it.
   always_ff @(posedge clk_fabric) begin
     core_down       <= ~(core_close_n & core_rst_n);
     core_reset_flag <= core_down | (core_reset_flag & ~status_clear);

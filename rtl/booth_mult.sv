@@ -137,13 +137,17 @@ module booth_mult (
     );
   end
 
-  logic [WIDTH-1:0] stage1_sum;
+  // Bit 47 of the tree sum is always one, so it is left out of the register
+  // and put back in stage 2. Column 47 holds only the inverted sign bit of
+  // row 7, and in column 46 the same sign bit meets the constant one of
+  // row 6 and carries into column 47 exactly when it is set.
+  logic [WIDTH-2:0] stage1_sum;
   logic [WIDTH-1:0] stage1_carry;
   logic             stage1_negative;
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      stage1_sum      <= tree_sum;
+      stage1_sum      <= tree_sum[WIDTH-2:0];
       stage1_carry    <= tree_carry[WIDTH-1:0];
       stage1_negative <= digit_negative[DIGITS-1];
     end
@@ -158,20 +162,23 @@ module booth_mult (
   // compressor tree at two levels.
   localparam int LAST_ONE = 2 * (DIGITS - 1);
 
+  logic [WIDTH-1:0] sum_row;
   logic [WIDTH-1:0] merged_sum;
   logic [WIDTH-1:0] merged_carry;
 
+  assign sum_row = {1'b1, stage1_sum};
+
   always_comb begin
-    merged_sum             = stage1_sum;
+    merged_sum             = sum_row;
     merged_carry           = stage1_carry;
     merged_carry[LAST_ONE] = 1'b0;
     for (int column = LAST_ONE; column < WIDTH; column++) begin
       logic third;
       third                = (column == LAST_ONE) ? stage1_negative : 1'b0;
-      merged_sum[column]   = stage1_sum[column] ^ stage1_carry[column] ^ third;
+      merged_sum[column]   = sum_row[column] ^ stage1_carry[column] ^ third;
       if (column + 1 < WIDTH) begin
-        merged_carry[column + 1] = (stage1_sum[column] & stage1_carry[column])
-                                 | (third & (stage1_sum[column] ^ stage1_carry[column]));
+        merged_carry[column + 1] = (sum_row[column] & stage1_carry[column])
+                                 | (third & (sum_row[column] ^ stage1_carry[column]));
       end
     end
   end

@@ -138,12 +138,16 @@ module booth_mult_add (
     );
   end
 
-  logic [WIDTH-1:0] stage1_sum;
+  // Bit 32 of the tree sum is always one, so it is left out of the register
+  // and put back in stage 2. Column 32 holds only the inverted sign bit of
+  // row 7, and in column 31 the same sign bit meets the constant one of
+  // row 6 and carries into column 32 exactly when it is set.
+  logic [WIDTH-2:0] stage1_sum;
   logic [WIDTH-1:0] stage1_carry;
   logic             stage1_negative;
 
   always_ff @(posedge clk) begin
-    stage1_sum      <= tree_sum;
+    stage1_sum      <= tree_sum[WIDTH-2:0];
     stage1_carry    <= tree_carry[WIDTH-1:0];
     stage1_negative <= digit_negative[DIGITS-1];
   end
@@ -156,18 +160,20 @@ module booth_mult_add (
   // has no free place in the tree (column 14).
   localparam int LAST_ONE = 2 * (DIGITS - 1);
 
+  logic [WIDTH-1:0] sum_row;
   logic [WIDTH-1:0] last_one_row;
   logic [WIDTH-1:0] merged_sum;
   logic [WIDTH:0]   merged_carry;
   logic [WIDTH:0]   merged_chain;
 
+  assign sum_row         = {1'b1, stage1_sum};
   assign last_one_row    = WIDTH'(stage1_negative) << LAST_ONE;
   assign merged_carry[0] = 1'b0;
   assign merged_chain[0] = 1'b0;
 
   for (genvar column = 0; column < WIDTH; column++) begin : g_merge
     compressor_4to2 u_merge (
-      .in0       (stage1_sum[column]),
+      .in0       (sum_row[column]),
       .in1       (stage1_carry[column]),
       .in2       (addend[column]),
       .in3       (last_one_row[column]),

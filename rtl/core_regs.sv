@@ -47,11 +47,8 @@ module core_regs
   output logic [2:0]                           win_select,
   output logic [7:0]                           win_addr,
   output logic [63:0]                          win_wdata,
-  output logic                                 win_enable_next,
-  output logic                                 win_write_next,
-  output logic [2:0]                           win_select_next,
-  output logic [7:0]                           win_addr_next,
-  output logic [63:0]                          win_wdata_next,
+  output logic [7:0]                           win_hit,
+  output logic [7:0]                           win_write_hit,
   input  logic                                 win_rvalid,
   input  logic [63:0]                          win_rdata
 );
@@ -143,23 +140,36 @@ module core_regs
   // ==========================================================================
 
   // The window is only granted while the engine is stopped, so the memory
-  // ports are free. A read answers when the wrapper's read register loads.
-  // The access is offered a cycle ahead as well, for the port registers.
-  logic window_wait;
+  // ports are free. The command is registered here with one hit bit per
+  // memory, and the port registers take it in the next cycle, so that they
+  // see no register bus decode. A write answers when the port registers
+  // load, a read when the wrapper's read register loads.
+  logic       window_command;
+  logic       window_start;
+  logic       window_read;
+  logic       window_write;
+  logic [7:0] window_decode;
+  logic       window_wait;
 
-  assign win_enable_next = command && (creg_wdata[1:0] == COMMAND_WRITE || creg_wdata[1:0] == COMMAND_READ);
-  assign win_write_next  = creg_wdata[1:0] == COMMAND_WRITE;
-  assign win_select_next = creg_win_addr[10:8];
-  assign win_addr_next   = creg_win_addr[7:0];
-  assign win_wdata_next  = creg_win_wdata;
+  // The command is decoded again without the full register decode, which is
+  // deeper. WIN_CMD is always known and guarded, so the two agree.
+  assign window_command = creg_req && creg_write && word == WORD_WIN_CMD && !busy && !cfg_enable;
+  assign window_read    = window_command && creg_wdata[1:0] == COMMAND_READ;
+  assign window_write   = window_command && creg_wdata[1:0] == COMMAND_WRITE;
+  assign window_start   = window_read || window_write;
+  assign window_decode  = 8'b1 << creg_win_addr[10:8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      win_enable  <= 1'b0;
-      window_wait <= 1'b0;
+      win_enable    <= 1'b0;
+      win_hit       <= '0;
+      win_write_hit <= '0;
+      window_wait   <= 1'b0;
     end else begin
-      win_enable  <= win_enable_next;
-      if (command && creg_wdata[1:0] == COMMAND_READ) begin
+      win_enable    <= window_start;
+      win_hit       <= window_start ? window_decode : '0;
+      win_write_hit <= window_write ? window_decode : '0;
+      if (window_read) begin
         window_wait <= 1'b1;
       end else if (win_rvalid) begin
         window_wait <= 1'b0;
@@ -177,10 +187,10 @@ module core_regs
   );
 
   always_ff @(posedge command_clk) begin
-    win_write  <= win_write_next;
-    win_select <= win_select_next;
-    win_addr   <= win_addr_next;
-    win_wdata  <= win_wdata_next;
+    win_write  <= creg_wdata[1:0] == COMMAND_WRITE;
+    win_select <= creg_win_addr[10:8];
+    win_addr   <= creg_win_addr[7:0];
+    win_wdata  <= creg_win_wdata;
   end
 
   // ==========================================================================
@@ -192,7 +202,7 @@ module core_regs
       creg_ack <= 1'b0;
       creg_err <= 1'b0;
     end else begin
-      creg_ack <= (creg_req && !(command && creg_wdata[1:0] == COMMAND_READ)) || (window_wait && win_rvalid);
+      creg_ack <= (creg_req && !window_start) || (win_enable && win_write) || (window_wait && win_rvalid);
       if (creg_req) begin
         creg_err <= !known || refused;
       end

@@ -203,10 +203,32 @@ module mac_lane
   // Low part, term stage. The add runs on the rounded product, and the
   // saturated cases are picked after it, so that the range checks and
   // their wide fanout run beside the carry chain and not in front of it.
-  assign low_plain = (SUM_SPLIT + 1)'(base_next[SUM_SPLIT-1:0]) + (SUM_SPLIT + 1)'(truncated[SUM_SPLIT-1:0])
-                   + (SUM_SPLIT + 1)'(round_up);
-  assign low_high  = (SUM_SPLIT + 1)'(base_next[SUM_SPLIT-1:0]) + (SUM_SPLIT + 1)'(HIGH[SUM_SPLIT-1:0]);
-  assign low_low   = (SUM_SPLIT + 1)'(base_next[SUM_SPLIT-1:0]) + (SUM_SPLIT + 1)'(LOW[SUM_SPLIT-1:0]);
+  // Synthesis maps a plain + to a ripple chain, which took 24 levels from
+  // the product to the low sum (R016), so the adds are prefix adders.
+  prefix_adder #(.WIDTH(SUM_SPLIT)) u_low_adder (
+    .a         (base_next[SUM_SPLIT-1:0]),
+    .b         (truncated[SUM_SPLIT-1:0]),
+    .carry_in  (round_up),
+    .sum       (low_plain[SUM_SPLIT-1:0]),
+    .carry_out (low_plain[SUM_SPLIT])
+  );
+
+  prefix_adder #(.WIDTH(SUM_SPLIT)) u_low_high_adder (
+    .a         (base_next[SUM_SPLIT-1:0]),
+    .b         (HIGH[SUM_SPLIT-1:0]),
+    .carry_in  (1'b0),
+    .sum       (low_high[SUM_SPLIT-1:0]),
+    .carry_out (low_high[SUM_SPLIT])
+  );
+
+  prefix_adder #(.WIDTH(SUM_SPLIT)) u_low_low_adder (
+    .a         (base_next[SUM_SPLIT-1:0]),
+    .b         (LOW[SUM_SPLIT-1:0]),
+    .carry_in  (1'b0),
+    .sum       (low_low[SUM_SPLIT-1:0]),
+    .carry_out (low_low[SUM_SPLIT])
+  );
+
   assign low_total = above ? low_high : below ? low_low : low_plain;
 
   always_ff @(posedge run_clk) begin
@@ -223,7 +245,13 @@ module mac_lane
   end
 
   // high part
-  assign high_total = high_base + high_addend + HIGH_WIDTH'(low_carry);
+  prefix_adder #(.WIDTH(HIGH_WIDTH)) u_high_adder (
+    .a         (high_base),
+    .b         (high_addend),
+    .carry_in  (low_carry),
+    .sum       (high_total),
+    .carry_out ()
+  );
 
   for (genvar target = 0; target < TERMINALS; target++) begin : g_row
     if (lane_has_row(LANE, target)) begin : g_used

@@ -53,10 +53,11 @@ module output_stage
   // All lane sums of a slot are final in the cycle after its last
   // accumulation, and stay so for that cycle only.
   logic                                        run_clk;
-  logic                                        sum_go;
+  logic                                        middle_go;
+  logic                                        high_go;
   logic [INDEX_WIDTH-1:0]                      sum_index;
+  logic [TERMINALS-1:0][SUM_WIDTH-1:0]         old;
   logic [TERMINALS-1:0][SUM_WIDTH-1:0]         history;
-  logic [TERMINALS-1:0][SUM_WIDTH-1:0]         history_next;
   logic [TERMINALS-1:0][VALUE_WIDTH-1:0]       current;
   logic                                        last_acc;
 
@@ -71,21 +72,22 @@ module output_stage
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_go <= 1'b0;
+      middle_go <= 1'b0;
+      high_go   <= 1'b0;
     end else begin
-      sum_go <= last_acc;
+      middle_go <= last_acc;
+      high_go   <= middle_go;
     end
   end
 
-  always_ff @(posedge run_clk) begin
-    sum_index <= acc_index;
-  end
-
   // The low parts of the lane sums are final in the cycle of the last
-  // accumulation, a cycle ahead of the high parts. The low parts of every
-  // term, the offset step included, are added then, and the high parts
-  // with the low carries in the next cycle. The next transformer's old
-  // currents and offset steps land later than that.
+  // accumulation, a cycle ahead of the high parts. The sum is resolved in
+  // three fields (bits 9:0, 21:10 and 34:22), one per stage, and the carries
+  // of a field reach the next one a stage later, so that no stage holds a
+  // carry chain of more than 14 bits. Bits 15:10 and the two parts of the
+  // high field are added a stage ahead of their field, while their terms
+  // are valid. The old currents and offset steps stay valid through the
+  // second stage.
   function automatic int row_terms();
     int most;
     most = 0;
@@ -104,10 +106,21 @@ module output_stage
     return most;
   endfunction
 
-  localparam int HIGH_WIDTH  = SUM_WIDTH - SUM_SPLIT;
-  localparam int CARRY_WIDTH = $clog2(row_terms());
+  // field boundaries
+  localparam int TERMS        = LANES + 2;
+  localparam int CARRY_WIDTH  = $clog2(row_terms());
+  localparam int LOW_WIDTH    = 10;
+  localparam int MIDDLE_WIDTH = 12;
+  localparam int HIGH_WIDTH   = SUM_WIDTH - LOW_WIDTH - MIDDLE_WIDTH;
+  localparam int PART_WIDTH   = SUM_SPLIT - LOW_WIDTH;
+  localparam int HIGH_SPLIT   = 6;
+  localparam int TOP_WIDTH    = HIGH_WIDTH - HIGH_SPLIT;
+  localparam int HIGH_START   = LOW_WIDTH + MIDDLE_WIDTH;
+  localparam int TOP_START    = HIGH_START + HIGH_SPLIT;
 
   logic low_clk;
+  logic middle_clk;
+  logic high_clk;
 
   clock_gate u_low_gate (
     .clk     (clk),
@@ -116,52 +129,108 @@ module output_stage
     .gclk    (low_clk)
   );
 
-  for (genvar row = 0; row < TERMINALS; row++) begin : g_sum
-    logic signed [SUM_WIDTH-1:0]         step;
-    logic [SUM_SPLIT+CARRY_WIDTH-1:0]    low_total;
-    logic [SUM_SPLIT+CARRY_WIDTH-1:0]    low;
-    logic [HIGH_WIDTH-1:0]               high_total;
-    logic [SUM_SPLIT-1:0]                lane_low  [LANES];
-    logic [HIGH_WIDTH-1:0]               lane_high [LANES];
+  clock_gate u_middle_gate (
+    .clk     (clk),
+    .enable  (middle_go && !hold),
+    .test_en (scan_en),
+    .gclk    (middle_clk)
+  );
 
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      assign lane_low[lane]  = partial[lane][row][SUM_SPLIT-1:0];
-      assign lane_high[lane] = partial[lane][row][SUM_WIDTH-1:SUM_SPLIT];
-    end
+  clock_gate u_high_gate (
+    .clk     (clk),
+    .enable  (high_go && !hold),
+    .test_en (scan_en),
+    .gclk    (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    sum_index <= acc_index;
+  end
+
+  for (genvar row = 0; row < TERMINALS; row++) begin : g_sum
+    logic [TERMS-1:0][SUM_WIDTH-1:0]       term;
+    logic [LOW_WIDTH+CARRY_WIDTH-1:0]      low_total;
+    logic [PART_WIDTH+CARRY_WIDTH-1:0]     part_total;
+    logic [MIDDLE_WIDTH+CARRY_WIDTH-1:0]   middle_total;
+    logic [HIGH_SPLIT+CARRY_WIDTH-1:0]     high_part_total;
+    logic [TOP_WIDTH-1:0]                  top_total;
+    logic [HIGH_WIDTH-1:0]                 high_total;
+    logic [LOW_WIDTH+CARRY_WIDTH-1:0]      low;
+    logic [PART_WIDTH+CARRY_WIDTH-1:0]     middle_part;
+    logic [MIDDLE_WIDTH+CARRY_WIDTH-1:0]   middle;
+    logic [HIGH_SPLIT+CARRY_WIDTH-1:0]     high_part;
+    logic [TOP_WIDTH-1:0]                  top_part;
+    logic [HIGH_WIDTH-1:0]                 high;
+
+    // old current, offset step and the lanes that reach this row
+    assign term[0] = old[row];
 
     if (row < LIMBS) begin : g_step
-      assign step = SUM_WIDTH'(signed'(offset_step[row]));
+      assign term[1] = SUM_WIDTH'(signed'(offset_step[row]));
     end else begin : g_no_step
-      assign step = '0;
+      assign term[1] = '0;
     end
 
-    // One sum of all terms in each part, so that synthesis builds a single
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      if (lane_has_row(lane, row)) begin : g_used
+        assign term[lane + 2] = partial[lane][row];
+      end else begin : g_unused
+        assign term[lane + 2] = '0;
+      end
+    end
+
+    // One sum of all terms in each field, so that synthesis builds a single
     // carry-save tree over the lanes that reach this row
+
+    // first stage, lane low parts
     always_comb begin
-      low_total = (SUM_SPLIT + CARRY_WIDTH)'(history[row][SUM_SPLIT-1:0])
-                + (SUM_SPLIT + CARRY_WIDTH)'(step[SUM_SPLIT-1:0]);
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_has_row(lane, row)) begin
-          low_total = low_total + (SUM_SPLIT + CARRY_WIDTH)'(lane_low[lane]);
-        end
+      logic [SUM_WIDTH-1:0] word;
+      low_total  = '0;
+      part_total = '0;
+      for (int index = 0; index < TERMS; index++) begin
+        word       = term[index];
+        low_total  = low_total + (LOW_WIDTH + CARRY_WIDTH)'(word[LOW_WIDTH-1:0]);
+        part_total = part_total + (PART_WIDTH + CARRY_WIDTH)'(word[SUM_SPLIT-1:LOW_WIDTH]);
       end
     end
 
     always_ff @(posedge low_clk) begin
-      low <= low_total;
+      low         <= low_total;
+      middle_part <= part_total;
     end
 
+    // second stage, lane high parts
     always_comb begin
-      high_total = history[row][SUM_WIDTH-1:SUM_SPLIT] + step[SUM_WIDTH-1:SUM_SPLIT]
-                 + HIGH_WIDTH'(low[SUM_SPLIT+CARRY_WIDTH-1:SUM_SPLIT]);
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_has_row(lane, row)) begin
-          high_total = high_total + lane_high[lane];
-        end
+      logic [SUM_WIDTH-1:0] word;
+      middle_total    = (MIDDLE_WIDTH + CARRY_WIDTH)'(middle_part)
+                      + (MIDDLE_WIDTH + CARRY_WIDTH)'(low[LOW_WIDTH+CARRY_WIDTH-1:LOW_WIDTH]);
+      high_part_total = '0;
+      top_total       = '0;
+      for (int index = 0; index < TERMS; index++) begin
+        word            = term[index];
+        middle_total    = middle_total
+                        + (MIDDLE_WIDTH + CARRY_WIDTH)'({word[HIGH_START-1:SUM_SPLIT], {PART_WIDTH{1'b0}}});
+        high_part_total = high_part_total + (HIGH_SPLIT + CARRY_WIDTH)'(word[TOP_START-1:HIGH_START]);
+        top_total       = top_total + word[SUM_WIDTH-1:TOP_START];
       end
     end
 
-    assign history_next[row] = {high_total, low[SUM_SPLIT-1:0]};
+    always_ff @(posedge middle_clk) begin
+      middle    <= middle_total;
+      high_part <= high_part_total;
+      top_part  <= top_total;
+    end
+
+    // third stage, carries into the high field
+    assign high_total = {top_part, high_part[HIGH_SPLIT-1:0]}
+                      + HIGH_WIDTH'({high_part[HIGH_SPLIT+CARRY_WIDTH-1:HIGH_SPLIT], {HIGH_SPLIT{1'b0}}})
+                      + HIGH_WIDTH'(middle[MIDDLE_WIDTH+CARRY_WIDTH-1:MIDDLE_WIDTH]);
+
+    always_ff @(posedge high_clk) begin
+      high <= high_total;
+    end
+
+    assign history[row] = {high, middle[MIDDLE_WIDTH-1:0], low[LOW_WIDTH-1:0]};
 
     // The sum is kept at full width and saturated on its way out, so that
     // the adder stage carries no range check. Saturation looks at the bits
@@ -177,34 +246,30 @@ module output_stage
     end
   end
 
-  // Old currents arrive from the state memory, new ones replace them. The
-  // two never meet: the next transformer's words are read no earlier than
-  // the cycle in which this transformer's beats leave, and land two cycles
-  // after their read.
+  // Old currents from the state memory. The next transformer's words are
+  // read from the cycle after the second stage on and land two cycles after
+  // their read, while this transformer's beats may still be leaving, so the
+  // new sums stay in the stage registers and never pass through here.
   for (genvar beat = 0; beat < 3; beat++) begin : g_history
     logic                    history_clk;
     logic                    arrive;
-    logic [2*SUM_WIDTH-1:0]  pair;
+    logic [BEAT_WIDTH-1:0]   pair;
 
     assign arrive = state_arrive && state_word == STATE_HISTORY + 4'(beat);
 
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (arrive || (sum_go && !hold)),
+      .enable  (arrive),
       .test_en (scan_en),
       .gclk    (history_clk)
     );
 
     always_ff @(posedge history_clk) begin
-      if (arrive) begin
-        pair <= {SUM_WIDTH'(signed'(state_rdata[63:32])), SUM_WIDTH'(signed'(state_rdata[31:0]))};
-      end else begin
-        pair <= {history_next[2 * beat + 1], history_next[2 * beat]};
-      end
+      pair <= state_rdata;
     end
 
-    assign history[2 * beat]     = pair[SUM_WIDTH-1:0];
-    assign history[2 * beat + 1] = pair[2*SUM_WIDTH-1:SUM_WIDTH];
+    assign old[2 * beat]     = SUM_WIDTH'(signed'(pair[VALUE_WIDTH-1:0]));
+    assign old[2 * beat + 1] = SUM_WIDTH'(signed'(pair[BEAT_WIDTH-1:VALUE_WIDTH]));
   end
 
   // ==========================================================================
@@ -221,7 +286,7 @@ module output_stage
     if (!rst_n) begin
       push_active <= 1'b0;
       push_beat   <= '0;
-    end else if (sum_go) begin
+    end else if (high_go) begin
       push_active <= 1'b1;
       push_beat   <= '0;
     end else if (push_active) begin
@@ -231,7 +296,7 @@ module output_stage
   end
 
   always_ff @(posedge run_clk) begin
-    if (sum_go) begin
+    if (high_go) begin
       push_index <= sum_index;
     end
   end

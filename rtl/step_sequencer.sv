@@ -92,8 +92,6 @@ module step_sequencer
   // ==========================================================================
 
   logic                     transfer;
-  logic [2:0]               beats_in;
-  logic                     complete;
   logic                     has_next;
   logic [INDEX_WIDTH-1:0]   next_index;
   logic                     enable_sample;
@@ -101,18 +99,15 @@ module step_sequencer
   logic                     rebuild_go;
   logic                     boundary;
 
-  mode_t                    mode_d;
-  logic [PHASE_WIDTH-1:0]   phase_d;
-  logic [INDEX_WIDTH-1:0]   index_d;
+  mode_t                    mode_no_start;
+  logic [PHASE_WIDTH-1:0]   phase_no_start;
+  logic [INDEX_WIDTH-1:0]   index_no_start;
   logic [INDEX_WIDTH-1:0]   last_d;
-  logic                     start_d;
   logic                     first_d;
   logic                     slot_ready;
   logic                     drained_late;
 
   assign transfer      = sv_valid & sv_ready;
-  assign beats_in      = 3'(beat_count) + 3'(transfer);
-  assign complete      = beats_in == 3'd3;
   assign has_next      = (mode == PRIME) || (issue_index != last_index);
   assign next_index    = issue_index + 1'b1;
   assign enable_sample = cfg_enable & ~fabric_down & ~core_reset_flag;
@@ -122,15 +117,14 @@ module step_sequencer
   // The next slot starts from the slot end or from WAIT once all its beats
   // are in, and the engine waits otherwise.
   always_comb begin
-    mode_d     = mode;
-    phase_d    = phase;
-    index_d    = issue_index;
-    last_d     = last_index;
-    start_d    = 1'b0;
-    first_d    = 1'b0;
-    slot_ready = 1'b0;
-    rebuild_go = 1'b0;
-    boundary   = 1'b0;
+    mode_no_start  = mode;
+    phase_no_start = phase;
+    index_no_start = issue_index;
+    last_d         = last_index;
+    first_d        = 1'b0;
+    slot_ready     = 1'b0;
+    rebuild_go     = 1'b0;
+    boundary       = 1'b0;
 
     case (mode)
       IDLE: begin
@@ -140,12 +134,12 @@ module step_sequencer
       PRIME,
       ISSUE: begin
         if (phase != SLOT_END) begin
-          phase_d = phase + 1'b1;
+          phase_no_start = phase + 1'b1;
         end else if (!has_next) begin
-          mode_d = DRAIN;
+          mode_no_start = DRAIN;
         end else begin
-          mode_d     = WAIT;
-          slot_ready = 1'b1;
+          mode_no_start = WAIT;
+          slot_ready    = 1'b1;
         end
       end
 
@@ -156,11 +150,13 @@ module step_sequencer
       // The last state write of a step reaches its memory in the cycle
       // after its push, so the boundary, after which the next step reads
       // that memory, waits for it. The rebuild is chosen at the push, so
-      // the boundary never needs the pending bits.
+      // the boundary never needs the pending bits. The last push of the
+      // transformer before the last can fall in this mode, so a push counts
+      // only once no transformer is left in the lanes.
       DRAIN: begin
-        if (drained && pending != '0) begin
-          rebuild_go = 1'b1;
-          mode_d     = REBUILD;
+        if (drained && !acc_valid && pending != '0) begin
+          rebuild_go    = 1'b1;
+          mode_no_start = REBUILD;
         end
         if (drained_late) begin
           boundary = 1'b1;
@@ -174,27 +170,45 @@ module step_sequencer
       end
 
       default: begin
-        mode_d = IDLE;
+        mode_no_start = IDLE;
       end
     endcase
 
     if (boundary) begin
-      first_d = enable_sample;
-      mode_d  = IDLE;
+      first_d       = enable_sample;
+      mode_no_start = IDLE;
     end
 
     if (first_d) begin
-      mode_d  = PRIME;
-      phase_d = PHASE_WIDTH'(PRIME_PHASE);
-      index_d = '1;
-      last_d  = last_sample;
+      mode_no_start  = PRIME;
+      phase_no_start = PHASE_WIDTH'(PRIME_PHASE);
+      index_no_start = '1;
+      last_d         = last_sample;
     end
+  end
 
-    if (slot_ready && complete) begin
-      mode_d  = ISSUE;
-      phase_d = '0;
-      index_d = next_index;
-      start_d = 1'b1;
+  // Every value that the voltage handshake reaches is formed for both of its
+  // outcomes, indexed by transfer, because sv_valid arrives late in the cycle
+  // and must only pick one in the last gate before the register. The
+  // outcomes are kept, since synthesis sees every input arrive at once and
+  // would otherwise fold the pick back into their logic.
+  logic start_after [2];
+
+  (* keep *) mode_t                  mode_after  [2];
+  (* keep *) logic [PHASE_WIDTH-1:0] phase_after [2];
+  (* keep *) logic [INDEX_WIDTH-1:0] index_after [2];
+  (* keep *) logic [1:0]             beat_after  [2];
+
+  always_comb begin
+    for (int taken = 0; taken < 2; taken++) begin
+      logic [2:0] beats;
+
+      beats              = 3'(beat_count) + 3'(taken);
+      start_after[taken] = slot_ready && beats == 3'd3;
+      mode_after[taken]  = mode_t'(start_after[taken] ? ISSUE : mode_no_start);
+      phase_after[taken] = start_after[taken] ? '0 : phase_no_start;
+      index_after[taken] = start_after[taken] ? next_index : index_no_start;
+      beat_after[taken]  = (start_after[taken] || first_d) ? '0 : beats[1:0];
     end
   end
 
@@ -218,16 +232,12 @@ module step_sequencer
       pingpong     <= 1'b0;
       drained_late <= 1'b0;
     end else begin
-      mode         <= mode_d;
-      phase        <= phase_d;
-      issue_index  <= index_d;
+      mode         <= mode_after[transfer];
+      phase        <= phase_after[transfer];
+      issue_index  <= index_after[transfer];
       last_index   <= last_d;
-      drained_late <= drained && mode == DRAIN;
-      if (start_d || first_d) begin
-        beat_count <= '0;
-      end else begin
-        beat_count <= beats_in[1:0];
-      end
+      beat_count   <= beat_after[transfer];
+      drained_late <= drained && !acc_valid && mode == DRAIN;
       if (boundary) begin
         pingpong <= ~pingpong;
       end
@@ -251,36 +261,38 @@ module step_sequencer
   // Beat b of the next transformer is taken from phase PACE_PHASE + b on, in
   // a cycle that the stall does not hold, so its register is free when it
   // lands. A stall known now keeps sv_ready low in the cycle it holds.
-  mode_t                  mode_n;
-  logic [PHASE_WIDTH-1:0] phase_n;
-  logic [INDEX_WIDTH-1:0] index_n;
-  logic [INDEX_WIDTH-1:0] last_n;
-  logic [1:0]             beat_n;
-  logic                   more_n;
-  logic                   pace_n;
+  function automatic logic paced(
+    mode_t                  mode_next,
+    logic [PHASE_WIDTH-1:0] phase_next,
+    logic [INDEX_WIDTH-1:0] index_next,
+    logic [INDEX_WIDTH-1:0] last_next,
+    logic [1:0]             beat_next
+  );
+    logic more;
+    logic pace;
 
-  assign mode_n  = mode_t'(hold ? mode : mode_d);
-  assign phase_n = hold ? phase       : phase_d;
-  assign index_n = hold ? issue_index : index_d;
-  assign last_n  = hold ? last_index  : last_d;
-  assign more_n  = (mode_n == PRIME) || (mode_n == WAIT) || (mode_n == ISSUE && index_n != last_n);
-
-  always_comb begin
-    if (hold) begin
-      beat_n = beat_count;
-    end else if (start_d || first_d) begin
-      beat_n = '0;
-    end else begin
-      beat_n = beats_in[1:0];
+    more = (mode_next == PRIME) || (mode_next == WAIT) || (mode_next == ISSUE && index_next != last_next);
+    pace = 1'b0;
+    if (mode_next == WAIT) begin
+      pace = 1'b1;
+    end else if (mode_next == PRIME || mode_next == ISSUE) begin
+      pace = 5'(phase_next) >= 5'(PACE_PHASE) + 5'(beat_next);
     end
-  end
+    return more && pace && beat_next != 2'd3;
+  endfunction
+
+  logic ready_held;
+  (* keep *) logic ready_after [2];
+
+  assign ready_held = paced(mode, phase, issue_index, last_index, beat_count);
 
   always_comb begin
-    pace_n = 1'b0;
-    if (mode_n == WAIT) begin
-      pace_n = 1'b1;
-    end else if (mode_n == PRIME || mode_n == ISSUE) begin
-      pace_n = 5'(phase_n) >= 5'(PACE_PHASE) + 5'(beat_n);
+    for (int taken = 0; taken < 2; taken++) begin
+      if (hold) begin
+        ready_after[taken] = ready_held;
+      end else begin
+        ready_after[taken] = paced(mode_after[taken], phase_after[taken], index_after[taken], last_d, beat_after[taken]);
+      end
     end
   end
 
@@ -288,7 +300,7 @@ module step_sequencer
     if (!close_n) begin
       sv_ready <= 1'b0;
     end else begin
-      sv_ready <= more_n & pace_n & (beat_n != 2'd3) & ~stall_next;
+      sv_ready <= ready_after[transfer] & ~stall_next;
     end
   end
 
@@ -319,7 +331,6 @@ module step_sequencer
   logic [7:0]             look_coef_addr   [LOOKS];
   logic [LOOKS-1:0]       look_mag_hit;
   logic [7:0]             look_mag_addr    [LOOKS];
-  logic [LOOKS-1:0]       pick;
   logic [LOOKS-1:0]       pick_address;
 
   assign look_mode[HELD]     = mode;
@@ -338,11 +349,6 @@ module step_sequencer
   assign look_phase[PRIMED]  = PHASE_WIDTH'(PRIME_PHASE);
   assign look_index[PRIMED]  = '1;
   assign look_last[PRIMED]   = last_sample;
-
-  assign pick[HELD]    = hold;
-  assign pick[ADVANCE] = !hold && (mode == PRIME || mode == ISSUE) && phase != SLOT_END;
-  assign pick[STARTED] = !hold && slot_ready && complete;
-  assign pick[PRIMED]  = !hold && first_d;
 
   always_comb begin
     pick_address = '0;
@@ -427,25 +433,55 @@ module step_sequencer
     end
   end
 
+  // Read enables for either outcome of the voltage handshake
+  (* keep *) logic coef_hit_after  [2];
+  (* keep *) logic mag_hit_after   [2];
+  (* keep *) logic state_hit_after [2];
+
+  always_comb begin
+    for (int taken = 0; taken < 2; taken++) begin
+      logic [LOOKS-1:0] pick;
+
+      pick[HELD]    = hold;
+      pick[ADVANCE] = !hold && (mode == PRIME || mode == ISSUE) && phase != SLOT_END;
+      pick[STARTED] = !hold && start_after[taken];
+      pick[PRIMED]  = !hold && first_d;
+
+      coef_hit_after[taken]  = |(pick & look_coef_hit);
+      mag_hit_after[taken]   = |(pick & look_mag_hit);
+      state_hit_after[taken] = |(pick & look_state_hit);
+    end
+  end
+
   // Bank bits change only at a step boundary or by a host write while the
   // engine is stopped, and no coefficient read follows either in the next
   // cycle, so the current bits serve the next read.
-  assign coef_read_next  = !stall_next && |(pick & look_coef_hit);
+  assign coef_read_next  = !stall_next && coef_hit_after[transfer];
   assign coef_bank_next  = active_bank[coef_addr_next[7:4]];
-  assign mag_read_next   = !stall_next && |(pick & look_mag_hit);
-  assign state_read_next = !stall_next && |(pick & look_state_hit);
+  assign mag_read_next   = !stall_next && mag_hit_after[transfer];
+  assign state_read_next = !stall_next && state_hit_after[transfer];
   assign state_side_next = (boundary && !hold) ? !pingpong : pingpong;
 
   // Lanes count coefficient words from the issuing transformer's word 0
+  (* keep *) logic [2:0] coef_rel_after [2];
+
+  always_comb begin
+    for (int taken = 0; taken < 2; taken++) begin
+      if (first_d && !hold) begin
+        coef_rel_after[taken] = '1;
+      end else if (start_after[taken] && !hold && next_index != '0) begin
+        coef_rel_after[taken] = coef_rel + 3'(coef_arrive) - 3'(COEF_WORDS);
+      end else begin
+        coef_rel_after[taken] = coef_rel + 3'(coef_arrive);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_rel <= '1;
-    end else if (first_d && !hold) begin
-      coef_rel <= '1;
-    end else if (start_d && !hold && index_d != '0) begin
-      coef_rel <= coef_rel + 3'(coef_arrive) - 3'(COEF_WORDS);
     end else begin
-      coef_rel <= coef_rel + 3'(coef_arrive);
+      coef_rel <= coef_rel_after[transfer];
     end
   end
 

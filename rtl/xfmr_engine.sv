@@ -305,25 +305,23 @@ module xfmr_engine
 
   logic                           win_enable;
   logic [2:0]                     win_select;
+  logic [7:0]                     win_addr;
   logic [63:0]                    win_wdata;
-  logic                           win_enable_next;
-  logic                           win_write_next;
-  logic [2:0]                     win_select_next;
-  logic [7:0]                     win_addr_next;
-  logic [63:0]                    win_wdata_next;
+  logic [MEMORIES-1:0]            win_hit;
+  logic [MEMORIES-1:0]            win_write_hit;
 
   // Every memory input is driven from a flip-flop, since the memory clocks
   // are tapped ahead of the logic clocks. Each source offers the access of
   // the next cycle, and the port registers take the one that owns the port.
   // The rebuild owns the coefficient and table ports while it runs, the
   // window only while the engine is stopped, the datapath otherwise. The
+  // window offers its access from registers, with a hit bit per memory. The
   // datapath reads come already held by the stall of the next cycle.
   // State writes are the exception: the output stage forms them too late,
   // so they reach the memory one cycle after their request. The two state
   // memories are read and written on separate sides within a step, and the
   // sequencer closes a step only after its last write has landed.
   logic                           rebuild_owns;
-  logic                           window_write;
   logic [MEMORIES-1:0]            enable_next;
   logic [MEMORIES-1:0]            write_next;
   logic [MEMORIES-1:0][7:0]       addr_next;
@@ -335,41 +333,36 @@ module xfmr_engine
   logic [63:0]                    state_wdata_next;
 
   assign rebuild_owns = rebuild_start || rebuild_busy;
-  assign window_write = win_enable_next && win_write_next;
 
   for (genvar memory = 0; memory < MEMORIES; memory++) begin : g_port
-    logic window_hit;
-
-    assign window_hit = win_enable_next && win_select_next == 3'(memory);
-
     if (memory < MAG) begin : g_coef
       localparam logic BANK = memory >= COEF_B;
 
       assign write_hit[memory]   = rb_coef_enable_next && rb_coef_write_next && rb_coef_bank_next == BANK;
       assign read_hit[memory]    = (rb_coef_enable_next && !rb_coef_write_next && rb_coef_bank_next == BANK)
                                  || (coef_read_next && coef_bank_next == BANK);
-      assign enable_next[memory] = write_hit[memory] || read_hit[memory] || window_hit;
-      assign write_next[memory]  = write_hit[memory] || (window_hit && win_write_next);
+      assign enable_next[memory] = write_hit[memory] || read_hit[memory] || win_hit[memory];
+      assign write_next[memory]  = write_hit[memory] || win_write_hit[memory];
       assign addr_next[memory]   = rebuild_owns    ? rb_coef_addr_next
-                                 : win_enable_next ? win_addr_next
+                                 : win_hit[memory] ? win_addr
                                  :                   coef_addr_next;
     end else if (memory < STATE) begin : g_mag
       assign write_hit[memory]   = 1'b0;
       assign read_hit[memory]    = rb_mag_enable_next || mag_read_next;
-      assign enable_next[memory] = read_hit[memory] || window_hit;
-      assign write_next[memory]  = window_hit && win_write_next;
+      assign enable_next[memory] = read_hit[memory] || win_hit[memory];
+      assign write_next[memory]  = win_write_hit[memory];
       assign addr_next[memory]   = rebuild_owns    ? rb_mag_addr_next
-                                 : win_enable_next ? win_addr_next
+                                 : win_hit[memory] ? win_addr
                                  :                   mag_addr_next;
     end else begin : g_state
       localparam logic SIDE = memory == STATE + 1;
 
       assign write_hit[memory]   = state_write && pingpong != SIDE;
       assign read_hit[memory]    = state_read_next && state_side_next == SIDE;
-      assign enable_next[memory] = write_hit[memory] || read_hit[memory] || window_hit;
-      assign write_next[memory]  = write_hit[memory] || (window_hit && win_write_next);
+      assign enable_next[memory] = write_hit[memory] || read_hit[memory] || win_hit[memory];
+      assign write_next[memory]  = write_hit[memory] || win_write_hit[memory];
       assign addr_next[memory]   = write_hit[memory] ? state_waddr
-                                 : win_enable_next   ? win_addr_next
+                                 : win_hit[memory]   ? win_addr
                                  :                     state_addr_next;
     end
   end
@@ -401,15 +394,15 @@ module xfmr_engine
   logic [63:0]      state_port_wdata;
 
   assign coef_wdata_load  = (rebuild_owns && rb_coef_enable_next && rb_coef_write_next)
-                          || (window_write && win_select_next < 3'(MAG));
+                          || (|win_write_hit[MAG-1:0]);
   assign state_wdata_load = state_write
-                          || (window_write && win_select_next >= 3'(STATE));
+                          || (|win_write_hit[MEMORIES-1:STATE]);
 
   for (genvar half = 0; half < 2; half++) begin : g_coef_wdata
-    assign coef_wdata_next[half] = rebuild_owns ? rb_coef_wdata_next[64 * half +: 64] : win_wdata_next;
+    assign coef_wdata_next[half] = rebuild_owns ? rb_coef_wdata_next[64 * half +: 64] : win_wdata;
   end
 
-  assign state_wdata_next = state_write ? state_wdata : win_wdata_next;
+  assign state_wdata_next = state_write ? state_wdata : win_wdata;
 
   clock_gate u_coef_wdata_gate (
     .clk     (clk_core),
@@ -894,13 +887,10 @@ module xfmr_engine
     .win_enable       (win_enable),
     .win_write        (),
     .win_select       (win_select),
-    .win_addr         (),
+    .win_addr         (win_addr),
     .win_wdata        (win_wdata),
-    .win_enable_next  (win_enable_next),
-    .win_write_next   (win_write_next),
-    .win_select_next  (win_select_next),
-    .win_addr_next    (win_addr_next),
-    .win_wdata_next   (win_wdata_next),
+    .win_hit          (win_hit),
+    .win_write_hit    (win_write_hit),
     .win_rvalid       (mem_rvalid[win_select]),
     .win_rdata        (window_rdata)
   );
@@ -922,8 +912,8 @@ module xfmr_engine
   always_ff @(posedge clk_core) begin
     if (core_rst_n) begin
       assert (rebuild_owns || !(rb_coef_enable_next || rb_mag_enable_next));
-      assert (!(rebuild_owns && (coef_read_next || mag_read_next || win_enable_next)));
-      assert (!(win_enable_next && (coef_read_next || mag_read_next || state_read_next || state_write)));
+      assert (!(rebuild_owns && (coef_read_next || mag_read_next || win_enable)));
+      assert (!(win_enable && (coef_read_next || mag_read_next || state_read_next || state_write)));
       assert (!(write_hit[STATE] && read_hit[STATE]) && !(write_hit[STATE + 1] && read_hit[STATE + 1]));
       assert (!coef_read || coef_bank == active_bank[coef_addr[7:4]]);
     end
