@@ -3,7 +3,7 @@
 # ============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES := 8
 OPENROAD  ?= openroad
 PLATFORM   = ihp-sg13g2
 DESIGN     = xfmr_engine
@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco final gds signoff bench check-power-sources check-scan-final check-placed check-floorplan signoff-early ci-flow clean-flow
+.PHONY: synth floorplan place cts grt route eco final gds signoff bench check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -205,6 +205,22 @@ check-scan: place
 
 check-scan-final: final
 	python3 tests/scan/run.py --db $(BUILD)/6_final.odb
+
+# Clock arrivals by tree at each corner, against the limits in settings.tcl.
+# It reads the final database as it stands and builds nothing. An earlier
+# stage is named by TREE_DB, with TREE_SPEF or TREE_ESTIMATE=global_routing
+# once it is routed.
+TREE_DB   ?= $(BUILD)/6_final.odb
+TREE_SPEF ?= $(if $(filter $(BUILD)/6_final.odb,$(TREE_DB)),$(BUILD)/6_final.spef)
+
+check-tree:
+	mkdir -p $(REPORTS) $(LOGS)
+	failed=0; \
+	for corner in slow fast; do \
+	  TREE_DB=$(TREE_DB) TREE_SPEF=$(TREE_SPEF) TREE_CORNER=$$corner TREE_OUT=$(REPORTS)/tree_$$corner.txt \
+	    $(RUN_OPENROAD) -log $(LOGS)/check_tree_$$corner.log flow/scripts/tree_report.tcl || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Sign-off from a clean checkout

@@ -224,3 +224,172 @@ proc source_port {iterm} {
   }
   return """"
 }
+
+# Clock tree balance on the timer's arrivals. The builder balances the
+# clock gates' tree against the free registers with its own delay model,
+# and R016 read 0.74 ns between the registers' earliest and latest arrival
+# at the slow corner, mostly from one gated subtree to the next. Walking
+# down from the port, every branch whose earliest register is more than
+# the window ahead of the latest register in the block gets buffers in
+# front of its input, as many as fit without making its own latest one
+# later than the block's latest.
+
+# output of a tree cell: buffer, inverter or clock gate
+proc clock_output {inst} {
+  if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+    return "NULL"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# register arrivals at the slow corner, by instance
+proc register_arrivals {clock estimate} {
+  estimate_parasitics -$estimate
+  set arrivals [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set arrivals [[$iterm getInst] getName] [expr {[dict get $corners slow] * 1e9}]
+  }
+  return $arrivals
+}
+
+# earliest and latest register below an input pin, by depth-first walk
+proc branch_span {iterm} {
+  global arrivals span
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[dict exists $arrivals $name]} {
+    set span($name) [list [dict get $arrivals $name] [dict get $arrivals $name]]
+    return $span($name)
+  }
+  set output [clock_output $inst]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  set low  ""
+  set high ""
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set below [branch_span $load]
+    if {![llength $below]} {
+      continue
+    }
+    lassign $below child_low child_high
+    if {$low eq "" || $child_low < $low} {
+      set low $child_low
+    }
+    if {$high eq "" || $child_high > $high} {
+      set high $child_high
+    }
+  }
+  if {$low eq ""} {
+    return {}
+  }
+  set span($name) [list $low $high]
+  return $span($name)
+}
+
+proc insert_delay {iterm count} {
+  global tree_delay_buffer balance_count balance_prefix
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set net [$iterm getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set name ${balance_prefix}_$balance_count
+    incr balance_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_delay_buffer] $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    set net $buffer_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# shift: delay already added above this pin
+proc balance_branch {iterm shift} {
+  global span tree_window tree_step_delay latest arrivals
+  set name [[$iterm getInst] getName]
+  if {![info exists span($name)]} {
+    return
+  }
+  lassign $span($name) low high
+  set low  [expr {$low + $shift}]
+  set high [expr {$high + $shift}]
+  if {$low >= $latest - $tree_window} {
+    return
+  }
+  set room  [expr {$latest - $high}]
+  set need  [expr {$latest - $tree_window / 2 - $low}]
+  set count [expr {int(min($room, $need) / $tree_step_delay)}]
+  if {$count > 0} {
+    insert_delay $iterm $count
+    set shift [expr {$shift + $count * $tree_step_delay}]
+    if {$low + $count * $tree_step_delay >= $latest - $tree_window} {
+      return
+    }
+  }
+  if {[dict exists $arrivals $name]} {
+    return
+  }
+  set output [clock_output [$iterm getInst]]
+  if {$output eq "NULL"} {
+    return
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      balance_branch $load $shift
+    }
+  }
+}
+
+# Passes of measurement and insertion on the given estimate, with new
+# buffers named from prefix; after_pass
+# runs after each pass that inserted buffers (legalization, and rerouting
+# once the block is routed).
+proc balance_clock_tree {clock estimate prefix after_pass} {
+  global tree_balance_passes arrivals latest span balance_count balance_prefix
+  set block [ord::get_db_block]
+  set balance_prefix $prefix
+  set balance_count 0
+  set port_net [$block findNet $clock]
+  for {set pass 1} {$pass <= $tree_balance_passes} {incr pass} {
+    set arrivals [register_arrivals $clock $estimate]
+    set times [lsort -real [dict values $arrivals]]
+    set latest [lindex $times end]
+    puts [format "balance pass %d: %s registers %d, earliest %.3f, latest %.3f ns, %d buffers so far" \
+      $pass $clock [llength $times] [lindex $times 0] $latest $balance_count]
+    array unset span
+    set before $balance_count
+    foreach load [$port_net getITerms] {
+      if {[$load isInputSignal]} {
+        branch_span $load
+      }
+    }
+    foreach load [$port_net getITerms] {
+      if {[$load isInputSignal]} {
+        balance_branch $load 0.0
+      }
+    }
+    if {$balance_count == $before} {
+      break
+    }
+    eval $after_pass
+  }
+  set arrivals [register_arrivals $clock $estimate]
+  set times [lsort -real [dict values $arrivals]]
+  puts [format "balanced: %s earliest %.3f, latest %.3f ns, %d buffers" \
+    $clock [lindex $times 0] [lindex $times end] $balance_count]
+}
