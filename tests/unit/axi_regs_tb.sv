@@ -1202,6 +1202,499 @@ module axi_regs_tb;
     $display("FIGURE worst_ready_edge_after_fabric_release %0d", worst_ready);
   endtask
 
+  // ==========================================================================
+  // Window data capture
+  // ==========================================================================
+
+  task automatic window_data_check(input logic [63:0] expected, input string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_value(WIN_DATA_LO, low);
+    read_value(WIN_DATA_HI, high);
+    if ({high, low} !== expected) begin
+      fail($sformatf("%s: WIN_DATA %h, expected %h", what, {high, low}, expected));
+    end
+  endtask
+
+  task automatic window_data_set(input logic [63:0] data);
+    write_ok(WIN_DATA_LO, data[31:0]);
+    write_ok(WIN_DATA_HI, data[63:32]);
+  endtask
+
+  // A window read, and once its address and data are taken, a write to one
+  // half of WIN_DATA raised at once, so that it waits for the read's
+  // response. The read address bus carries the same register meanwhile.
+  task automatic window_read_then_write(input logic [11:0] address, input logic [31:0] value,
+                                        output logic [1:0] first, output logic [1:0] second);
+    int  cycles;
+    bit  taken;
+    bit  answered;
+    first         = 2'bxx;
+    second        = 2'bxx;
+    s_axi_araddr  = address;
+    s_axi_awaddr  = WIN_CMD;
+    s_axi_wdata   = 32'd2;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = 1'b0;
+    taken         = 1'b0;
+    answered      = 1'b0;
+    cycles        = 0;
+    while (!answered) begin
+      @(negedge clk_fabric);
+      cycles++;
+      if (taken) begin
+        s_axi_awaddr  = address;
+        s_axi_wdata   = value;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid  = 1'b1;
+      end
+      if (s_axi_bready) begin
+        s_axi_bready = 1'b0;
+        answered     = 1'b1;
+      end else if (s_axi_bvalid) begin
+        first        = s_axi_bresp;
+        s_axi_bready = 1'b1;
+      end
+      if (!taken && s_axi_awready && s_axi_wready) begin
+        taken = 1'b1;
+      end
+      if (cycles > ACCESS_TIMEOUT) begin
+        fail("window read with a waiting write never answered");
+        $finish;
+      end
+    end
+    if (s_axi_awvalid && s_axi_awready) begin
+      fail("the waiting write was taken before the window read was answered");
+    end
+    while (!(s_axi_awready && s_axi_wready)) begin
+      @(negedge clk_fabric);
+    end
+    @(negedge clk_fabric);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    while (!s_axi_bvalid) begin
+      @(negedge clk_fabric);
+    end
+    second       = s_axi_bresp;
+    s_axi_bready = 1'b1;
+    @(negedge clk_fabric);
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic test_window_capture();
+    logic [63:0] memory_word;
+    logic [63:0] other_word;
+    logic [63:0] host_word;
+    logic [63:0] word;
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [1:0]  first;
+    logic [1:0]  second;
+    bit          dropped;
+    logic [3:0]  commands [3] = '{4'd0, 4'd3, 4'd1};
+    int          late_acknowledges = 0;
+    $display("test: window data capture");
+    latency_min = 1;
+    latency_max = 3;
+    memory_word = 64'h5A5A_1234_C3C3_8765;
+    other_word  = 64'h0F0F_7777_F0F0_2222;
+    host_word   = 64'h1357_2468_9BDF_ACE0;
+
+    // Commands other than a read, and core writes whose data reads as a
+    // read command, leave WIN_DATA alone. The last window read left a
+    // different word on the core side.
+    window_store(11'h0A5, memory_word);
+    window_load(11'h0A5, word);
+    window_data_set(host_word);
+    foreach (commands[i]) begin
+      write_ok(WIN_CMD, 32'(commands[i]));
+      window_data_check(host_word, $sformatf("after WIN_CMD %0d", commands[i]));
+    end
+    write_ok(STATUS, 32'h0000_0002);
+    window_data_check(host_word, "after a STATUS write of 2");
+    write_ok(ACTIVE_BANK, 32'h0000_0002);
+    window_data_check(host_word, "after an ACTIVE_BANK write of 2");
+    write_ok(SEG_BASE + 12'h00C, 32'h0000_0002);
+    window_data_check(host_word, "after a SEG write of 2");
+    write_ok(ACTIVE_BANK, 32'd0);
+    write_ok(SEG_BASE + 12'h00C, 32'd0);
+
+    // A read of WIN_CMD while the write data bus holds a read command
+    s_axi_wdata = 32'd2;
+    read_ok(WIN_CMD, 32'd0);
+    window_data_check(host_word, "after a WIN_CMD read with 2 on the data bus");
+
+    // Refused window reads
+    window_store(11'h0A6, other_word);
+    window_data_set(host_word);
+    file_busy = 1'b1;
+    write_check(WIN_CMD, 32'd2, 4'hF, SLVERR, 1);
+    file_busy = 1'b0;
+    window_data_check(host_word, "after a window read refused by the core");
+    write_ok(CTRL, 32'h0000_0001);
+    write_check(WIN_CMD, 32'd2, 4'hF, SLVERR, 0);
+    write_ok(CTRL, 32'd0);
+    window_data_check(host_word, "after a window read refused while enabled");
+    write_check(WIN_CMD, 32'd2, 4'h3, SLVERR, 0);
+    window_data_check(host_word, "after a window read with bad strobes");
+    write_check(WIN_DATA_LO, 32'hFFFF_FFFF, 4'h1, SLVERR, 0);
+    write_check(WIN_DATA_HI, 32'hFFFF_FFFF, 4'hE, SLVERR, 0);
+    window_data_check(host_word, "after WIN_DATA writes with bad strobes");
+
+    // A read of WIN_DATA waiting behind the window read sees the new word
+    for (int half = 0; half < 2; half++) begin
+      window_data_set(host_word);
+      fork
+        write_access(WIN_CMD, 32'd2, 4'hF, 0, response, dropped);
+        read_access(half ? WIN_DATA_HI : WIN_DATA_LO, data, first, dropped);
+      join
+      if (response !== OKAY || first !== OKAY || data !== (half ? other_word[63:32] : other_word[31:0])) begin
+        fail($sformatf("WIN_DATA read behind a window read: %h, responses %b %b", data, response, first));
+      end
+      check_served(1, 1'b1, WIN_CMD, 32'd2, "window read with a WIN_DATA read waiting");
+      window_data_check(other_word, "after a window read with a WIN_DATA read waiting");
+    end
+
+    // A write of WIN_DATA waiting behind the window read lands after it
+    for (int half = 0; half < 2; half++) begin
+      window_data_set(host_word);
+      window_read_then_write(half ? WIN_DATA_HI : WIN_DATA_LO, 32'hCAFE_0000 | 32'(half), first, second);
+      if (first !== OKAY || second !== OKAY) begin
+        fail($sformatf("window read with a WIN_DATA write waiting: responses %b %b", first, second));
+      end
+      check_served(1, 1'b1, WIN_CMD, 32'd2, "window read with a WIN_DATA write waiting");
+      word = other_word;
+      if (half) begin
+        word[63:32] = 32'hCAFE_0001;
+      end else begin
+        word[31:0] = 32'hCAFE_0000;
+      end
+      window_data_check(word, "after a window read with a WIN_DATA write waiting");
+    end
+
+    // A core reset between the request and its acknowledge drops the read
+    // as a whole or lets it complete as a whole
+    for (int delay = 0; delay < 12; delay++) begin
+      window_data_set(host_word);
+      latency_min = 6;
+      latency_max = 10;
+      fork
+        write_access(WIN_CMD, 32'd2, 4'hF, 0, response, dropped);
+        begin
+          wait (creg_req);
+          repeat (delay) @(posedge clk_core);
+          core_reset_pulse(3);
+        end
+      join
+      fabric_cycles(10);
+      latency_min = 1;
+      latency_max = 3;
+      if (response === OKAY) begin
+        check_served(1, 1'b1, WIN_CMD, 32'd2, "window read open at a core reset");
+        window_data_check(other_word, "window read completed across a core reset");
+      end else if (response === SLVERR) begin
+        check_served(0, 1'b0, 12'd0, 32'd0, "window read dropped at a core reset");
+        window_data_check(host_word, "window read dropped at a core reset");
+      end else begin
+        fail("window read open at a core reset had no response");
+      end
+      write_ok(STATUS, 32'h0000_0002);
+    end
+
+    // Fabric reset between the request and its acknowledge. The master
+    // drops the access, WIN_DATA clears, and a late acknowledge changes
+    // nothing, even with a new window read already waiting for the core.
+    // The core side answers a window read within 3 to 50 cycles, so some
+    // reads complete before the reset takes the port.
+    for (int delay = 0; delay < 16; delay++) begin
+      write_ok(WIN_ADDR, 32'h0000_00A5);
+      window_data_set(host_word);
+      latency_min = 40;
+      latency_max = 48;
+      fork
+        write_access(WIN_CMD, 32'd2, 4'hF, 0, response, dropped);
+        begin
+          wait (creg_req);
+          repeat (delay) @(posedge clk_core);
+          #1.9;
+          rst_fabric_n = 1'b0;
+          @(posedge clk_fabric);
+          master_reset = 1'b1;
+          repeat (2) @(posedge clk_fabric);
+          #2.3;
+          rst_fabric_n = 1'b1;
+        end
+      join
+      wait (rst_fabric_n);
+      @(negedge clk_fabric);
+      master_reset = 1'b0;
+      if (serving) begin
+        late_acknowledges++;
+      end
+      if (!dropped && response !== OKAY) begin
+        fail($sformatf("window read answered before a fabric reset with %b", response));
+      end
+      latency_min = 1;
+      latency_max = 3;
+      if (delay % 2 == 1) begin
+        write_access(WIN_ADDR, 32'h0000_00A6, 4'hF, 0, first, dropped);
+        write_access(WIN_CMD, 32'd2, 4'hF, 0, second, dropped);
+        if (first !== OKAY || second !== OKAY) begin
+          fail($sformatf("window read after a fabric reset: responses %b %b", first, second));
+        end
+      end
+      wait (!serving);
+      fabric_cycles(4);
+      served.delete();
+      window_data_check(delay % 2 == 1 ? other_word : 64'd0, "WIN_DATA after the late acknowledge");
+    end
+    $display("COVER window read acknowledged after the fabric release: %0d of 16", late_acknowledges);
+    if (late_acknowledges < 4) begin
+      fail("too few window reads acknowledged after the fabric release");
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets of the minimum width
+  // ==========================================================================
+
+  // A pulse of exactly the specification's minimum low time, two periods of
+  // the input's own clock rounded up, started at a given time after a
+  // clk_fabric rising edge. From its first sample on, the close must stay
+  // low until the logic has left reset, and the logic must enter reset.
+  localparam realtime CORE_MINIMUM   = 14.1ns;
+  localparam realtime FABRIC_MINIMUM = 28.2ns;
+
+  bit      width_core_armed   = 1'b0;
+  bit      width_core_closed  = 1'b0;
+  bit      width_core_entered = 1'b0;
+  bit      width_core_left    = 1'b0;
+  logic    width_close_last   = 1'b1;
+
+  always @(posedge clk_core) begin
+    #0.1;
+    if (width_core_armed) begin
+      if (creg_req && !width_close_last) begin
+        fail("core bus request issued while the core side was closed");
+      end
+      if (!core_close_n) begin
+        width_core_closed = 1'b1;
+      end
+      if (width_core_closed && !width_core_left && core_close_n && !(width_core_entered && core_rst_n)) begin
+        fail("core close reopened before the core logic left reset");
+      end
+      if (!core_rst_n) begin
+        width_core_entered = 1'b1;
+      end
+      if (width_core_entered && core_rst_n) begin
+        width_core_left = 1'b1;
+      end
+    end
+    width_close_last = core_close_n;
+  end
+
+  bit      width_fabric_armed   = 1'b0;
+  bit      width_fabric_fell    = 1'b0;
+  realtime width_fabric_fall    = 0;
+  int      width_fabric_edges   = 0;
+  bit      width_fabric_closed  = 1'b0;
+  bit      width_fabric_entered = 1'b0;
+  bit      width_fabric_left    = 1'b0;
+
+  always @(posedge clk_fabric) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    #0.1;
+    if (width_fabric_armed && width_fabric_fell && edge_time > width_fabric_fall) begin
+      width_fabric_edges++;
+      if (!fabric_close_n) begin
+        width_fabric_closed = 1'b1;
+      end
+      if (width_fabric_edges >= 3 && !width_fabric_left
+          && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
+        fail($sformatf("AXI ready or valid high at fabric edge %0d of a minimum width reset", width_fabric_edges));
+      end
+      if (width_fabric_closed && !width_fabric_left && fabric_close_n && !(width_fabric_entered && fabric_rst_n)) begin
+        fail("fabric close reopened before the fabric logic left reset");
+      end
+      if (!fabric_rst_n) begin
+        width_fabric_entered = 1'b1;
+      end
+      if (width_fabric_entered && fabric_rst_n) begin
+        width_fabric_left = 1'b1;
+      end
+    end
+  end
+
+  task automatic wait_phase(input realtime phase);
+    @(posedge clk_fabric);
+    #(phase);
+  endtask
+
+  int width_refused = 0;
+
+  task automatic core_width_case(input realtime phase);
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [1:0]  late_response;
+    bit          dropped;
+    bit          traffic;
+    int          okay_reads;
+    int          refused_reads;
+    logic [15:0] bank;
+
+    bank = 16'h8000 | 16'($rtoi(phase * 100.0));
+    write_ok(ACTIVE_BANK, {16'd0, bank});
+    write_ok(STATUS, 32'h0000_0002);
+    read_ok(STATUS, 32'd0);
+    width_core_closed  = 1'b0;
+    width_core_entered = 1'b0;
+    width_core_left    = 1'b0;
+    width_core_armed   = 1'b1;
+    okay_reads         = 0;
+    refused_reads      = 0;
+
+    // STATUS reads run back to back across the pulse, and a write is
+    // raised in the first fabric cycle after it
+    traffic = 1'b1;
+    fork
+      while (traffic) begin
+        read_access(STATUS, data, response, dropped);
+        if (response === OKAY) begin
+          okay_reads++;
+        end else if (response === SLVERR) begin
+          refused_reads++;
+        end else begin
+          fail("STATUS read across a core reset had no response");
+        end
+      end
+      begin
+        wait_phase(phase);
+        rst_core_n = 1'b0;
+        #(CORE_MINIMUM);
+        rst_core_n   = 1'b1;
+        release_time = $realtime;
+        @(negedge clk_fabric);
+        write_access(ACTIVE_BANK, 32'h0000_0F0F, 4'hF, 0, late_response, dropped);
+        for (int cycle = 0; cycle < 40 && !width_core_left; cycle++) begin
+          @(posedge clk_core);
+        end
+        traffic = 1'b0;
+      end
+    join
+    fabric_cycles(10);
+    width_core_armed = 1'b0;
+    served.delete();
+
+    if (!width_core_closed || !width_core_entered || !width_core_left) begin
+      fail($sformatf("core reset of minimum width at phase %0.3f ns: closed %b, entered %b, left %b", phase,
+                     width_core_closed, width_core_entered, width_core_left));
+    end
+    width_refused += refused_reads;
+    read_ok(STATUS, 32'h0000_0002);
+    if (late_response === OKAY) begin
+      read_ok(ACTIVE_BANK, 32'h0000_0F0F);
+    end else if (late_response === SLVERR) begin
+      read_ok(ACTIVE_BANK, 32'd0);
+    end else begin
+      fail("access after a core reset of minimum width had no response");
+    end
+    write_ok(ACTIVE_BANK, 32'd0);
+    write_ok(STATUS, 32'h0000_0002);
+  endtask
+
+  task automatic fabric_width_case(input realtime phase, input int kind);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+    logic [15:0] bank;
+
+    bank        = 16'h4000 | 16'($rtoi(phase * 100.0));
+    latency_min = 6;
+    latency_max = 12;
+    write_ok(CTRL, 32'h0007_0000);
+    write_ok(WIN_ADDR, 32'h0000_0456);
+    write_ok(WIN_DATA_LO, 32'h1111_2222);
+    write_ok(WIN_DATA_HI, 32'h3333_4444);
+    width_fabric_edges   = 0;
+    width_fabric_fell    = 1'b0;
+    width_fabric_closed  = 1'b0;
+    width_fabric_entered = 1'b0;
+    width_fabric_left    = 1'b0;
+    width_fabric_armed   = 1'b1;
+
+    // one access open while the reset falls, dropped by the master
+    @(negedge clk_fabric);
+    fork
+      begin
+        case (kind)
+          0:       read_access(STATUS, data, response, dropped);
+          1:       write_access(ACTIVE_BANK, 32'h0000_00FF, 4'hF, 0, response, dropped);
+          default: read_access(CTRL, data, response, dropped);
+        endcase
+      end
+      begin
+        wait_phase(phase);
+        rst_fabric_n      = 1'b0;
+        width_fabric_fall = $realtime;
+        width_fabric_fell = 1'b1;
+        @(posedge clk_fabric);
+        master_reset = 1'b1;
+        #(width_fabric_fall + FABRIC_MINIMUM - $realtime);
+        rst_fabric_n = 1'b1;
+      end
+    join
+    @(negedge clk_fabric);
+    master_reset = 1'b0;
+    latency_min  = 1;
+    latency_max  = 3;
+
+    // access raised in the first cycle after the pulse ends
+    write_access(ACTIVE_BANK, {16'd0, bank}, 4'hF, 0, response, dropped);
+    if (response !== OKAY) begin
+      fail($sformatf("first access after a fabric reset of minimum width at phase %0.3f ns: %b", phase, response));
+    end
+    if (ready_cycles > 5) begin
+      fail($sformatf("AXI ready rose at fabric edge %0d after a fabric reset of minimum width", ready_cycles));
+    end
+    wait (!serving);
+    fabric_cycles(2);
+    width_fabric_armed = 1'b0;
+    served.delete();
+    if (!width_fabric_closed || !width_fabric_entered || !width_fabric_left) begin
+      fail($sformatf("fabric reset of minimum width at phase %0.3f ns: closed %b, entered %b, left %b", phase,
+                     width_fabric_closed, width_fabric_entered, width_fabric_left));
+    end
+    read_ok(CTRL, 32'd0);
+    read_ok(WIN_ADDR, 32'd0);
+    read_ok(WIN_DATA_LO, 32'd0);
+    read_ok(WIN_DATA_HI, 32'd0);
+    read_ok(ACTIVE_BANK, {16'd0, bank});
+    write_ok(ACTIVE_BANK, 32'd0);
+  endtask
+
+  task automatic test_minimum_width();
+    realtime core_phases [10] = '{0.01, 1.3, 3.0, 3.52, 5.9, 7.032, 7.052, 9.4, 12.1, 14.074};
+    realtime fabric_phases [8] = '{0.01, 2.2, 3.52, 7.032, 7.052, 10.56, 12.9, 14.074};
+    $display("test: resets of the minimum width");
+    latency_min = 1;
+    latency_max = 3;
+    foreach (core_phases[i]) begin
+      core_width_case(core_phases[i]);
+    end
+    $display("COVER STATUS reads refused across core resets of minimum width: %0d", width_refused);
+    if (width_refused == 0) begin
+      fail("no STATUS read was refused across the core resets of minimum width");
+    end
+    foreach (fabric_phases[i]) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        fabric_width_case(fabric_phases[i], kind);
+      end
+    end
+  endtask
+
   // Access lengths at the ports, in fabric cycles from valid to response
   task automatic measure_cycles();
     logic [1:0]  response;
@@ -1248,12 +1741,14 @@ module axi_regs_tb;
     test_w1c();
     test_errors();
     test_simultaneous();
+    test_window_capture();
     measure_cycles();
     response_delay_max = 3;
     test_registers();
     response_delay_max = 0;
     test_core_reset();
     test_fabric_reset();
+    test_minimum_width();
 
     fabric_cycles(4);
     $display("COVER follower answered an open access in core reset: %0d", cover_follow_answer);

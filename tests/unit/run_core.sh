@@ -53,11 +53,36 @@ if [ $# -gt 0 ]; then
   exit $status
 fi
 
-run smoke          +case=smoke
-run limits         +case=limits
-run deferral       +case=deferral
-run workload       +case=workload
-run traffic_stall  +case=traffic +backpressure=30 +gaps=20 +seed=7
-run sequence_error +case=limits +bad_beat=13
-run core_reset     +case=traffic +reset_beat=100 +backpressure=20
+run smoke                    +case=smoke
+run limits                   +case=limits
+run deferral                 +case=deferral
+run workload                 +case=workload
+run traffic_stall            +case=traffic +backpressure=30 +gaps=20 +seed=7
+run sequence_error           +case=limits +bad_beat=13
+run core_reset               +case=traffic +reset_beat=100 +backpressure=20
+run core_reset_minimum_early +case=traffic +reset_beat=100 +backpressure=20 +reset_ns=14.1 +reset_phase_ns=0.3
+run core_reset_minimum_late  +case=traffic +reset_beat=121 +backpressure=20 +gaps=60 +seed=3 +reset_ns=14.1 +reset_phase_ns=6.9
+
+# Deferral counters after 1,100 steps, past bit 14 of DEFER_COUNT
+deferral=xfmr_engine_deferral_tb
+log=$build/$deferral.log
+if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+     --assert --timescale 1ns/1ps --top-module "$deferral" --Mdir "$build/$deferral" -o "$deferral" \
+     "${rtl[@]}" tests/unit/sg13g2_slgcp_1.sv tests/unit/RM_IHPSG13_1P_256x64_c2_bm_bist.sv \
+     "tests/unit/$deferral.sv" > "$build/$deferral.build.log" 2>&1; then
+  echo "FAIL $deferral: build, see $build/$deferral.build.log"
+  status=1
+elif ! timeout 900 "$build/$deferral/$deferral" +steps=1100 > "$log" 2>&1; then
+  tail -n 20 "$log"
+  echo "FAIL deferral_1100: run ended abnormally, see $log"
+  status=1
+elif grep -q "^BENCH PASS" "$log" && ! grep -q "^ERROR" "$log"; then
+  grep "^INFO DEFER_COUNT" "$log" || true
+  echo "PASS deferral_1100"
+else
+  grep -E "^ERROR" "$log" | head -20 || true
+  echo "FAIL deferral_1100"
+  status=1
+fi
+
 exit $status

@@ -51,4 +51,12 @@ run_bench wrappers_tb \
   "$rtl/sram_256x64.sv" "$rtl/clock_gate.sv" \
   "$unit/RM_IHPSG13_1P_256x64_c2_bm_bist.sv" "$unit/sg13g2_slgcp_1.sv" "$unit/wrappers_tb.sv"
 
+run_bench step_sequencer_tb --assert \
+  "$rtl/xfmr_pkg.sv" "$rtl/clock_gate.sv" "$rtl/step_sequencer.sv" "$rtl/core_regs.sv" \
+  "$unit/sg13g2_slgcp_1.sv" "$unit/step_sequencer_tb.sv"
+
+run_bench output_stage_tb --assert \
+  "$rtl/xfmr_pkg.sv" "$rtl/clock_gate.sv" "$rtl/output_stage.sv" \
+  "$unit/sg13g2_slgcp_1.sv" "$unit/output_stage_tb.sv"
+
 exit $status

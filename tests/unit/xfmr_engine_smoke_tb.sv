@@ -129,6 +129,9 @@ module xfmr_engine_smoke_tb;
   int    seed;
   int    bad_beat;
   int    reset_beat;
+  real   reset_ns;
+  real   reset_phase_ns;
+  bit    quiet_done;
   int    errors;
   int    steps;
   int    last;
@@ -319,6 +322,26 @@ module xfmr_engine_smoke_tb;
     if (value !== line[31:0]) error($sformatf("window read back 0x%08x, expected 0x%08x", value, line[31:0]));
   endtask
 
+  // Link handshake outputs stay low from the third core edge after the
+  // reset falls until the second edge after it rises, the earliest edge at
+  // which a synchronizer can release the logic
+  task automatic check_link_quiet();
+    int high_edges;
+    high_edges = 0;
+    repeat (3) @(posedge clk_core);
+    forever begin
+      #1;
+      if (sv_ready !== 1'b0 || sh_valid !== 1'b0 || sm_valid !== 1'b0) begin
+        error($sformatf("link handshake open during a core reset of %0.1f ns (sv_ready %b sh_valid %b sm_valid %b)",
+                        reset_ns, sv_ready, sh_valid, sm_valid));
+      end
+      if (high_edges == 2) break;
+      @(posedge clk_core);
+      if (rst_core_n) high_edges++;
+    end
+    quiet_done = 1'b1;
+  endtask
+
   initial begin
     logic [31:0] value;
     logic [79:0] line;
@@ -352,6 +375,8 @@ module xfmr_engine_smoke_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("bad_beat=%d", bad_beat)) bad_beat = -1;
     if (!$value$plusargs("reset_beat=%d", reset_beat)) reset_beat = -1;
+    if (!$value$plusargs("reset_ns=%f", reset_ns)) reset_ns = 0.0;
+    if (!$value$plusargs("reset_phase_ns=%f", reset_phase_ns)) reset_phase_ns = 0.0;
     if (!$value$plusargs("folder=%s", folder)) folder = {"tests/cases/", case_name, "/"};
 
     $readmemh({folder, "meta.hex"}, meta);
@@ -385,8 +410,22 @@ module xfmr_engine_smoke_tb;
       write_ok(12'h000, 32'h1 | (32'(last) << 16));
       source_on = 1'b1;
       wait (volt_sent == reset_beat);
-      @(negedge clk_core);
-      rst_core_n = 1'b0;
+      quiet_done = 1'b0;
+      if (reset_ns > 0.0) begin
+        @(posedge clk_core);
+        #(reset_phase_ns * 1ns);
+        rst_core_n = 1'b0;
+        fork
+          begin
+            #(reset_ns * 1ns);
+            rst_core_n = 1'b1;
+          end
+          check_link_quiet();
+        join_none
+      end else begin
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+      end
       repeat (3) @(posedge clk_core);
       #1;
       if (sv_ready !== 1'b0 || sh_valid !== 1'b0 || sm_valid !== 1'b0) begin
@@ -395,8 +434,12 @@ module xfmr_engine_smoke_tb;
       source_on = 1'b0;
       sv_valid  = 1'b0;
       write_ok(12'h000, 32'(last) << 16);
-      repeat (5) @(posedge clk_core);
-      rst_core_n = 1'b1;
+      if (reset_ns > 0.0) begin
+        wait (quiet_done);
+      end else begin
+        repeat (5) @(posedge clk_core);
+        rst_core_n = 1'b1;
+      end
       repeat (40) @(posedge clk_core);
       read_ok(12'h004, value);
       if (value[1:0] !== 2'b10) error($sformatf("STATUS after core reset 0x%08x", value));
