@@ -115,6 +115,12 @@ set place_density 0.50
 # gates driving up to 1.2 mm at slews of 2 to 4 ns.
 set max_wire_length 400
 
+# Capacitance held back from every driver's limit in repair. An SRAM read
+# data pin reached 64.93 fF against its 64 fF after rerouting (R013, R014).
+# Placing the read capture cells at the pins instead crowded the pin
+# strips and left 698 global-route overflows there (R017).
+set cap_margin 20
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------

@@ -128,7 +128,7 @@ set_propagated_clock [all_clocks]
 # legalization moved some by up to 300 um in R016, so every pass measures
 # a legal placement.
 detailed_placement
-balance_clock_tree clk_core placement clkbalance detailed_placement
+balance_clock_tree clk_core placement clkbalance {} detailed_placement
 global_connect
 
 # ----------------------------------------------------------------------------

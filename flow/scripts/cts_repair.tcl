@@ -14,7 +14,7 @@ set_input_delay 2.0 -clock clk_core [get_ports {scan_en test_mode}]
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -slew_margin 10 -max_wire_length $max_wire_length
+repair_design -slew_margin 10 -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 remove_rebuffer_chains
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering

@@ -18,7 +18,7 @@ set_input_delay 2.0 -clock clk_core [get_ports {scan_en test_mode}]
 
 # SRAM inputs allow 0.6 ns of slew, which placement estimates only roughly
 estimate_parasitics -placement
-repair_design -slew_margin 10 -max_wire_length $max_wire_length
+repair_design -slew_margin 10 -cap_margin $cap_margin -max_wire_length $max_wire_length
 global_connect
 
 detailed_placement

@@ -37,14 +37,12 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # The same balance as after the tree runs again on the routes, and the
 # nets of its new buffers are routed after each pass.
 set_propagated_clock [all_clocks]
-global_route -start_incremental
 balance_clock_tree clk_core global_routing clkroute {
-  detailed_placement
-  global_route -end_incremental -allow_congestion
   global_route -start_incremental
+} {
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_balance.rpt
 }
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_balance.rpt
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -56,7 +54,7 @@ global_connect
 # times its own changes on placement estimates; the routes of the changed
 # nets follow once, after legalization.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -max_wire_length $max_wire_length
+repair_design -slew_margin 10 -cap_margin $cap_margin -max_wire_length $max_wire_length
 
 global_route -start_incremental
 detailed_placement

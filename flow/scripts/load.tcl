@@ -356,10 +356,11 @@ proc balance_branch {iterm shift} {
 }
 
 # Passes of measurement and insertion on the given estimate, with new
-# buffers named from prefix; after_pass
-# runs after each pass that inserted buffers (legalization, and rerouting
-# once the block is routed).
-proc balance_clock_tree {clock estimate prefix after_pass} {
+# buffers named from prefix. The estimate is read outside the hooks:
+# before_insert runs ahead of each pass's insertions (incremental routing
+# once the block is routed), after_insert after them (legalization, and
+# routing of the new nets).
+proc balance_clock_tree {clock estimate prefix before_insert after_insert} {
   global tree_balance_passes arrivals latest span balance_count balance_prefix
   set block [ord::get_db_block]
   set balance_prefix $prefix
@@ -372,21 +373,22 @@ proc balance_clock_tree {clock estimate prefix after_pass} {
     puts [format "balance pass %d: %s registers %d, earliest %.3f, latest %.3f ns, %d buffers so far" \
       $pass $clock [llength $times] [lindex $times 0] $latest $balance_count]
     array unset span
-    set before $balance_count
     foreach load [$port_net getITerms] {
       if {[$load isInputSignal]} {
         branch_span $load
       }
     }
+    set before $balance_count
+    uplevel #0 $before_insert
     foreach load [$port_net getITerms] {
       if {[$load isInputSignal]} {
         balance_branch $load 0.0
       }
     }
+    uplevel #0 $after_insert
     if {$balance_count == $before} {
       break
     }
-    eval $after_pass
   }
   set arrivals [register_arrivals $clock $estimate]
   set times [lsort -real [dict values $arrivals]]
