@@ -89,25 +89,27 @@ segment changes, not on the cycle at which they were found.
 -----------
 
 The schedule meets the three limits below with four lanes. At three lanes the
-slot is 12 cycles, the history latency reaches 23 cycles with no margin, and
-the step fits only with a rebuild of at most 136 cycles, because the rebuild
-follows the drain. Three lanes are therefore not used. The figures are
-defined at the ports in ``interface.rst`` section 3.2.
+slot is 12 cycles and the history latency is 25 cycles, over the limit
+(section 6). Three lanes are therefore not used. The figures are defined at
+the ports in ``interface.rst`` section 3.2.
 
 ==========================  =====================================================  ======  =====
 Budget                      Derivation                                             Design  Limit
 ==========================  =====================================================  ======  =====
-History latency             beats 0 to 2, issue 3 to 11, multiplier 3, rounded     21      23
-                            term 1, accumulate 1, output sum and saturation 2,
-                            three beats
+History latency             beats 0 to 2, issue 3 to 11, multiplier 3, rounded     22      23
+                            term 1, accumulate 1, history sum in three stages
+                            and saturation 3, three beats
 Rebuild                     11 reads, three pivots of 17-cycle division, scaling   115     150
                             in two passes and update on three multiply-adders,
                             five writes and nine beats
-Step, 16 transformers       16 slots of 9, prime slot 7, drain, rebuild, boundary  278     355
+Step, 16 transformers       16 slots of 9, prime slot 7, drain, rebuild, boundary  279     355
 ==========================  =====================================================  ======  =====
 
 The design column gives the figures that the testbench measures at the ports
-in its workload run.
+in its workload run. The output stage resolves the history sum in three
+register stages, so that no stage holds a carry chain of more than 14 bits.
+The third stage adds one cycle to the history latency, and one to the step,
+because the rebuild follows the step's last history beat.
 
 4. Memories
 ===========
@@ -169,15 +171,64 @@ on their test enable. In test mode the SRAM enables are held low.
 6. Size and lane count
 ======================
 
-Trial synthesis at four lanes gave about 45,600 mapped cells, against a plan
-of about 32,000. Each lane costs about 3,200 cells with its multiplier. The
-rebuild unit was first 17,500 cells with four 16 x 32 multipliers and was
-cut to 11,400 by three 16 x 17 multiply-adders that scale in two passes over
-the halves of the reciprocal. Three lanes would bring the count nearest to
-32,000, but the history latency would then be 23 cycles, exactly the limit,
-and no stage could be added for timing. Four lanes are used. The flow's
-synthesis counts 46,665 logic cells at the frozen RTL (0.751 mm², buffers
-and ties aside), which is within the specification's ceiling of 64,000.
+6.1 Cells per unit
+------------------
+
+The logic cells of each unit are listed below for the current RTL, as
+``python3 flow/unit_cells.py`` reports them. The script synthesizes the RTL
+with the flow's steps at the slow corner (ABC area script, the platform's
+dont-use cells), once with every unit kept whole and once flat. Cells are
+counted as the flow's synthesis counts them, buffers and tie cells aside,
+and the logic cells include the flops. The area is that of the counted
+cells.
+
+====================  =========  ===========  ======  ==========
+Unit                  Instances  Logic cells  Flops   Area (µm²)
+====================  =========  ===========  ======  ==========
+``mac_lane``          4               14,204   1,652     205,007
+``rebuild_unit``      1               14,740   2,335     230,795
+``flux_integrator``   3                6,800   1,122     104,952
+``output_stage``      1                4,575     797      78,771
+``step_sequencer``    1                2,377     405      37,125
+``input_stage``       1                  216     193       9,752
+``sram_256x64``       8                2,104     528      37,319
+``axi_regs``          1                1,685     326      27,810
+``core_regs``         1                  414     193      11,551
+Top level             1                2,366     460      38,518
+Sum of the units                      49,481   8,011     781,599
+Flat synthesis                        46,502   8,003     760,625
+====================  =========  ===========  ======  ==========
+
+The units add up to 6.4 % more logic cells than the flat synthesis, and the
+script reports this as a failure of its 3 % check. The flops of the two runs
+agree within 8, so the difference is combinational logic, which ABC maps for
+each kept unit on its own. The unit figures therefore give the shares, and
+the flat figure is the size of the block.
+
+The flat synthesis gives 46,502 logic cells (0.761 mm²), 45 % above the
+planned size of about 32,000 cells and within the specification's ceiling of
+64,000. The lanes and the rebuild unit hold 58 % of the unit sum.
+A lane costs 3,551 cells, so three lanes would leave the block at about
+43,000 cells.
+
+6.2 Lane count
+--------------
+
+The lane count is set by the history latency, which is listed below for
+three and four lanes. Both figures are measured by the testbench in its
+workload run, the three-lane one with ``LANES`` set to 3 in the package.
+
+=====  ============  ================  =====
+Lanes  Slot cycles   History latency   Limit
+=====  ============  ================  =====
+4      9             22                23
+3      12            25                23
+=====  ============  ================  =====
+
+A lane fewer lengthens the slot by three cycles, and the latency grows with
+it. The third register stage of the history sum (section 3.3) costs one
+cycle, so three lanes would miss the limit even without it, at 24 cycles.
+Four lanes are used.
 
 7. Floorplan
 ============
