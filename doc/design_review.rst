@@ -276,3 +276,66 @@ The findings are listed below.
      - Skew limit in the integration notes and the SDC (R2-3), banks named
        active and inactive, ``test_mode`` holds the logic resets inactive.
      - functional SDC, plan section 4, scan shift simulation
+
+4. Review of the RTL changes for the second freeze
+==================================================
+
+The RTL changes of commit 2abdc89 (history sum in three stages, window
+enables from registers, late ``sv_valid`` in the sequencer, prefix adders
+in the lanes, the constant stage-1 sum bit, the port close on a short
+reset) were read against the specification before the second freeze, by
+a reader who did not write them. The reader ran the unit benches, the ten
+bench runs and two more backpressure seeds, the four-state check, SAT
+proofs of the removed multiplier bits and of the lane adders, a random
+comparison of the new sequencer against the old one, and directed tests
+of its own. Synthesis, gate-level simulation and a sweep of fabric resets
+against window accesses were not part of the review. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R4-1
+     - Writes that the access rules refuse (section 4.2 of the
+       specification) completed with OKAY: ``WIN_CMD`` values 0 and 3,
+       a ``SEG[t]`` field of 5, which was then stored, and writes to the
+       five read-only core registers. The fault predates 2abdc89, and the
+       bench wrote read-only registers without checking the response.
+     - high
+     - The core register decode refuses writes to read-only registers,
+       segment fields above 4 and window commands other than 1 and 2.
+     - ``register_access_tb`` (``tests/unit/run_core.sh``), which failed
+       with 8 errors before the fix
+   * - R4-2
+     - After a core reset at the minimum width, at one parity of
+       ``clk_fabric``, ``STATUS.CORE_RESET`` rises in the same core cycle
+       in which the sequencer leaves reset. The engine stayed disabled in
+       all 48 pulses that reset the core, with zero cycles of margin in
+       24 of them.
+     - medium
+     - No fix. The rule holds. An added register on the path from the
+       port close to the enable sample would break it, and the test
+       below would show it.
+     - ``reset_restart_tb`` (``tests/unit/run_core.sh``): 60 pulses of 3
+       to 10.5 ns at 10 phases and both parities with the engine enabled;
+       it failed with 38 errors on the reset synchronizer before 2abdc89
+   * - R4-3
+     - With ``sv_valid`` unknown while ``sv_ready`` is high, the
+       sequencer's mode, phase and index go unknown in four-state
+       simulation, where the old code fell back to the no-start branch.
+     - low
+     - No fix. Two-state behaviour is unchanged, and the four-state
+       check drives ``sv_valid`` low through reset.
+     - ``tests/xstate/run.py``
+   * - R4-4
+     - The README gave the old history latency (21 cycles) and the old
+       state of ``axi_regs_tb``.
+     - low
+     - The README was brought up to date.
+     - this document and the README

@@ -82,11 +82,31 @@ module core_regs
   logic [31:0] read_value;
   logic        seq_err;
 
+  logic        read_only;
+  logic        bad_value;
+
   assign word      = creg_addr[11:2];
   assign is_seg    = word[9:4] == WORD_SEG[9:4];
   assign seg_index = word[3:0];
   assign guarded   = is_seg || word == WORD_ACTIVE_BANK || word == WORD_WIN_CMD;
-  assign refused   = creg_write && guarded && (busy || cfg_enable);
+  assign read_only = word == WORD_STEP_COUNT || word == WORD_REBUILD_COUNT || word == WORD_DEFER_COUNT
+                  || word == WORD_MAX_WAIT || word == WORD_PENDING;
+  assign refused   = creg_write && ((guarded && (busy || cfg_enable)) || read_only || bad_value);
+
+  // segment fields above 4, window commands other than 1 and 2
+  always_comb begin
+    bad_value = 1'b0;
+    if (is_seg) begin
+      for (int limb = 0; limb < LIMBS; limb++) begin
+        if (creg_wdata[SEG_WIDTH * limb +: SEG_WIDTH] > SEG_WIDTH'(4)) begin
+          bad_value = 1'b1;
+        end
+      end
+    end
+    if (word == WORD_WIN_CMD && creg_wdata != 32'(COMMAND_WRITE) && creg_wdata != 32'(COMMAND_READ)) begin
+      bad_value = 1'b1;
+    end
+  end
 
   always_comb begin
     known      = 1'b1;
@@ -154,8 +174,8 @@ module core_regs
   // The command is decoded again without the full register decode, which is
   // deeper. WIN_CMD is always known and guarded, so the two agree.
   assign window_command = creg_req && creg_write && word == WORD_WIN_CMD && !busy && !cfg_enable;
-  assign window_read    = window_command && creg_wdata[1:0] == COMMAND_READ;
-  assign window_write   = window_command && creg_wdata[1:0] == COMMAND_WRITE;
+  assign window_read    = window_command && creg_wdata == 32'(COMMAND_READ);
+  assign window_write   = window_command && creg_wdata == 32'(COMMAND_WRITE);
   assign window_start   = window_read || window_write;
   assign window_decode  = 8'b1 << creg_win_addr[10:8];
 

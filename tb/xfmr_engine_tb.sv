@@ -1399,7 +1399,7 @@ module xfmr_engine_tb;
 
     // back-to-back writes across the window in which the core comes back
     for (int i = 0; i < 6; i++)
-      axi_write(SEG_BASE + 12'(4 * (7 + i)), 32'h100 + 32'(i), 4'hF, burst[i]);
+      axi_write(SEG_BASE + 12'(4 * (7 + i)), seg_legal(32'h100 + 32'(i)), 4'hF, burst[i]);
     $display("INFO core reset: writes after release answered %b %b %b %b %b %b", burst[0], burst[1], burst[2], burst[3],
              burst[4], burst[5]);
     while (fabric_cycle < release_cycle + 9)
@@ -1425,7 +1425,7 @@ module xfmr_engine_tb;
       if (t == 5)
         data = seg_five;
       else if (t >= 7 && t <= 12)
-        data = burst[t - 7] == OKAY ? 32'h100 + 32'(t - 7) : 32'h0;
+        data = burst[t - 7] == OKAY ? seg_legal(32'h100 + 32'(t - 7)) : 32'h0;
       else
         data = 32'h0;
       read_check(SEG_BASE + 12'(4 * t), data, $sformatf("SEG[%0d] after core reset", t));
@@ -1720,6 +1720,13 @@ module xfmr_engine_tb;
   // Registers and memory window
   // ==========================================================================
 
+  // a test value with each segment field brought into the legal range 0 to 4
+  function automatic logic [31:0] seg_legal(input logic [31:0] value);
+    seg_legal = value & 32'hFFFF_FE00;
+    for (int limb = 0; limb < 3; limb++)
+      seg_legal |= 32'(value[3 * limb +: 3] % 3'd5) << (3 * limb);
+  endfunction
+
   function automatic logic [63:0] pattern(input logic [2:0] select, input logic [7:0] address);
     logic [31:0] mixed;
     mixed = shuffle({13'h1ACE, select, address, 8'h5B});
@@ -1773,16 +1780,18 @@ module xfmr_engine_tb;
     write_ok(ACTIVE_BANK, 32'h1234_5A5A, "ACTIVE_BANK pattern");
     read_check(ACTIVE_BANK, 32'h0000_5A5A, "ACTIVE_BANK pattern");
     for (int t = 0; t < 16; t++)
-      write_ok(SEG_BASE + 12'(4 * t), 32'hFFFF_FE00 | 32'((37 * t + 17) % 512), $sformatf("SEG[%0d] pattern", t));
+      write_ok(SEG_BASE + 12'(4 * t), seg_legal(32'hFFFF_FE00 | 32'((37 * t + 17) % 512)), $sformatf("SEG[%0d] pattern", t));
     for (int t = 0; t < 16; t++)
-      read_check(SEG_BASE + 12'(4 * t), 32'((37 * t + 17) % 512), $sformatf("SEG[%0d] pattern", t));
-    write_ok(SEG_BASE + 12'h3C, 32'hFFFF_FFFF, "SEG[15] ones");
-    read_check(SEG_BASE + 12'h3C, 32'h1FF, "SEG[15] ones");
+      read_check(SEG_BASE + 12'(4 * t), seg_legal(32'((37 * t + 17) % 512)), $sformatf("SEG[%0d] pattern", t));
+    write_expect(SEG_BASE + 12'h3C, 32'hFFFF_FFFF, SLVERR, "SEG[15] ones, fields above 4");
+    read_check(SEG_BASE + 12'h3C, seg_legal(32'((37 * 15 + 17) % 512)), "SEG[15] after a refused write");
+    write_ok(SEG_BASE + 12'h3C, 32'hFFFF_FF24, "SEG[15] fields of 4");
+    read_check(SEG_BASE + 12'h3C, 32'h124, "SEG[15] fields of 4");
 
     // address bits 1 and 0 are ignored
-    write_ok(SEG_BASE + 12'h0F, 32'h0AB, "SEG[3] at an unaligned address");
-    read_check(SEG_BASE + 12'h0D, 32'h0AB, "SEG[3] at an unaligned address");
-    read_check(SEG_BASE + 12'h0C, 32'h0AB, "SEG[3] aligned");
+    write_ok(SEG_BASE + 12'h0F, 32'h0A3, "SEG[3] at an unaligned address");
+    read_check(SEG_BASE + 12'h0D, 32'h0A3, "SEG[3] at an unaligned address");
+    read_check(SEG_BASE + 12'h0C, 32'h0A3, "SEG[3] aligned");
     write_ok(WIN_DATA_LO + 12'h2, 32'h0F0F_1234, "WIN_DATA_LO at an unaligned address");
     read_check(WIN_DATA_LO + 12'h3, 32'h0F0F_1234, "WIN_DATA_LO at an unaligned address");
 
@@ -1796,7 +1805,7 @@ module xfmr_engine_tb;
     end
     read_check(CTRL, 32'h0005_0000, "CTRL after writes to unknown addresses");
     read_check(WIN_ADDR, 32'h5A5, "WIN_ADDR after writes to unknown addresses");
-    read_check(SEG_BASE, 32'((17) % 512), "SEG[0] after writes to unknown addresses");
+    read_check(SEG_BASE, seg_legal(32'((17) % 512)), "SEG[0] after writes to unknown addresses");
     read_check(ACTIVE_BANK, 32'h5A5A, "ACTIVE_BANK after writes to unknown addresses");
 
     // partial strobes change nothing
@@ -1819,7 +1828,7 @@ module xfmr_engine_tb;
         fail($sformatf("STATUS write with strobes %h answered %b", strobes[i], response));
     end
     read_check(WIN_DATA_LO, 32'h0F0F_1234, "WIN_DATA_LO after partial strobes");
-    read_check(SEG_BASE + 12'h08, 32'((37 * 2 + 17) % 512), "SEG[2] after partial strobes");
+    read_check(SEG_BASE + 12'h08, seg_legal(32'((37 * 2 + 17) % 512)), "SEG[2] after partial strobes");
     read_check(ACTIVE_BANK, 32'h5A5A, "ACTIVE_BANK after partial strobes");
     read_check(CTRL, 32'h0005_0000, "CTRL after partial strobes");
 
@@ -1848,8 +1857,8 @@ module xfmr_engine_tb;
     axi_access(1'b1, WIN_DATA_LO, 32'h7777_1111, 4'hF, 1'b1, WIN_DATA_LO, response, read_response, data);
     if (response !== OKAY || read_response !== OKAY || data !== 32'h7777_1111)
       fail($sformatf("WIN_DATA_LO write and read together: %b %b %h", response, read_response, data));
-    axi_access(1'b1, SEG_BASE + 12'h10, 32'h0155, 4'hF, 1'b1, SEG_BASE + 12'h10, response, read_response, data);
-    if (response !== OKAY || read_response !== OKAY || data !== 32'h0155)
+    axi_access(1'b1, SEG_BASE + 12'h10, 32'h0114, 4'hF, 1'b1, SEG_BASE + 12'h10, response, read_response, data);
+    if (response !== OKAY || read_response !== OKAY || data !== 32'h0114)
       fail($sformatf("SEG[4] write and read together: %b %b %h", response, read_response, data));
     axi_access(1'b1, ACTIVE_BANK, 32'hC003, 4'hF, 1'b1, ACTIVE_BANK, response, read_response, data);
     if (response !== OKAY || read_response !== OKAY || data !== 32'hC003)
@@ -1861,10 +1870,12 @@ module xfmr_engine_tb;
     // W1C bits with none set, and read-only bits
     write_ok(STATUS, 32'hFFFF_FFFF, "STATUS ones");
     read_check(STATUS, 32'h0, "STATUS after writing ones");
-    axi_write(STEP_COUNT, 32'hFFFF_FFFF, 4'hF, response);
+    write_expect(STEP_COUNT, 32'hFFFF_FFFF, SLVERR, "STEP_COUNT write, read-only");
     read_check(STEP_COUNT, 32'h0, "STEP_COUNT after a write");
-    axi_write(PENDING, 32'hFFFF_FFFF, 4'hF, response);
+    write_expect(PENDING, 32'hFFFF_FFFF, SLVERR, "PENDING write, read-only");
     read_check(PENDING, 32'h0, "PENDING after a write");
+    write_expect(WIN_CMD, 32'd3, SLVERR, "WIN_CMD write of 3");
+    write_expect(SEG_BASE + 12'h4, 32'h005, SLVERR, "SEG[1] write with a field of 5");
 
     // refused while enabled and while busy
     restart_links();

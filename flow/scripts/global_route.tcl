@@ -28,24 +28,6 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $report_dir/route_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Clock balance on routed parasitics
-# ----------------------------------------------------------------------------
-
-# No track crosses an SRAM below Metal5, so a clock net with loads on both
-# sides of one detours around it, which placement estimates do not see.
-# R016's tree spread 0.74 ns after the tree and 1.31 ns at global route.
-# The same balance as after the tree runs again on the routes, and the
-# nets of its new buffers are routed after each pass.
-set_propagated_clock [all_clocks]
-balance_clock_tree clk_core global_routing clkroute {
-  global_route -start_incremental
-} {
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_balance.rpt
-}
-global_connect
-
-# ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 

@@ -85,4 +85,28 @@ else
   status=1
 fi
 
+# Writes that the access rules refuse (read-only registers, segment fields
+# above 4, window commands other than 1 and 2), and core reset pulses at
+# and under the minimum width with the engine enabled
+for bench in register_access_tb reset_restart_tb; do
+  log=$build/$bench.log
+  if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+       --assert --timescale 1ns/1ps --top-module "$bench" --Mdir "$build/$bench" -o "$bench" \
+       "${rtl[@]}" tests/unit/sg13g2_slgcp_1.sv tests/unit/RM_IHPSG13_1P_256x64_c2_bm_bist.sv \
+       "tests/unit/$bench.sv" > "$build/$bench.build.log" 2>&1; then
+    echo "FAIL $bench: build, see $build/$bench.build.log"
+    status=1
+  elif ! timeout 900 "$build/$bench/$bench" > "$log" 2>&1; then
+    tail -n 20 "$log"
+    echo "FAIL $bench: run ended abnormally, see $log"
+    status=1
+  elif grep -q "^PASS $bench" "$log" && ! grep -q "^ERROR" "$log"; then
+    echo "PASS $bench"
+  else
+    grep -E "^ERROR" "$log" | head -20 || true
+    echo "FAIL $bench"
+    status=1
+  fi
+done
+
 exit $status
