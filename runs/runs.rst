@@ -34,14 +34,19 @@ R012  9e83d81  glob. rt.  -1.460      -129.6     -0.302     0         n/a      n
 R013  9e83d81  ECO 3      -0.319 (2)  -1.389     +0.020     0         n/a (4)  0.927 mm²  ``R013_third_eco_round``
 R014  9e83d81  ECO 4      -0.186 (2)  -0.543     +0.029     0         n/a (5)  0.927 mm²  ``R014_fourth_eco_round``
 R015  9e83d81  ECO 5      -0.723 (2)  -2.276     +0.048     0         n/a (5)  0.927 mm²  ``R014_fourth_eco_round``
+R016  9e83d81  glob. rt.  -1.460      -129.6     -0.302     0         n/a      0.927 mm²  ``R016_tree_baseline``
+R017  2abdc89  tree       -0.363 (1)  -0.900 (1) +0.039 (1) 698 (6)   n/a      0.943 mm²  ``R017_new_rtl_first_pass``
+R018  2abdc89  tree       -0.438 (1)  -1.568 (1) +0.028 (1) 0 (6)     n/a      0.943 mm²  ``R018_route_balance``
 ====  =======  =========  ==========  =========  =========  ========  =======  =========  =========================
 
 (1) after the tree; R007 and R008 stopped in global routing before its
 timing report. (2) from ``signoff run`` on the extracted layout. The DRC
 column counts the router's markers after detailed routing up to R010, and
 sign-off's DRC markers outside the SRAMs from R011 on. The timing of
-R009, R010 and R012 is on global-route parasitics. Cell area is the standard-cell area
+R009, R010, R012 and R016 is on global-route parasitics. Cell area is the standard-cell area
 at placement, tie and scan cells included. (3) the first R011 sign-off run
 was stopped before three of its DRC decks had ended. (4) not ended when
 the record was written. R012 has no record of its own; R013's record
-gives its figures, and R014's record those of R015. (5) not run.
+gives its figures, and R014's record those of R015. (5) not run. (6) R017
+and R018 stopped in global route after its congestion report, before its
+timing report.
