@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco final gds signoff bench check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow
+.PHONY: synth floorplan place cts grt route eco final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -229,7 +229,7 @@ check-tree:
 # Every result from the committed files, then the sign-off command and the
 # project's own checks. Each part leaves a result line, as in CI.
 SIGNOFF_OUT   = build/signoff_full
-SIGNOFF_PARTS = signoff xstate scan floorplan abstract power-sources
+SIGNOFF_PARTS = signoff xstate scan floorplan tree abstract views power-sources
 
 signoff: final views
 	rm -rf $(SIGNOFF_OUT)/parts
@@ -241,8 +241,12 @@ signoff: final views
 	  && touch $(SIGNOFF_OUT)/parts/scan.pass
 	-CHECK_DB=$(BUILD)/6_final.odb $(RUN_OPENROAD) -log $(SIGNOFF_OUT)/parts/floorplan.log flow/check_floorplan.tcl \
 	  && touch $(SIGNOFF_OUT)/parts/floorplan.pass
+	-$(MAKE) --no-print-directory check-tree > $(SIGNOFF_OUT)/parts/tree.log 2>&1 \
+	  && touch $(SIGNOFF_OUT)/parts/tree.pass
 	-$(MAKE) --no-print-directory check-abstract > $(SIGNOFF_OUT)/parts/abstract.log 2>&1 \
 	  && touch $(SIGNOFF_OUT)/parts/abstract.pass
+	-$(MAKE) --no-print-directory check-views > $(SIGNOFF_OUT)/parts/views.log 2>&1 \
+	  && touch $(SIGNOFF_OUT)/parts/views.pass
 	-$(MAKE) --no-print-directory check-power-sources > $(SIGNOFF_OUT)/parts/power-sources.log 2>&1 \
 	  && touch $(SIGNOFF_OUT)/parts/power-sources.pass
 	@tail -n 3 $(SIGNOFF_OUT)/parts/signoff.log
@@ -264,12 +268,12 @@ bench:
 # Function and layout run side by side; each part leaves a result line, and
 # the summary counts them, so a part that could not run counts as failed.
 CI_OUT = build/ci
-CI_PARTS = model xstate function flow early scan
+CI_PARTS = model xstate function units flow early scan
 
 ci:
 	rm -rf $(CI_OUT)
 	mkdir -p $(CI_OUT)
-	-$(MAKE) --no-print-directory -k -j 2 ci-function ci-physical
+	-$(MAKE) --no-print-directory -k -j 3 ci-function ci-units ci-physical
 	@passed=0; failed=0; \
 	for part in $(CI_PARTS); do \
 	  if [ -f $(CI_OUT)/$$part.pass ]; then echo "PASS $$part"; passed=$$((passed + 1)); \
@@ -284,6 +288,14 @@ ci-function:
 	-signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j 6 \
 	  > $(CI_OUT)/function.log 2>&1 && touch $(CI_OUT)/function.pass
 	-tail -n 12 $(CI_OUT)/function.log
+
+# Unit benches: arithmetic units, host-side units and engine runs
+ci-units:
+	-{ BUILD_DIR=$(CURDIR)/$(CI_OUT)/unit THREADS=2 bash tests/unit/run_arith.sh && \
+	   BUILD_DIR=$(CURDIR)/$(CI_OUT)/unit THREADS=2 bash tests/unit/run_host.sh && \
+	   BUILD_DIR=$(CURDIR)/$(CI_OUT)/core THREADS=2 bash tests/unit/run_core.sh; } \
+	  > $(CI_OUT)/units.log 2>&1 && touch $(CI_OUT)/units.pass
+	-grep -E "^(PASS|FAIL)" $(CI_OUT)/units.log
 
 ci-physical:
 	-$(MAKE) --no-print-directory ci-flow > $(CI_OUT)/flow.log 2>&1 && touch $(CI_OUT)/flow.pass

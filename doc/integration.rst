@@ -11,10 +11,11 @@ xfmr_engine integration notes
 ===================
 
 The block is an L: a bounding rectangle of 1.4:1 whose lower-right quarter
-is left free for the solver's factorization block. The outline follows the
-synthesized size, so its dimensions are those of the run named in the
-README. The solver links sit on the two inner edges of the notch, in the
-order of ``flow/pin_order.txt``, which is the solver's pin order.
+is left free for the solver's factorization block. The outline is fixed:
+a bounding die of 2434.56 x 1738.80 um (4.23 mm²) with a notch of 1213.44 x
+865.62 um, as ``core_notch`` in ``flow/settings.tcl`` sets it. The solver links sit on the two inner edges of the notch, in the
+order of ``flow/pin_order.txt``, which is the solver's pin order. The
+pin-order view (section 5) gives the placed position of every pin.
 
 The link pins are placed as listed below.
 
@@ -79,3 +80,86 @@ TopMetal1 straps. The static IR-drop analysis assumes chip TopMetal2 straps
 at a 100 µm pitch, and uses only those crossing points as sources. The
 static drop limit of 3% per rail is the block's share. The chip's own drop
 comes on top.
+
+5. Hand-off views
+=================
+
+The views are written from the final routed database by ``make views``
+into ``build/flow/views/``. Each file is named for its use, as listed below.
+
+=============================  ==============================================
+File                           Content and use
+=============================  ==============================================
+``xfmr_engine.gds``            layout streamed from the routed database, for
+                               chip assembly
+``xfmr_engine.lef``            abstract for the chip floorplan and router, the
+                               L blocked on Metal1 to Metal5 and TopMetal1,
+                               the notch left free
+``xfmr_engine.v``              netlist without fill cells, for chip timing
+                               and simulation
+``xfmr_engine_pg.v``           the same netlist with its ``VDD`` and ``VSS``
+                               connections, for chip LVS and power-aware
+                               simulation
+``xfmr_engine_slow.lib``       timing model at the slow corner (1.08 V, 125 C)
+``xfmr_engine_fast.lib``       timing model at the fast corner (1.32 V, -40 C)
+``xfmr_engine_slow.spef``      parasitics for flat timing at the slow corner
+``xfmr_engine_fast.spef``      parasitics for flat timing at the fast corner
+``xfmr_engine_func.sdc``       functional mode constraints
+``xfmr_engine_shift.sdc``      scan shift mode constraints
+``xfmr_engine_pin_order.txt``  every pin with its edge, layer, centre and
+                               order along the edge
+=============================  ==============================================
+
+5.1 Parasitics
+--------------
+
+Each corner has its own SPEF. Both come from one extraction with the kit's
+OpenRCX rules, which hold a nominal model only. The slow SPEF carries the
+wire capacitance at 1.12 times nominal and the fast SPEF at 0.88 times,
+both with nominal resistance, which is how sign-off extracts the block.
+
+5.2 Timing models
+-----------------
+
+Each model is written in a session that holds only its own corner's
+libraries and SPEF, because a session with both corners gives the fast
+model the slow corner's clock-to-output. The session reads the functional
+constraints without their driving cells and port loads, which the chip
+supplies. The models carry no OCV derate and no clock uncertainty, so the
+chip's timing must apply its own. The clock pins carry the insertion delay
+of each tree as minimum and maximum clock tree paths.
+
+Every solver link and register access port has setup and hold arcs, or a
+clock-to-output arc, on its own clock. The exceptions are six ports
+without a path. The block does not read ``s_axi_araddr[1:0]`` and
+``s_axi_awaddr[1:0]``, and it holds ``s_axi_bresp[0]`` and
+``s_axi_rresp[0]`` low because it answers only OKAY and SLVERR.
+
+``make check-views`` checks that both models list every port of the
+netlist with these arcs. It also times the final database at the slow
+corner with the slow SPEF, without derates and uncertainty, and requires
+the slow model's setup and clock-to-output on every link port to agree
+with that run within 20 ps.
+
+5.3 Constraints
+---------------
+
+The two SDC files stand alone and source no file. Each is written out by
+the timer on the final database with both corners' parasitics, after the
+project SDC has set the port budgets. Every port delay is therefore a
+number, counted from the clock arrival at a reference pin, which is the
+clock pin of a register near the mean arrival of its tree at both corners.
+This is how sign-off counts the port budgets. The reasons for the
+exceptions are given in the project SDCs in ``constraints/``, and the
+functional SDC states in a comment the 0.10 ns skew between the clock
+pins that its crossings assume (section 2).
+
+5.4 Pin order
+-------------
+
+The pin-order view lists the pins of the final database by edge, in the
+direction that ``flow/pin_order.txt`` counts them. The notch's vertical
+edge counts downwards from the inner corner, its horizontal edge eastwards
+from the inner corner, and the top edge from left to right. Positions are
+pin centres in µm from the die origin. The supply pins are the TopMetal1
+straps and carry no order.
