@@ -37,6 +37,7 @@ R015  9e83d81  ECO 5      -0.723 (2)  -2.276     +0.048     0         n/a (5)  0
 R016  9e83d81  glob. rt.  -1.460      -129.6     -0.302     0         n/a      0.927 mm²  ``R016_tree_baseline``
 R017  2abdc89  tree       -0.363 (1)  -0.900 (1) +0.039 (1) 698 (6)   n/a      0.943 mm²  ``R017_new_rtl_first_pass``
 R018  2abdc89  tree       -0.438 (1)  -1.568 (1) +0.028 (1) 0 (6)     n/a      0.943 mm²  ``R018_route_balance``
+R019  d38c037  tree       -0.421 (1)  -0.541 (1) +0.041 (1) n/a       n/a      0.946 mm²  ``R019_clean_build``
 ====  =======  =========  ==========  =========  =========  ========  =======  =========  =========================
 
 (1) after the tree; R007 and R008 stopped in global routing before its

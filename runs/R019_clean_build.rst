@@ -1,0 +1,74 @@
+..
+   ==========================================================================
+   R019_clean_build.rst : make signoff at the second freeze, first stages
+   ==========================================================================
+
+=======================================================
+R019 make signoff at the second freeze, first stages
+=======================================================
+
+R019 is ``make signoff`` at commit d38c037, the second RTL freeze, from
+an empty build folder at eight threads. This record gives the stages that
+had ended when it was written: synthesis, floorplan, placement and the
+tree, with global route under way. Detailed routing, the ECO rounds, the final stage and sign-off had
+not run.
+
+1. Synthesis and floorplan
+==========================
+
+Synthesis gave 46,447 logic cells (763,582 um²). On the fixed outline
+(bounding die 2434.56 x 1738.80 um) the cells and SRAMs start at 53.68%
+of the L.
+
+2. Placement and tree
+=====================
+
+=====================  ==========  ==========
+Figure                 Placed      After tree
+=====================  ==========  ==========
+Setup WNS, slow        -1.091 ns   -0.421 ns
+Setup TNS, slow        -31.27 ns   -0.541 ns
+Setup violators        69          4
+Hold WNS, fast         -0.201 ns   +0.041 ns
+=====================  ==========  ==========
+
+Before the tree the lane accumulators lead, with seven cells but 4 ns of
+wire from the product's sign bit to the 35 saturation selects. The tree
+repair (294 buffers, 551 hold buffers) leaves four endpoints:
+
+.. code-block:: text
+
+   slack    levels ends  startpoint -> endpoint
+   -0.421    9      1    sm_ready -> u_coef_wdata_gate.u_cell/GATE
+   -0.095    7      1    g_lane[*].u_lane.u_mult.product[*] -> g_lane[*].u_lane.high_addend[*]
+   -0.024    9      1    g_lane[*].u_lane.u_mult.product[*] -> g_lane[*].u_lane.low_carry
+   -0.002    7      1    g_lane[*].u_lane.u_mult.product[*] -> g_lane[*].u_lane.g_row[*].g_used.low[*]
+
+The tree was balanced in three passes with 86 delay buffers. The tree
+stage's report, with the SRAM taps and the fabric chain in place:
+
+.. code-block:: text
+
+   clk_core   slow  registers  7861  min  2.862  mean  3.004  max  3.173 ns
+   clk_core   fast  registers  7861  min  1.241  mean  1.383  max  1.563 ns
+   clk_fabric slow  registers   174  min  3.097  mean  3.121  max  3.143 ns
+   clk_fabric fast  registers   174  min  1.284  mean  1.306  max  1.321 ns
+
+The spread of the clk_core registers is 0.311 ns at the slow corner and
+0.322 ns at the fast one.
+
+3. Global route
+===============
+
+Global routing took 12 minutes. Its first repair_design, on the routed
+estimate, had run for over 40 minutes when this record was written, as in
+R016, where it inserted 1,521 buffers. The same flow on R018's tree
+database (a trial at six threads) read setup -0.876 ns over 391 endpoints
+on the routed estimate before the setup repair, against -0.438 ns after
+the tree, and its repair_design routes ended with congestion again.
+
+4. Not checked
+==============
+
+Detailed routing, the ECO rounds, the final database, the views and
+``signoff run`` had not run on R019.

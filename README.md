@@ -9,130 +9,144 @@ transformer's Norton matrix. It is hardened as a flat IHP SG13G2 block with
 eight 256x64 SRAMs on an L-shaped outline, whose notch holds the solver's
 factorization block.
 
-![layout](runs/R011_final_layout.png)
+![layout](runs/R019_place_density.png)
 
-The block is **not signed off**. Run R011 took the frozen RTL through
-detailed routing, two ECO rounds on the extracted database, the final
-stage and the GDS, and a full `signoff run` judged it in both modes at
-the slow, typical and fast corners (`signoff_R011c`, listed in
-`runs/R011_routed.rst`). Runs R013 and R014 added a third and a fourth
-ECO round on that database. R013's full run, made with `--record`, ended
-SIGNOFF FAIL with 25 checks passed, four open on their pending rows (rtl,
-slack, clocks, electrical) and one failed (record), only because its own
-recording had emptied a pending row, which is now removed. R014's
-sign-off judged only the layout and timing groups. A fifth round (R015)
-made setup worse. Every miss is in `signoff/pending` with its figure. R011's stages ran on
-the RTL of commit 9e83d81 with the flow of commits ad7625a (detailed
-routing) to c0c376b (second ECO round and final stage); section 3 of its
-record gives the commit of each stage.
+R019 after placement: the cells coloured by density, the eight SRAMs dark
+red, the notch free at the lower right. The solver links leave on the
+notch's two inner edges and the register access on the top edge.
+
+The block is **not signed off**. The RTL was changed and frozen again at
+commit d38c037, for the reasons listed under "RTL freeze", and the flow
+was changed at the causes of the misses of the first full pass (clock
+tree, estimates, SRAM loads, ECO re-taps). The first run of the new RTL
+and flow from an empty build folder (R019, `make signoff` at commit
+d38c037) had not ended when this README was written (status below), so
+no routed database and no sign-off verdict of the new RTL exist yet. The
+routed and signed-off figures in the table still come from R011 to R014
+on the RTL of the first freeze (commit 9e83d81); each names its run.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-results. Bench figures come from `signoff run` on the RTL of commit
-9e83d81 (the frozen RTL). Timing figures come from `signoff_R014`, the
-rest of the layout figures from `signoff_R013`.
+results. Bench figures come from `signoff run --only lock,design,bench` on
+the RTL of commit d38c037. Placement and tree figures come from R019,
+routed timing from `signoff_R014` and the other layout figures from
+`signoff_R013`, both on the RTL of commit 9e83d81.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Step, 16 transformers, one rebuild | ≤ 355 cycles | 278 | met (bench) |
-| History latency | ≤ 23 cycles | 21 | met (bench) |
+| Step, 16 transformers, one rebuild | ≤ 355 cycles | 279 | met (bench) |
+| History latency | ≤ 23 cycles | 22 | met (bench) |
 | Rebuild with matrix sent | ≤ 150 cycles | 115 | met (bench) |
-| Bit-exact against the model | every beat | 10 of 10 bench runs, RTL and both netlists | met |
-| Coverage | 90% of lines and branches | 99.8% and 99.8% | met |
-| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | -0.186 ns, 9 endpoints (R014) | open |
-| Hold, every corner | WNS ≥ 0 | +0.029 ns worst, both modes, all three corners (R014) | met |
-| Size | about 32,000 cells | 46,665 logic cells | over plan, under the 64,000 ceiling |
-| Starting utilization | 53% over the L | 53.06% (R010, R011) | met |
-| Static IR drop | 3% per rail | 0.10% (VDD), 0.13% (VSS) (R013) | met |
-| DRC | clean | clean (R013) | met |
-| LVS | clean | clean (R013) | met |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed | met |
-| Power, sustained workload | not specified | 58.5 mW (R013) | for information |
+| Bit-exact against the model | every beat | 10 of 10 bench runs on the RTL | met on the RTL; netlists not yet run |
+| Coverage | 90% of lines and branches | 99.8% and 99.8% (CI at ee0bd23) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (CI at ee0bd23) | met |
+| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | -0.421 ns over 4 endpoints after the tree (R019); -0.186 ns routed (R014, old RTL) | open |
+| Hold, every corner | WNS ≥ 0 | +0.041 ns after the tree (R019); +0.029 ns routed (R014, old RTL) | open until routed |
+| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.311 ns after the tree (R019); 1.389 ns routed (R011, old tree) | open until routed |
+| Die area | ≤ 4,250,000 µm² | 4,233,213 µm² (fixed outline, R016 to R019) | met |
+| Size | about 32,000 cells | 46,447 logic cells (R019) | over plan, under the 64,000 ceiling |
+| Starting utilization | about 53% over the L | 53.68% (R019) | met |
+| Static IR drop | 3% per rail | 0.10% (VDD), 0.13% (VSS) (R013, old RTL) | to be judged again |
+| DRC, LVS | clean | clean (R013, old RTL) | to be judged again |
+| Power, sustained workload | not specified | 58.5 mW (R013, old RTL) | for information |
 
 ## What is closed and what is open
 
 Closed at this commit:
-- specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
-  (`doc/design_review.rst`), integration notes (`doc/integration.rst`);
-- bit-exact reference model (`model/`) and its cases (`tests/cases/`);
-- full RTL at four lanes, every unit at full size (`rtl/`), with every SRAM
-  input driven from a register of its own;
-- self-checking top-level testbench, ten runs in 28 s, all passing on the
-  RTL and on both netlists (`tb/`), with coverage on at 99.8% of lines and
-  branches and three reasoned exclusions;
-- constraints for the `func` and `shift` modes (`constraints/`);
-- the flow to GDS (`flow/`, `Makefile`): L floorplan, SRAM pairs with
-  blocked channel middles, pins in the written order, power grid, scan
-  chains, placement, clock trees with early SRAM taps and a matched fabric
-  tree, repair at both corners, global and detailed routing, antenna
-  repair, fill, two ECO rounds on the extracted routed database, final
-  database, GDS and hand-off views;
-- own checks: four-state reset simulation (`tests/xstate/`), scan shift
-  simulation of all eight chains (`tests/scan/`), floorplan, utilization and
-  scan targets (`flow/check_floorplan.tcl`), abstract check of the LEF
-  (`flow/check_abstract.tcl`), each seen to fail once on a bad input;
-- in R013's sign-off: DRC, LVS, grid, macros, placement, routing, antennas,
-  IR drop, power, equivalence, gate-level simulation, crossings, clocks
-  except one port register, hold in every mode and corner;
-- on R011's final database: the hand-off views (`make views`), the
-  abstract check, the scan shift simulation of all eight chains and the
-  floorplan check pass.
+- RTL changes with their reasons (history sum in three stages, window
+  enables from registers, prefix adders in the lane accumulators, late
+  `sv_valid` in the sequencer, no constant stage-1 sum bit, port close
+  held through a short reset, refused writes per the access rules),
+  reviewed against the specification (`doc/design_review.rst`, section 4)
+  and frozen at commit d38c037;
+- the minimum reset pulse width (two periods of the pin's own clock) in
+  the specification and the integration notes, with bench cases at that
+  width;
+- the bench passes 14 of 14 items on the RTL of d38c037; the unit benches
+  (`tests/unit/run_arith.sh`, `run_host.sh`, `run_core.sh`) pass, and CI
+  now runs them. CI from a clean clone of ee0bd23 with an empty HOME: 7
+  passed, 0 failed, in 43 minutes beside R019;
+- four of the five mutant survivors of the last sign-off are seen by new
+  unit benches at a unit's ports (see "Mutants");
+- the fixed outline (R011's L, 4.23 mm²), with the floorplan check
+  reporting the starting utilization and failing a die that differs;
+- the clock tree balanced on the timer's arrivals after the tree is built
+  (0.741 ns of spread in R016, 0.311 ns in R019 at the slow corner), and
+  the project's own tree report (`make check-tree`);
+- per-corner wire capacitance (1.12 and 0.88 of nominal) in every
+  estimate of the flow, as sign-off extracts, and setup repair on the
+  global-route estimate;
+- the ECO stage no longer re-taps port registers;
+- hand-off views per corner, standalone SDCs, the pin-order file and the
+  Liberty view check with its self-test (`make check-views`,
+  `make check-views-selftest`);
+- the plan's size section: logic cells per unit (`flow/unit_cells.py`)
+  and the lane count from the measured latency.
 
-Open (each with its figure in `signoff/pending`):
-- setup at the slow corner: -0.186 ns over 9 endpoints after four ECO
-  rounds (R014), all in the output stage's history sum (24 levels); the
-  AXI window's write path to the SRAM write enables meets since round 4;
-- one SRAM output 0.93 fF over its capacitance limit after rerouting
-  (R013, R014); the slew misses of R011 are gone;
-- one port register (`mem_enable[6]`) 0.601 ns from the clk_core mean
-  (R014): its re-tap went to a far tree buffer, and the leaf buffer that
-  then cured its clock slew made it late; a re-tap needs a buffer of its
-  own beside the register;
-- the committed flow, with the ECO rounds as they stand now and the
-  back-to-back SRAM pairs 10 um apart (commit 79e3f81), has not completed
-  a run from a clean checkout; R012, its first try, was stopped in
-  detailed routing;
-- the `rtl` check: synthesis removes a constant register bit in three
-  rebuild multipliers, and the check starts the RTL's copy from a free
-  value;
-- sign-off's DRC notes that it did not check density, and it does not
-  look inside the kit's SRAMs;
-- the design is about 1.5 times the planned cell count;
-- mutants pass their bars (29 of 30, and 16 of 20 in control logic), with
-  five survivors and no better test. By reasoning, not proof, none changes
-  a port within a bench run:
-  - bit 14 of the deferral counter, which needs at least 1,093 steps; a run
-    of 1,100 steps caught it but took three times the bench's 40 s budget;
-  - the divider's last-iteration condition, since the quotient is read only
-    after `done`;
-  - the divider's `start` term in `done`, since no division starts in the
-    last busy cycle of the one before;
-  - the window-data capture condition, since the slave serves one access at
-    a time and a fabric reset blocks issue before it clears the data;
-  - the stall term of a history clock-gate enable, since the history link is
-    empty again before the stall could hold that cycle;
-- the unit testbench `axi_regs_tb` (`tests/unit/run_host.sh`) fails: a core
-  reset pulse that only one synchronizer sample sees lets the port close
-  signal reopen for one cycle before the logic enters reset, and a fabric
-  clock edge can miss the pulse. The specification gives no minimum reset
-  pulse width. The RTL is unchanged since the freeze, and the top-level
-  bench passes.
+Open:
+- R019 (`make signoff` at commit d38c037 from an empty build folder) had
+  passed the tree stage (setup -0.421 ns over 4 endpoints, hold +0.041
+  ns) and was in global route when this README was written. Detailed
+  routing, the ECO rounds, the final stage and its full `signoff run
+  --record` are still to come, so `runs/signoff.csv` still holds R013's
+  figures;
+- every sign-off row in `signoff/pending` (slack, electrical, clocks, rtl)
+  waits for that run's verdict; the figures given there are those of the
+  old RTL;
+- the worst path after the tree is the input `sm_ready` into the enable of
+  `u_coef_wdata_gate` (9 levels against the 2.8 ns port budget);
+- the routed tree: on global-route parasitics R018's clock arrivals
+  spread from 2.537 to 3.927 ns against 2.834 to 3.192 ns on placement
+  estimates. A second balance on the routes (R018) cost 273 buffers and a
+  nanosecond of insertion delay and stopped repair with EST-0104, so it is
+  dropped; why some branches lose 0.74 ns on their routes is open;
+- synthesis maps wide adders as ripple chains even where the RTL builds a
+  prefix tree (R017), since ABC's area script has no delay target; a
+  target of 4.5 ns on its mapper changed nothing;
+- `flow/unit_cells.py` fails its own 3% check: the kept units add up to
+  6.4% more cells than the flat synthesis;
+- the design is about 1.45 times the planned cell count;
+- sign-off's mutant draw still has four survivors; three of them cannot
+  change a port of the top, and the bench that sees the fourth does not
+  fit the bench budget (see "Mutants");
+- sign-off's DRC does not check density and does not look inside the kit's
+  SRAMs.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9e83d81, after the changes that placement, the
-clock tree and routing called for (runs R006 to R010). At that commit the
-bench, coverage and mutants pass. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit d38c037. Each change since the first freeze
+(commit 9e83d81) has its reason:
 
-## Lane count
+| Change | Reason |
+|---|---|
+| History sum in three register stages (latency 22 cycles) | 24 levels and -0.186 ns at the slow corner after four ECO rounds (R014) |
+| Window command decoded a cycle earlier, one-hot hit registers per memory | 15 levels from the register bus to the SRAM write enables (R011c) |
+| Prefix adders in the lane accumulators | 24 and 28 levels at global route (R016) |
+| `sv_valid` selects between precomputed outcomes in the sequencer | 14 and 15 levels from the port against its 2.8 ns budget (R016) |
+| Stage-1 sum register without its constant top bit | the `rtl` check (R011) |
+| Port close held from the first sample until the logic leaves reset | `axi_regs_tb` |
+| Writes refused per the access rules | review finding R4-1 |
 
-Trial synthesis gave about 45,600 mapped cells at four lanes, and each lane
-costs about 3,200 cells. Three lanes would come nearest to 32,000 (about
-42,400) but put the history latency at exactly 23 cycles, the limit, so no
-pipeline stage could be added for timing. Four lanes are kept, with
-21 cycles measured.
+## Mutants
+
+The mutant check of CI at commit ee0bd23 leaves four survivors: 22 (bit
+14 of the deferral counter stuck at 0), 99 (the divider's last-iteration
+term in the load of `negative` stuck at 1), 100 (the issue condition of
+the `creg_win_wdata` capture inverted) and 109 (the divider's `start`
+term in `done` stuck at 0). New unit benches see them
+at a unit's ports: the deferral counter over 4,411 steps
+(`step_sequencer_tb`) and a top-level run of 1,100 steps
+(`xfmr_engine_deferral_tb` in `run_core.sh`) for bit 14 of the deferral
+counter, the divider bench's cycle-by-cycle reference for the divider's
+last-iteration load and the `start` term of `done`, and the window-data
+cases of `axi_regs_tb` for the capture of `creg_win_wdata`. The sign-off
+mutant check counts only benches of the top, and the 1,100-step run does
+not fit its 40 s budget, so it still lists them. At the top, survivors
+99, 109 and 100 cannot change a port, by reasoning and not by proof: the rebuild never starts a division
+in the divider's last busy cycle or reads its quotient early, and the
+window data cannot change in the cycle before issue. The stall term of the
+old history clock gate no longer exists in the three-stage history sum.
 
 ## Using it
 
@@ -142,11 +156,12 @@ machine), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, four-state check, `signoff --only lock,design,bench,coverage,mutants`, flow through placement with its checks, `signoff --early`, scan shift simulation |
-| `make signoff` | every result from the committed files to GDS and the hand-off views, then `signoff` and the own checks (hours) |
+| `make ci` | the test command: model self-checks, four-state check, `signoff --only lock,design,bench,coverage,mutants`, the unit benches, flow through placement with its checks, `signoff --early`, scan shift simulation |
+| `make signoff` | every result from the committed files to GDS and the hand-off views, then `signoff run --record` and the own checks (hours, 8 threads) |
 | `make bench` | the testbench through `signoff` |
-| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to that stage, in `build/flow/` |
-| `make views` | LEF, Liberty per corner, netlist, SPEF and SDC in `build/flow/views/` |
-| `make check-xstate`, `make check-scan`, `make check-abstract` | the project's own checks |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow up to that stage, in `build/flow/` |
+| `make views` | GDS, LEF, netlists, SPEF and Liberty per corner, standalone SDCs and the pin order in `build/flow/views/` |
+| `make check-xstate`, `make check-scan`, `make check-tree`, `make check-abstract`, `make check-views` | the project's own checks |
+| `python3 flow/unit_cells.py` | logic cells per unit |
 
 `.ci/run` calls `make ci`.
