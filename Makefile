@@ -44,7 +44,7 @@ SYNTH_KEY     := $(call key,synth,$(RTL_FILES) flow/config.mk constraints/xfmr_e
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/settings.tcl flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl flow/pin_order.txt flow/scripts/pdn.tcl)
 PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),flow/settings.tcl flow/scripts/global_place.tcl flow/scripts/scan.tcl flow/scripts/detail_place.tcl flow/scripts/pictures.tcl constraints/xfmr_engine_func.sdc)
 CTS_KEY       := $(call key,$(PLACE_KEY),flow/settings.tcl flow/scripts/cts.tcl flow/scripts/cts_repair.tcl)
-GRT_KEY       := $(call key,$(CTS_KEY),flow/settings.tcl flow/scripts/global_route.tcl)
+GRT_KEY       := $(call key,$(CTS_KEY),flow/settings.tcl flow/scripts/global_route.tcl flow/scripts/global_route_report.tcl)
 ROUTE_KEY     := $(call key,$(GRT_KEY),flow/settings.tcl flow/scripts/detail_route.tcl)
 ECO_KEY       := $(call key,$(ROUTE_KEY),flow/settings_eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
 FINAL_KEY     := $(call key,$(ECO_KEY),flow/scripts/final.tcl flow/config.mk)
@@ -115,6 +115,7 @@ grt: $(STAMPS)/grt.$(GRT_KEY)
 $(STAMPS)/grt.$(GRT_KEY): $(STAMPS)/cts.$(CTS_KEY)
 	rm -f $(STAMPS)/grt.* $(DB)/5_1_*
 	$(RUN_OPENROAD) -log $(LOGS)/5_1_global_route.log flow/scripts/global_route.tcl
+	$(RUN_OPENROAD) -log $(LOGS)/5_1_global_route_report.log flow/scripts/global_route_report.tcl
 	touch $@
 
 route: $(STAMPS)/route.$(ROUTE_KEY)

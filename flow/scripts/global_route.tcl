@@ -71,12 +71,3 @@ check_placement -verbose
 
 save_stage 5_1_grt
 write_guides $db_dir/5_1_grt.guide
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-estimate_parasitics -global_routing
-report_stage_timing grt
-check_antennas -report_file $report_dir/grt_antennas.txt
