@@ -62,10 +62,30 @@ The spread of the clk_core registers is 0.311 ns at the slow corner and
 
 Global routing took 12 minutes. Its first repair_design, on the routed
 estimate, had run for over 40 minutes when this record was written, as in
-R016, where it inserted 1,521 buffers. The same flow on R018's tree
-database (a trial at six threads) read setup -0.876 ns over 391 endpoints
-on the routed estimate before the setup repair, against -0.438 ns after
-the tree, and its repair_design routes ended with congestion again.
+R016, where it inserted 1,521 buffers.
+
+The global-route stage of this flow ran once as a trial, at six threads,
+on R018's tree database. Its figures on the routed estimate:
+
+==================================  ==============================
+Step                                Result
+==================================  ==============================
+repair_design                       1,706 buffers in 830 nets
+Setup before repair, slow           -0.876 ns, 391 endpoints
+Setup after repair, slow            -0.337 ns, 11 endpoints
+Hold after repair, fast             +0.050 ns, 724 hold buffers
+Incremental routes                  ended with congestion
+==================================  ==============================
+
+The worst endpoint after the setup repair is the enable of
+``u_coef_wdata_gate`` from the input ``sm_ready``, the path that also
+leads after the tree. It needs an RTL change of the kind that took
+``sv_valid`` out of the sequencer's decode. The saved database of the
+trial held no global routes, and its timing report stopped with EST-0005;
+the report now runs in a session of its own and stops the stage in that
+case (commit 0e894d3), so that detailed routing does not start on such a
+database. R019, at commit d38c037, still has the report inside the
+routing session.
 
 4. Not checked
 ==============

@@ -95,7 +95,13 @@ Open:
   waits for that run's verdict; the figures given there are those of the
   old RTL;
 - the worst path after the tree is the input `sm_ready` into the enable of
-  `u_coef_wdata_gate` (9 levels against the 2.8 ns port budget);
+  `u_coef_wdata_gate` (9 levels against the 2.8 ns port budget). A trial
+  of the global-route stage on R018's tree left it at -0.337 ns over 11
+  endpoints after setup repair; it needs an RTL change like the one that
+  took `sv_valid` out of the sequencer's decode;
+- in that trial the incremental routes after repair ended with congestion
+  and the saved database held no routes; the global-route report now stops
+  the stage in that case, and the congestion's cause is open;
 - the routed tree: on global-route parasitics R018's clock arrivals
   spread from 2.537 to 3.927 ns against 2.834 to 3.192 ns on placement
   estimates. A second balance on the routes (R018) cost 273 buffers and a
