@@ -10,7 +10,7 @@ R019 make signoff at the second freeze, first stages
 R019 is ``make signoff`` at commit d38c037, the second RTL freeze, from
 an empty build folder at eight threads. This record gives the stages that
 had ended when it was written: synthesis, floorplan, placement and the
-tree, with global route under way. Detailed routing, the ECO rounds, the final stage and sign-off had
+tree, and global route up to its setup repair. Detailed routing, the ECO rounds, the final stage and sign-off had
 not run.
 
 1. Synthesis and floorplan
@@ -61,8 +61,22 @@ The spread of the clk_core registers is 0.311 ns at the slow corner and
 ===============
 
 Global routing took 12 minutes. Its first repair_design, on the routed
-estimate, had run for over 40 minutes when this record was written, as in
-R016, where it inserted 1,521 buffers.
+estimate, ran for about an hour and inserted 1,961 buffers in 946 nets;
+the incremental routes of those nets ended with congestion. The setup
+repair that followed read:
+
+.. code-block:: text
+
+   setup WNS before repair, slow: -2.129 ns
+          0* |   ...  |   -2.129 |     -218.0 |     -195.8 |    550 | u_output.g_sum\[0\].mid...
+       final |   ...  |   -1.215 |      -95.7 |      -24.2 |     79 | u_output.g_sum\[0\].mid...
+
+After the tree the same netlist read -0.421 ns over 4 endpoints on
+placement estimates, so the routed estimate, on congested routes, costs
+up to 1.7 ns. The worst endpoints are the middle field of the output
+stage's history sum, whose six terms come from the four lanes across the
+top band. Hold repair and the rest of the stage were still running when
+this record was written.
 
 The global-route stage of this flow ran once as a trial, at six threads,
 on R018's tree database. Its figures on the routed estimate:

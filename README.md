@@ -87,10 +87,18 @@ Closed at this commit:
 Open:
 - R019 (`make signoff` at commit d38c037 from an empty build folder) had
   passed the tree stage (setup -0.421 ns over 4 endpoints, hold +0.041
-  ns) and was in global route when this README was written. Detailed
-  routing, the ECO rounds, the final stage and its full `signoff run
-  --record` are still to come, so `runs/signoff.csv` still holds R013's
-  figures;
+  ns) and was in global route when this README was written. On the
+  routed estimate, after repair_design's 1,961 buffers and congested
+  incremental routes, setup read -2.129 ns over 550 endpoints before and
+  -1.215 ns over 79 after setup repair, led by the middle field of the
+  output stage's history sum. R019 will not reach a final database: at
+  d38c037 the global-route report still runs inside the routing session,
+  which stops it when the saved routes are missing. Detailed routing, the
+  ECO rounds, the final stage and a full `signoff run --record` are still
+  to come, so `runs/signoff.csv` still holds R013's figures;
+- the gap between placement estimates and the routed estimate (1.7 ns in
+  R019) comes with congested incremental routes after repair_design at
+  global route; that repair and its congestion are the next thing to fix;
 - every sign-off row in `signoff/pending` (slack, electrical, clocks, rtl)
   waits for that run's verdict; the figures given there are those of the
   old RTL;
@@ -109,7 +117,11 @@ Open:
   dropped; why some branches lose 0.74 ns on their routes is open;
 - synthesis maps wide adders as ripple chains even where the RTL builds a
   prefix tree (R017), since ABC's area script has no delay target; a
-  target of 4.5 ns on its mapper changed nothing;
+  target of 4.5 ns on its mapper changed nothing. ABC also folds a late
+  select back into the logic: a whole-design synthesis gave 8 levels from
+  `sv_valid`, where the sequencer alone gave 3, and an equivalent late
+  `sm_ready` in the rebuild unit (proved equal, not committed) gave 9.
+  A boundary that ABC cannot see through is needed;
 - `flow/unit_cells.py` fails its own 3% check: the kept units add up to
   6.4% more cells than the flat synthesis;
 - the design is about 1.45 times the planned cell count;
