@@ -25,6 +25,7 @@ module rebuild_unit (
   input  logic         mag_rvalid,
   output logic         coef_enable_next,
   output logic         coef_write_next,
+  output logic         coef_write_pending,
   output logic         coef_bank_next,
   output logic [7:0]   coef_addr_next,
   output logic [127:0] coef_wdata_next,
@@ -541,6 +542,13 @@ module rebuild_unit (
   assign first_read  = accept;
   assign next_read   = close_n && (state_q == LOAD);
   assign write_issue = link_load && (beat_count_q[0] || beat_count_q == 4'(BEATS - 1));
+
+  // A write that waits only on the link handshake. It covers every cycle
+  // of coef_write_next but leaves out sm_ready, a port that arrives late,
+  // so that the top can load its write data register from it.
+  assign coef_write_pending = close_n && (beat_count_q < beats_ready)
+                           && (beat_count_q[0] || beat_count_q == 4'(BEATS - 1))
+                           && !first_read && !next_read;
 
   // The requests of the next cycle are offered as well, so that the top
   // can register the memory ports after its port selection. Outside the
@@ -1208,6 +1216,7 @@ module rebuild_unit (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!coef_write_next || coef_write_pending);
       assert (beat_pick_q == ((beat_count_q < 4'(BEATS)) ? BEATS'(1) << beat_count_q : '0));
     end
   end

@@ -297,6 +297,7 @@ module xfmr_engine
   logic                           rb_coef_bank;
   logic                           rb_coef_enable_next;
   logic                           rb_coef_write_next;
+  logic                           rb_coef_write_pending;
   logic                           rb_coef_bank_next;
   logic [7:0]                     rb_coef_addr_next;
   logic [WIDE_WIDTH-1:0]          rb_coef_wdata_next;
@@ -387,13 +388,17 @@ module xfmr_engine
 
   // Write data, one register per half of the coefficient banks and one for
   // the state pair, loaded only for a write. Only the window writes the
-  // tables, from its own data register.
+  // tables, from its own data register. The rebuild unit's writes load the
+  // coefficient data while they wait on the link handshake too, since the
+  // enable would otherwise come from sm_ready, a port that arrives late in
+  // the cycle. The data then loads again in the cycle the write issues, so
+  // every memory write takes the data of its own cycle.
   logic             coef_wdata_clk;
   logic             state_wdata_clk;
   logic [1:0][63:0] coef_port_wdata;
   logic [63:0]      state_port_wdata;
 
-  assign coef_wdata_load  = (rebuild_owns && rb_coef_enable_next && rb_coef_write_next)
+  assign coef_wdata_load  = (rebuild_owns && rb_coef_write_pending)
                           || (|win_write_hit[MAG-1:0]);
   assign state_wdata_load = state_write
                           || (|win_write_hit[MEMORIES-1:STATE]);
@@ -837,6 +842,7 @@ module xfmr_engine
     .mag_rvalid       (mem_rvalid[MAG]),
     .coef_enable_next (rb_coef_enable_next),
     .coef_write_next  (rb_coef_write_next),
+    .coef_write_pending (rb_coef_write_pending),
     .coef_bank_next   (rb_coef_bank_next),
     .coef_addr_next   (rb_coef_addr_next),
     .coef_wdata_next  (rb_coef_wdata_next),
@@ -916,6 +922,7 @@ module xfmr_engine
       assert (!(win_enable && (coef_read_next || mag_read_next || state_read_next || state_write)));
       assert (!(write_hit[STATE] && read_hit[STATE]) && !(write_hit[STATE + 1] && read_hit[STATE + 1]));
       assert (!coef_read || coef_bank == active_bank[coef_addr[7:4]]);
+      assert (!(|write_next[MAG-1:0]) || coef_wdata_load);
     end
   end
 
