@@ -67,6 +67,17 @@ set sram_pairs {
   u_mag0.u_macro     u_mag1.u_macro
 }
 
+# memory index of each wrapper, as in the RTL's port registers
+set sram_memories {u_coef_a0 u_coef_a1 u_coef_b0 u_coef_b1 u_mag0 u_mag1 u_state0 u_state1}
+
+# write data registers of each pair, by its first SRAM
+set sram_pair_registers {
+  u_coef_a0.u_macro {{^coef_port_wdata\[([0-9]|[1-5][0-9]|6[0-3])\]}}
+  u_coef_a1.u_macro {{^coef_port_wdata\[(6[4-9]|[7-9][0-9]|1[01][0-9]|12[0-7])\]}}
+  u_state0.u_macro  {{^state_port_wdata\[}}
+  u_mag0.u_macro    {}
+}
+
 # instance, column (left or right), row from its edge, orientation
 set sram_plan {
   u_coef_a0.u_macro  left   top-0     R0
@@ -112,8 +123,12 @@ set clock_layers  Metal3-Metal5
 set place_density 0.50
 
 # Nets longer than this get repeaters in every repair. R009 had single
-# gates driving up to 1.2 mm at slews of 2 to 4 ns.
-set max_wire_length 400
+# gates driving up to 1.2 mm at slews of 2 to 4 ns. At 400 um the
+# placement repair of R019 inserted 4,800 buffers, many of them on both
+# sides of an SRAM, and read -1.091 ns; at 1,000 um it inserted 1,903 and
+# read -0.536 ns on the same placement. The resizer puts the distance of
+# least delay at 1,388 um.
+set max_wire_length 1000
 
 # Capacitance held back from every driver's limit in repair. An SRAM read
 # data pin reached 64.93 fF against its 64 fF after rerouting (R013, R014).

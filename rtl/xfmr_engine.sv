@@ -387,12 +387,9 @@ module xfmr_engine
   end
 
   // Write data, one register per half of the coefficient banks and one for
-  // the state pair, loaded only for a write. Only the window writes the
-  // tables, from its own data register. The rebuild unit's writes load the
-  // coefficient data while they wait on the link handshake too, since the
-  // enable would otherwise come from sm_ready, a port that arrives late in
-  // the cycle. The data then loads again in the cycle the write issues, so
-  // every memory write takes the data of its own cycle.
+  // the state pair. Only the window writes the tables, from its own data
+  // register. The coefficient data also loads while a rebuild write waits
+  // on sm_ready, to keep that late port off the gate enable.
   logic             coef_wdata_clk;
   logic             state_wdata_clk;
   logic [1:0][63:0] coef_port_wdata;
@@ -820,40 +817,40 @@ module xfmr_engine
   assign rb_coef_rdata  = newest;
 
   rebuild_unit u_rebuild (
-    .clk              (clk_core),
-    .rst_n            (core_rst_n),
-    .close_n          (core_close_n),
-    .scan_en          (scan_en),
-    .start            (rebuild_start),
-    .index            (rebuild_index),
-    .bank             (rebuild_bank),
-    .seg              (seg_rebuild),
-    .busy             (rebuild_busy),
-    .done             (),
-    .coef_enable      (rb_coef_enable),
-    .coef_write       (rb_coef_write),
-    .coef_bank        (rb_coef_bank),
-    .coef_addr        (),
-    .coef_wdata       (),
-    .coef_rvalid      (rb_coef_rvalid),
-    .coef_rdata       (rb_coef_rdata),
-    .mag_enable       (),
-    .mag_addr         (),
-    .mag_rvalid       (mem_rvalid[MAG]),
-    .coef_enable_next (rb_coef_enable_next),
-    .coef_write_next  (rb_coef_write_next),
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .close_n            (core_close_n),
+    .scan_en            (scan_en),
+    .start              (rebuild_start),
+    .index              (rebuild_index),
+    .bank               (rebuild_bank),
+    .seg                (seg_rebuild),
+    .busy               (rebuild_busy),
+    .done               (),
+    .coef_enable        (rb_coef_enable),
+    .coef_write         (rb_coef_write),
+    .coef_bank          (rb_coef_bank),
+    .coef_addr          (),
+    .coef_wdata         (),
+    .coef_rvalid        (rb_coef_rvalid),
+    .coef_rdata         (rb_coef_rdata),
+    .mag_enable         (),
+    .mag_addr           (),
+    .mag_rvalid         (mem_rvalid[MAG]),
+    .coef_enable_next   (rb_coef_enable_next),
+    .coef_write_next    (rb_coef_write_next),
     .coef_write_pending (rb_coef_write_pending),
-    .coef_bank_next   (rb_coef_bank_next),
-    .coef_addr_next   (rb_coef_addr_next),
-    .coef_wdata_next  (rb_coef_wdata_next),
-    .mag_enable_next  (rb_mag_enable_next),
-    .mag_addr_next    (rb_mag_addr_next),
-    .mag_rdata        (mag_rdata),
-    .sm_data          (sm_data),
-    .sm_valid         (sm_valid),
-    .sm_ready         (sm_ready),
-    .sm_index         (sm_index),
-    .sm_beat          (sm_beat)
+    .coef_bank_next     (rb_coef_bank_next),
+    .coef_addr_next     (rb_coef_addr_next),
+    .coef_wdata_next    (rb_coef_wdata_next),
+    .mag_enable_next    (rb_mag_enable_next),
+    .mag_addr_next      (rb_mag_addr_next),
+    .mag_rdata          (mag_rdata),
+    .sm_data            (sm_data),
+    .sm_valid           (sm_valid),
+    .sm_ready           (sm_ready),
+    .sm_index           (sm_index),
+    .sm_beat            (sm_beat)
   );
 
   // ==========================================================================

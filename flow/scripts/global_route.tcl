@@ -34,9 +34,12 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # Slew and capacitance first, with the cells legalized and their nets
 # routed again, then setup and hold on the routed estimate. The resizer
 # times its own changes on placement estimates; the routes of the changed
-# nets follow once, after legalization.
+# nets follow once, after legalization. No wire length limit here: the
+# placement and tree repairs have cut the long nets already, and on routed
+# lengths a limit of 400 um found 942 long wires in R019, whose 1,961
+# buffers took an hour and left the incremental routes congested.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_design -slew_margin 10 -cap_margin $cap_margin
 
 global_route -start_incremental
 detailed_placement

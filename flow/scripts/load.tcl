@@ -395,3 +395,69 @@ proc balance_clock_tree {clock estimate prefix before_insert after_insert} {
   puts [format "balanced: %s earliest %.3f, latest %.3f ns, %d buffers" \
     $clock [lindex $times 0] [lindex $times end] $balance_count]
 }
+
+# Registers of a facing pair's ports, by name: the wrappers' own cells, the
+# port registers of both memories and the pair's write data registers
+proc port_patterns {low high first} {
+  global sram_memories sram_pair_registers
+  set names {}
+  foreach sram [list $low $high] {
+    set wrapper [lindex [split [$sram getName] .] 0]
+    lappend names "^[string map {. \\.} $wrapper]\\."
+    set memory [lsearch -exact $sram_memories $wrapper]
+    lappend names "^mem_(enable|write)\\\[$memory\\\]"
+    for {set bit [expr {8 * $memory}]} {$bit < 8 * $memory + 8} {incr bit} {
+      lappend names "^mem_addr\\\[$bit\\\]"
+    }
+  }
+  return [concat $names [dict get $sram_pair_registers $first]]
+}
+
+# Those registers, the cells on the SRAMs' own signal nets and the logic
+# that drives the registers' data inputs
+proc port_cells {block srams names} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    foreach pattern $names {
+      if {[regexp $pattern $name]} {
+        dict set cells $name $inst
+        break
+      }
+    }
+  }
+
+  # nets shared with the rest of the block, such as test_mode, are left out
+  foreach sram $srams {
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+          || [llength [$net getITerms]] > 6} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {![[$inst getMaster] isBlock]} {
+          dict set cells [$inst getName] $inst
+        }
+      }
+    }
+  }
+
+  foreach inst [dict values $cells] {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$data getNet] getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && ![[$driver getMaster] isSequential] && ![[$driver getMaster] isBlock]} {
+        dict set cells [$driver getName] $driver
+      }
+    }
+  }
+  return [dict values $cells]
+}
