@@ -339,3 +339,42 @@ listed below.
      - low
      - The README was brought up to date.
      - this document and the README
+
+5. Review of the write-data enable change
+=========================================
+
+Commit d91d479 loads the coefficient write-data register while a rebuild
+write waits on ``sm_ready``, so that the register's clock-gate enable no
+longer depends on that port. The change was read against the
+specification by a reader who did not write it. The reader ran the
+arithmetic and core unit benches, the four-state check, and a monitor of
+every SRAM write and every link transfer on the changed and the unchanged
+RTL under backpressure of 30, 70 and 90%, core resets at beats 100, 121
+and 200, and the workload. The traces were equal in all seven cases, while
+the changed RTL made more write-data loads (for example 1,612 against
+1,372). The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R5-1
+     - The comment over the write-data registers still said that they
+       load only for a write, and the rebuild unit's port connection
+       broke the column alignment.
+     - low
+     - Comment rewritten and the instance realigned.
+     - this document
+   * - R5-2
+     - ``sm_ready`` still reaches a clock-gate enable through
+       ``link_load`` into ``u_rebuild.u_link_gate``, about three logic
+       levels. Its slack was not shown by the review.
+     - low
+     - No RTL change. The link gate sits by the matrix pins, and the
+       slack of its enable is read in the run records.
+     - run record of the first routed run at this RTL

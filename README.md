@@ -133,8 +133,9 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at commit d38c037. Each change since the first freeze
-(commit 9e83d81) has its reason:
+The RTL is frozen at commit 1be630b (the change of d91d479 with its
+reviewed comment). Each change since the first freeze (commit 9e83d81)
+has its reason:
 
 | Change | Reason |
 |---|---|
@@ -145,6 +146,7 @@ The RTL is frozen at commit d38c037. Each change since the first freeze
 | Stage-1 sum register without its constant top bit | the `rtl` check (R011) |
 | Port close held from the first sample until the logic leaves reset | `axi_regs_tb` |
 | Writes refused per the access rules | review finding R4-1 |
+| Coefficient write data loads while a rebuild write waits on the link (commit d91d479) | -0.421 ns from `sm_ready` into the enable of `u_coef_wdata_gate` after the tree (R019) |
 
 ## Mutants
 
