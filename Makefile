@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow
+.PHONY: synth floorplan place cts grt route eco final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow report-crossings
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -184,6 +184,11 @@ check-placed:
 	  fi; \
 	done
 	$(RUN_OPENROAD) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
+
+# Nets that must route round an SRAM, from a stage database
+CROSS_DB ?= $(DB)/3_3_place.odb
+report-crossings:
+	CROSS_DB=$(CROSS_DB) $(RUN_OPENROAD) -log $(LOGS)/sram_crossings.log flow/scripts/sram_crossings.tcl
 
 check-floorplan: place
 	$(RUN_OPENROAD) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl

@@ -261,11 +261,19 @@ stand outside the outline, inside the die.
 Every SRAM lies flat (R0 or MX), because its signal pins are Metal2 stubs on
 one long edge under a full Metal3 obstruction and its supply stripes run on
 Metal4 across the short side. The SRAMs form facing pairs, so every pin edge
-opens onto a channel about 130 µm wide, as listed below. The two channels in
-the left leg open only at their right end, and no vertical track crosses an
-SRAM, so logic placed in them overflowed global routing. Soft placement
-blockages keep logic out of those two channels, and their pin wires run out
-along the channel.
+opens onto a channel about 130 µm wide, as listed below. No vertical track
+crosses an SRAM, so a column of SRAMs is a wall for north-south wires. Soft
+placement blockages keep logic out of the middle of every channel, and the
+pin wires run out along it.
+
+Each SRAM column stands 80 µm off its die edge, so that every channel opens
+at both ends and north-south wires pass beside the column. Flush with the
+edges (R011 to R019), every channel opened at one end only, and a net from
+a channel to a cell just behind the far SRAM of its pair went round the
+whole column (270 such nets behind ``u_mag1`` at placement in R020). The
+placer counts such a hop as short, so a 100 µm strip behind each SRAM whose
+back faces the logic (``u_mag1``, ``u_coef_b0`` and ``u_coef_b1``) is kept
+free of cells.
 
 ==========================  ===============================================  ===========
 Pair                        Place                                            Orientation

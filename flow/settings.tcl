@@ -52,6 +52,22 @@ set core_margin_y  3.78
 set sram_margin    10.0
 set sram_channel   130.0
 set sram_halo      10.0
+
+# A flat SRAM passes no vertical wire, and the SRAM columns stood flush
+# with the die edges, so every channel opened at one end and each net
+# between a channel and the cells behind its far SRAM went round the whole
+# column. The columns now stand off the die edges by a routing corridor,
+# and the strips behind the SRAMs whose backs face the logic hold no
+# cells, since the placer counts a hop across a macro as short. R019's
+# global route read 400 overflows and -4.445 ns before repair; R020's
+# netlist with both changes read 149 and -1.078 ns.
+set sram_corridor  80.0
+set sram_shadow    100.0
+set sram_shadows {
+  u_mag1.u_macro    up
+  u_coef_b0.u_macro down
+  u_coef_b1.u_macro down
+}
 set sram_port_strip 35.0
 
 # Pairs stacked back to back stand a halo apart. Abutted at 2.18 um (R011),
@@ -65,17 +81,6 @@ set sram_pairs {
   u_coef_a1.u_macro  u_coef_b1.u_macro
   u_state0.u_macro   u_state1.u_macro
   u_mag0.u_macro     u_mag1.u_macro
-}
-
-# memory index of each wrapper, as in the RTL's port registers
-set sram_memories {u_coef_a0 u_coef_a1 u_coef_b0 u_coef_b1 u_mag0 u_mag1 u_state0 u_state1}
-
-# write data registers of each pair, by its first SRAM
-set sram_pair_registers {
-  u_coef_a0.u_macro {{^coef_port_wdata\[([0-9]|[1-5][0-9]|6[0-3])\]}}
-  u_coef_a1.u_macro {{^coef_port_wdata\[(6[4-9]|[7-9][0-9]|1[01][0-9]|12[0-7])\]}}
-  u_state0.u_macro  {{^state_port_wdata\[}}
-  u_mag0.u_macro    {}
 }
 
 # instance, column (left or right), row from its edge, orientation

@@ -48,9 +48,9 @@ foreach {name column row orientation} $sram_plan {
   lassign [split $row -] side index
 
   if {$column eq "left"} {
-    set x $sram_margin
+    set x [expr {$sram_margin + $sram_corridor}]
   } else {
-    set x [expr {$width - $sram_margin - $sram_width}]
+    set x [expr {$width - $sram_margin - $sram_corridor - $sram_width}]
   }
   if {$side eq "top"} {
     set y [expr {$height - $sram_margin - ($index + 1) * $sram_height - $index * $sram_channel}]
@@ -94,6 +94,23 @@ foreach {first second} $sram_pairs {
   create_blockage -soft -region [list \
     [expr {[$low xMin] / double($dbu)}] [expr {[$low yMax] / double($dbu) + $sram_port_strip}] \
     [expr {[$low xMax] / double($dbu)}] [expr {[$high yMin] / double($dbu) - $sram_port_strip}]]
+}
+
+# Cells right behind an SRAM whose back faces the logic are one short hop
+# from the channel on the far side for the placer, and a detour round the
+# macro for the router. Those strips are kept free of cells.
+foreach {name side} $sram_shadows {
+  set box [[dict get $srams $name] getBBox]
+  set x_min [expr {[$box xMin] / double($dbu)}]
+  set x_max [expr {[$box xMax] / double($dbu)}]
+  if {$side eq "up"} {
+    set y_min [expr {[$box yMax] / double($dbu)}]
+    set y_max [expr {$y_min + $sram_shadow}]
+  } else {
+    set y_max [expr {[$box yMin] / double($dbu)}]
+    set y_min [expr {$y_max - $sram_shadow}]
+  }
+  create_blockage -region [list $x_min $y_min $x_max $y_max]
 }
 
 foreach name [dict keys $srams] {
