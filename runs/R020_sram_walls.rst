@@ -101,8 +101,12 @@ registers (-0.985 ns), 1.1 to 1.3 mm from the matrix pins.
 3. R020 up to the tree
 ======================
 
-Synthesis gave 46,432 logic cells. The stages up to the tree read as
-listed below.
+Synthesis gave 46,432 logic cells. The density picture after placement
+shows the SRAM columns flush with the die edges:
+
+.. image:: R020_flush_place_density.png
+
+The stages up to the tree read as listed below.
 
 =====================  ==========  ==========
 Figure                 Placed      After tree

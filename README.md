@@ -9,29 +9,33 @@ transformer's Norton matrix. It is hardened as a flat IHP SG13G2 block with
 eight 256x64 SRAMs on an L-shaped outline, whose notch holds the solver's
 factorization block.
 
-![layout](runs/R019_place_density.png)
+![layout](runs/R020_corridor_place_density.png)
 
-R019 after placement: the cells coloured by density, the eight SRAMs dark
-red, the notch free at the lower right. The solver links leave on the
-notch's two inner edges and the register access on the top edge.
+Trial O of R020 after placement: the cells coloured by density, the eight
+SRAMs dark red, the notch free at the lower right. The SRAM columns stand
+80 µm off the die edges, and the strips behind three SRAMs hold no cells.
+The solver links leave on the notch's two inner edges and the register
+access on the top edge.
 
-The block is **not signed off**. The RTL was changed and frozen again at
-commit d38c037, for the reasons listed under "RTL freeze", and the flow
-was changed at the causes of the misses of the first full pass (clock
-tree, estimates, SRAM loads, ECO re-taps). The first run of the new RTL
-and flow from an empty build folder (R019, `make signoff` at commit
-d38c037) had not ended when this README was written (status below), so
-no routed database and no sign-off verdict of the new RTL exist yet. The
-routed and signed-off figures in the table still come from R011 to R014
-on the RTL of the first freeze (commit 9e83d81); each names its run.
+The block is **not signed off**. The RTL is frozen at commit 1be630b, for
+the reasons listed under "RTL freeze". The gap between placement
+estimates and global routes that R019 showed has its cause in nets that
+must route round the SRAM columns (R020); the columns now stand off the
+die edges, and the flow's global route reads -0.841 ns before repair
+where R019 read -4.445 ns. R021 (`make signoff` at commit f6044f0 from an
+empty build folder) had reached the setup repair of global routing when
+this README was written, so no routed database and no sign-off verdict of
+the current RTL exist yet. The routed and signed-off figures in the table
+still come from R011 to R014 on the RTL of the first freeze (commit
+9e83d81); each names its run.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-results. Bench figures come from `signoff run --only lock,design,bench` on
-the RTL of commit d38c037. Placement and tree figures come from R019,
-routed timing from `signoff_R014` and the other layout figures from
-`signoff_R013`, both on the RTL of commit 9e83d81.
+results. Bench, coverage and mutant figures come from CI on the RTL of
+commit 1be630b (a clean clone of 4083680). Placement and tree figures come
+from R021, routed timing from `signoff_R014` and the other layout figures
+from `signoff_R013`, both on the RTL of commit 9e83d81.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -39,14 +43,14 @@ routed timing from `signoff_R014` and the other layout figures from
 | History latency | ≤ 23 cycles | 22 | met (bench) |
 | Rebuild with matrix sent | ≤ 150 cycles | 115 | met (bench) |
 | Bit-exact against the model | every beat | 10 of 10 bench runs on the RTL | met on the RTL; netlists not yet run |
-| Coverage | 90% of lines and branches | 99.8% and 99.8% (CI at ee0bd23) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (CI at ee0bd23) | met |
-| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | -0.421 ns over 4 endpoints after the tree (R019); -0.186 ns routed (R014, old RTL) | open |
-| Hold, every corner | WNS ≥ 0 | +0.041 ns after the tree (R019); +0.029 ns routed (R014, old RTL) | open until routed |
-| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.311 ns after the tree (R019); 1.389 ns routed (R011, old tree) | open until routed |
-| Die area | ≤ 4,250,000 µm² | 4,233,213 µm² (fixed outline, R016 to R019) | met |
-| Size | about 32,000 cells | 46,447 logic cells (R019) | over plan, under the 64,000 ceiling |
-| Starting utilization | about 53% over the L | 53.68% (R019) | met |
+| Coverage | 90% of lines and branches | 99.8% and 99.8% (CI at 4083680) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (CI at 4083680) | met |
+| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | -0.081 ns over 4 endpoints after the tree, -0.841 ns at global route before repair (R021); -0.186 ns routed (R014, old RTL) | open |
+| Hold, every corner | WNS ≥ 0 | +0.029 ns after the tree (R021); +0.029 ns routed (R014, old RTL) | open until routed |
+| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.360 ns after the tree (R021); 1.389 ns routed (R011, old tree) | open until routed |
+| Die area | ≤ 4,250,000 µm² | 4,233,213 µm² (fixed outline, R016 to R021) | met |
+| Size | about 32,000 cells | 46,432 logic cells (R021) | over plan, under the 64,000 ceiling |
+| Starting utilization | about 53% over the L | 53.68% (R021) | met |
 | Static IR drop | 3% per rail | 0.10% (VDD), 0.13% (VSS) (R013, old RTL) | to be judged again |
 | DRC, LVS | clean | clean (R013, old RTL) | to be judged again |
 | Power, sustained workload | not specified | 58.5 mW (R013, old RTL) | for information |
@@ -54,74 +58,68 @@ routed timing from `signoff_R014` and the other layout figures from
 ## What is closed and what is open
 
 Closed at this commit:
-- RTL changes with their reasons (history sum in three stages, window
-  enables from registers, prefix adders in the lane accumulators, late
-  `sv_valid` in the sequencer, no constant stage-1 sum bit, port close
-  held through a short reset, refused writes per the access rules),
-  reviewed against the specification (`doc/design_review.rst`, section 4)
-  and frozen at commit d38c037;
-- the minimum reset pulse width (two periods of the pin's own clock) in
-  the specification and the integration notes, with bench cases at that
-  width;
-- the bench passes 14 of 14 items on the RTL of d38c037; the unit benches
-  (`tests/unit/run_arith.sh`, `run_host.sh`, `run_core.sh`) pass, and CI
-  now runs them. CI from a clean clone of ee0bd23 with an empty HOME: 7
-  passed, 0 failed, in 43 minutes beside R019;
-- four of the five mutant survivors of the last sign-off are seen by new
-  unit benches at a unit's ports (see "Mutants");
+- RTL changes with their reasons, the last one taking the late input
+  `sm_ready` off the enable of the coefficient write-data clock gate,
+  reviewed against the specification (`doc/design_review.rst`, sections 4
+  and 5) and frozen at commit 1be630b;
+- the bench passes 14 of 14 items and the unit benches pass on that RTL.
+  CI from a clean clone of 4083680 with an empty HOME: 7 passed, 0 failed,
+  in 45 minutes;
+- the cause of the gap between placement estimates and global routes:
+  nets that must route round an SRAM column whose channels opened at one
+  end only (R020). The SRAM columns now stand 80 µm off the die edges, and
+  the strips behind the three SRAMs whose backs face the logic hold no
+  cells. Before repair, global routing read 149 overflows and -0.841 ns
+  in R021, against 400 and -4.445 ns in R019. `make report-crossings`
+  counts the nets concerned;
+- repeaters every 1,000 µm in place of 400 (1,903 placement repair
+  buffers against 4,800, and placed setup -0.536 against -1.091 ns on
+  R019's placement), and no wire length limit in the global-route repair
+  (58 buffers in R021, against 1,961 and an hour in R019);
+- four of the five mutant survivors of the last sign-off are seen by unit
+  benches at a unit's ports (see "Mutants");
 - the fixed outline (R011's L, 4.23 mm²), with the floorplan check
   reporting the starting utilization and failing a die that differs;
 - the clock tree balanced on the timer's arrivals after the tree is built
-  (0.741 ns of spread in R016, 0.311 ns in R019 at the slow corner), and
-  the project's own tree report (`make check-tree`);
+  (0.360 ns of spread in R021 at the slow corner), and the project's own
+  tree report (`make check-tree`);
 - per-corner wire capacitance (1.12 and 0.88 of nominal) in every
-  estimate of the flow, as sign-off extracts, and setup repair on the
-  global-route estimate;
-- the ECO stage no longer re-taps port registers;
-- hand-off views per corner, standalone SDCs, the pin-order file and the
-  Liberty view check with its self-test (`make check-views`,
+  estimate of the flow, as sign-off extracts;
+- hand-off views per corner, each Liberty written in a session with only
+  its corner loaded, standalone SDCs, the pin-order file and the Liberty
+  view check with its self-test (`make check-views`,
   `make check-views-selftest`);
 - the plan's size section: logic cells per unit (`flow/unit_cells.py`)
   and the lane count from the measured latency.
 
 Open:
-- R019 (`make signoff` at commit d38c037 from an empty build folder) had
-  passed the tree stage (setup -0.421 ns over 4 endpoints, hold +0.041
-  ns) and was in global route when this README was written. On the
-  routed estimate, after repair_design's 1,961 buffers and congested
-  incremental routes, setup read -2.129 ns over 550 endpoints before and
-  -1.215 ns over 79 after setup repair, led by the middle field of the
-  output stage's history sum. R019 will not reach a final database: at
-  d38c037 the global-route report still runs inside the routing session,
-  which stops it when the saved routes are missing. Detailed routing, the
-  ECO rounds, the final stage and a full `signoff run --record` are still
-  to come, so `runs/signoff.csv` still holds R013's figures;
-- the gap between placement estimates and the routed estimate (1.7 ns in
-  R019) comes with congested incremental routes after repair_design at
-  global route; that repair and its congestion are the next thing to fix;
+- R021 (`make signoff` at commit f6044f0 from an empty build folder, 8
+  threads) passed the tree stage (setup -0.081 ns over 4 endpoints, hold
+  +0.029 ns, spread 0.360 ns) and was in the setup repair of global
+  routing when this README was written, so detailed routing, the ECO
+  rounds, the final database, the views and `signoff run --record` are
+  still to come, and `runs/signoff.csv` still holds R013's figures;
+- global routing still ends with 149 overflows, 112 of the 128 markers
+  over `u_mag1`, about eight nets; the specification's rule of no overflow
+  before detailed routing is not met;
+- the setup repair on global-route parasitics is slow: in R021 it had
+  run for more than an hour over 367 endpoints when this README was
+  written. A sizing-only repair took the whole stage in 3.5 minutes but
+  left -0.814 ns, and the hold repair after it put delay cells on a
+  38-level lane path (-1.347 ns), because hold falls from +0.029 ns after
+  the tree to -0.52 ns on the routes (R021 record, section 2);
+- the input `sm_ready` still reaches the enable and write port registers
+  of the coefficient memories and the link registers combinationally
+  (-0.985 ns at global route before repair in trial O of R020);
 - every sign-off row in `signoff/pending` (slack, electrical, clocks, rtl)
-  waits for that run's verdict; the figures given there are those of the
-  old RTL;
-- the worst path after the tree is the input `sm_ready` into the enable of
-  `u_coef_wdata_gate` (9 levels against the 2.8 ns port budget). A trial
-  of the global-route stage on R018's tree left it at -0.337 ns over 11
-  endpoints after setup repair; it needs an RTL change like the one that
-  took `sv_valid` out of the sequencer's decode;
-- in that trial the incremental routes after repair ended with congestion
-  and the saved database held no routes; the global-route report now stops
-  the stage in that case, and the congestion's cause is open;
+  waits for a routed database's verdict; the figures given there are those
+  of the old RTL;
 - the routed tree: on global-route parasitics R018's clock arrivals
   spread from 2.537 to 3.927 ns against 2.834 to 3.192 ns on placement
-  estimates. A second balance on the routes (R018) cost 273 buffers and a
-  nanosecond of insertion delay and stopped repair with EST-0104, so it is
-  dropped; why some branches lose 0.74 ns on their routes is open;
+  estimates; it has not been measured on the new floorplan;
 - synthesis maps wide adders as ripple chains even where the RTL builds a
-  prefix tree (R017), since ABC's area script has no delay target; a
-  target of 4.5 ns on its mapper changed nothing. ABC also folds a late
-  select back into the logic: a whole-design synthesis gave 8 levels from
-  `sv_valid`, where the sequencer alone gave 3, and an equivalent late
-  `sm_ready` in the rebuild unit (proved equal, not committed) gave 9.
-  A boundary that ABC cannot see through is needed;
+  prefix tree (R017), since ABC's area script has no delay target, and ABC
+  folds a late select back into the logic (R019);
 - `flow/unit_cells.py` fails its own 3% check: the kept units add up to
   6.4% more cells than the flat synthesis;
 - the design is about 1.45 times the planned cell count;
@@ -150,7 +148,7 @@ has its reason:
 
 ## Mutants
 
-The mutant check of CI at commit ee0bd23 leaves four survivors: 22 (bit
+The mutant check of CI at commit 4083680 leaves four survivors: 21 (bit
 14 of the deferral counter stuck at 0), 99 (the divider's last-iteration
 term in the load of `negative` stuck at 1), 100 (the issue condition of
 the `creg_win_wdata` capture inverted) and 109 (the divider's `start`
@@ -182,6 +180,7 @@ machine), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow up to that stage, in `build/flow/` |
 | `make views` | GDS, LEF, netlists, SPEF and Liberty per corner, standalone SDCs and the pin order in `build/flow/views/` |
 | `make check-xstate`, `make check-scan`, `make check-tree`, `make check-abstract`, `make check-views` | the project's own checks |
+| `make report-crossings` | nets that must route round an SRAM, per SRAM (`CROSS_DB=` a stage database) |
 | `python3 flow/unit_cells.py` | logic cells per unit |
 
 `.ci/run` calls `make ci`.
