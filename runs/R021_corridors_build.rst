@@ -76,7 +76,32 @@ tree to -0.52 ns (447 endpoints) and the repair may break setup. The loss
 of hold on the routes comes from the clock nets, whose routed arrivals
 differ from the placement estimate (R018).
 
-3. Not checked
+3. The tree on the routes
+=========================
+
+The clk_core register arrivals of trial O, which has R021's tree, were
+taken from the same database on placement estimates and on its global
+routes, at the slow corner:
+
+.. code-block:: text
+
+   placement estimate   2.822 .. 3.187 ns
+   global routes        2.545 .. 3.892 ns
+   change per register  -0.439 .. +0.868 ns, mean -0.098 ns
+
+The registers that lose most hang on leaves of the main register tree
+driven by ``clkbuf_6_12__f_clk_core_regs``, which the tree builder placed
+at (549, 619), inside the channel of the table pair, with its leaves at
+(462 to 492, 861 to 1009), behind ``u_mag1``. That clock net must go
+round the SRAM column on its route. The gated subtrees (lane run clocks,
+coefficient write data, rebuild datapath) gain up to 0.44 ns. With
+``make report-crossings`` on the tree database, 56 clock nets cross an
+SRAM in this way, 34 of them over ``u_mag1``, beside 522 signal nets. The
+tree builder, like the placer, counts a hop across a macro as short, and
+these nets are the cause of the 0.74 ns that some branches lost on their
+routes in R018, and of the hold lost on the routes in section 2.
+
+4. Not checked
 ==============
 
 Detailed routing, the ECO rounds, the final database, the views and

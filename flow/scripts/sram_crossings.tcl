@@ -5,7 +5,7 @@
 # A flat SRAM passes no vertical wire. A net with pins above and below one,
 # all within its width, must go round its end on the routes while the
 # placer counts a short hop. Each such net is counted against the SRAM,
-# with the distance of its nearest pin behind the macro's back edge.
+# signal and clock nets apart.
 read_db $::env(CROSS_DB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -22,9 +22,9 @@ if {[llength $srams] == 0} {
 }
 
 set counts [dict create]
-set total 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+  set kind [string tolower [$net getSigType]]
+  if {[$net isSpecial] || $kind ni {signal clock}} {
     continue
   }
   set points {}
@@ -41,8 +41,8 @@ foreach net [$block getNets] {
   }
   foreach sram $srams {
     set box [$sram getBBox]
-    set above {}
-    set below {}
+    set above 0
+    set below 0
     set outside 0
     foreach point $points {
       lassign $point x y
@@ -51,24 +51,24 @@ foreach net [$block getNets] {
         break
       }
       if {$y >= [$box yMax]} {
-        lappend above [expr {($y - [$box yMax]) / double($dbu)}]
+        incr above
       } elseif {$y <= [$box yMin]} {
-        lappend below [expr {([$box yMin] - $y) / double($dbu)}]
+        incr below
       }
     }
-    if {$outside || [llength $above] == 0 || [llength $below] == 0} {
+    if {$outside || $above == 0 || $below == 0} {
       continue
     }
-    incr total
-    set name [$sram getName]
-    dict incr counts $name
+    dict incr counts "[$sram getName] $kind"
+    dict incr counts "total $kind"
   }
 }
 
-puts [format "%-20s %6s" SRAM nets]
-foreach sram $srams {
-  set name [$sram getName]
-  set count [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
-  puts [format "%-20s %6d" $name $count]
+puts [format "%-20s %8s %8s" SRAM signal clock]
+foreach name [concat [lmap sram $srams {$sram getName}] total] {
+  set row [list $name]
+  foreach kind {signal clock} {
+    lappend row [expr {[dict exists $counts "$name $kind"] ? [dict get $counts "$name $kind"] : 0}]
+  }
+  puts [format "%-20s %8d %8d" {*}$row]
 }
-puts [format "%-20s %6d" total $total]

@@ -71,7 +71,7 @@ Closed at this commit:
   the strips behind the three SRAMs whose backs face the logic hold no
   cells. Before repair, global routing read 149 overflows and -0.841 ns
   in R021, against 400 and -4.445 ns in R019. `make report-crossings`
-  counts the nets concerned;
+  counts the signal and clock nets concerned;
 - repeaters every 1,000 µm in place of 400 (1,903 placement repair
   buffers against 4,800, and placed setup -0.536 against -1.091 ns on
   R019's placement), and no wire length limit in the global-route repair
@@ -114,9 +114,13 @@ Open:
 - every sign-off row in `signoff/pending` (slack, electrical, clocks, rtl)
   waits for a routed database's verdict; the figures given there are those
   of the old RTL;
-- the routed tree: on global-route parasitics R018's clock arrivals
-  spread from 2.537 to 3.927 ns against 2.834 to 3.192 ns on placement
-  estimates; it has not been measured on the new floorplan;
+- the routed tree: on the global routes of R021's tree the clk_core
+  registers arrive from 2.545 to 3.892 ns, against 2.822 to 3.187 ns on
+  placement estimates. The cause is 56 clock nets that cross an SRAM
+  column (34 over `u_mag1`), such as a tree buffer placed in the table
+  pair's channel with its leaves behind `u_mag1`; their routes go round
+  the column (R021 record, section 3). The tree builder must be kept from
+  such branches before the tree can hold its spread after routing;
 - synthesis maps wide adders as ripple chains even where the RTL builds a
   prefix tree (R017), since ABC's area script has no delay target, and ABC
   folds a late select back into the logic (R019);
