@@ -101,9 +101,31 @@ tree builder, like the placer, counts a hop across a macro as short, and
 these nets are the cause of the 0.74 ns that some branches lost on their
 routes in R018, and of the hold lost on the routes in section 2.
 
-4. Not checked
+4. Detailed route of trial R
+============================
+
+Trial R went on from its global-route stage to detailed routing at four
+threads. The router's violations fell from 30,913 to 167 by the 14th
+iteration and stood at 203 in the 20th, 163 of them Metal4 shorts:
+
+.. code-block:: text
+
+   iteration   0      1      2     3    4    5   10   14   17   20
+   violations  30913  11998  11518 992  468  354  172  167  230  203
+
+   Viol/Layer      Metal4   Via4 Metal5
+   Cut Spacing          0      3      0
+   Metal Spacing       27      0      6
+   Short              163      0      4
+
+Metal4 carries 125 of the 149 overflows that global routing left, over
+``u_mag1``, where the macro blocks Metal4. The overflows of the global
+route thus come back as shorts that the router cannot clear, and the rule
+of no overflow before detailed routing stands.
+
+5. Not checked
 ==============
 
 Detailed routing, the ECO rounds, the final database, the views and
 ``signoff run`` had not run on R021 when this record was written. Trial R
-was in detailed routing.
+was still in detailed routing, so no extraction of it exists.

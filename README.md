@@ -100,8 +100,10 @@ Open:
   rounds, the final database, the views and `signoff run --record` are
   still to come, and `runs/signoff.csv` still holds R013's figures;
 - global routing still ends with 149 overflows, 112 of the 128 markers
-  over `u_mag1`, about eight nets; the specification's rule of no overflow
-  before detailed routing is not met;
+  over `u_mag1`, about eight nets; the rule of no overflow before detailed
+  routing is not met, and in trial R the router was left with about 200
+  violations, mostly Metal4 shorts, after 20 iterations (R021 record,
+  section 4);
 - the setup repair on global-route parasitics is slow: in R021 it had
   run for more than an hour over 367 endpoints when this README was
   written. A sizing-only repair took the whole stage in 3.5 minutes but
