@@ -123,7 +123,28 @@ Metal4 carries 125 of the 149 overflows that global routing left, over
 route thus come back as shorts that the router cannot clear, and the rule
 of no overflow before detailed routing stands.
 
-5. Not checked
+5. Overflow trials
+==================
+
+Two more trials were judged at global route before repair, at four
+threads. Their results are listed below beside R021.
+
+=====  ======================================  ========  ===========  ===========
+Trial  Change from R021                        Overflow  Route setup  Route hold
+=====  ======================================  ========  ===========  ===========
+R021   none                                    149       -0.841 ns    n/a
+T1     100 congestion iterations, not 30       60        -1.046 ns    -0.424 ns
+T2     150 µm shadows, not 100                 244       -1.095 ns    -0.362 ns
+=====  ======================================  ========  ===========  ===========
+
+T1 started from trial O's tree database and stopped after 65 of its 100
+iterations, with 45 of its 60 overflows on Metal4. T2 was placed again; it
+read +0.009 ns and hold +0.045 ns after the tree, but the wider strips
+crowded the cells elsewhere. Neither reaches a route without overflow.
+R021's setup of -0.841 ns is after its repair of slew and capacitance,
+while the trials read theirs before it.
+
+6. Not checked
 ==============
 
 Detailed routing, the ECO rounds, the final database, the views and
