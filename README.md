@@ -103,7 +103,8 @@ Open:
   over `u_mag1`, about eight nets; the rule of no overflow before detailed
   routing is not met, and in trial R the router was left with about 200
   violations, mostly Metal4 shorts, after 20 iterations (R021 record,
-  section 4);
+  section 4). With 100 congestion iterations 60 overflows remain, and
+  wider strips behind the SRAMs left more (section 5);
 - the setup repair on global-route parasitics is slow: in R021 it had
   run for more than an hour over 367 endpoints when this README was
   written. A sizing-only repair took the whole stage in 3.5 minutes but
