@@ -158,6 +158,18 @@ set cts_split_buffer     sg13g2_buf_8
 set cts_gate_cluster_size     4
 set cts_gate_cluster_diameter 60
 
+# Tree cells whose loads lie mostly across an SRAM move to them, in up to
+# relocate_passes passes; loads of a clock net still across an SRAM then
+# move to a buffer of the same tree on their own side (cts.tcl): one that
+# arrives from the window before to the allowance after the old driver,
+# within reach (um). A hop counts as across an SRAM as in the crossings
+# report: both ends within the reach of its width, one above, one below.
+set relocate_passes  6
+set sram_cross_reach 20.0
+set reparent_window  0.30
+set reparent_late    0.02
+set reparent_reach   400.0
+
 # Balance on the timer's arrivals after the builder: every register within
 # the window of the latest at the slow corner, by delay buffers of about
 # the step delay each. Repeaters every 400 um rather than 250 took the

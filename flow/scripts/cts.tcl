@@ -116,6 +116,327 @@ puts "clock nets split: $split_count buffers added"
 global_connect
 
 # ----------------------------------------------------------------------------
+# Clock branches across SRAMs
+# ----------------------------------------------------------------------------
+
+# A flat SRAM passes no vertical wire, so a clock net with its driver on
+# one side of an SRAM and a load on the other is routed round the SRAM's
+# end, while the builder and the placement estimate count the short hop.
+# On R021's tree 56 clock nets did so, and on the global routes its
+# registers arrived from 2.545 to 3.892 ns, against 2.841 to 3.201 ns on
+# placement estimates. Two passes take such hops out: tree cells move to
+# their loads, then single loads move to another parent.
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# a straight hop between the two points that an SRAM blocks, as counted
+# by the crossings report: both within its width, one above, one below
+proc across_sram {x1 y1 x2 y2} {
+  global sram_boxes sram_cross_reach dbu
+  set reach [expr {$sram_cross_reach * $dbu}]
+  foreach box $sram_boxes {
+    lassign $box xl yl xh yh
+    if {min($x1, $x2) < $xl - $reach || max($x1, $x2) > $xh + $reach} {
+      continue
+    }
+    if {max($y1, $y2) >= $yh && min($y1, $y2) <= $yl} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# tree buffers above an instance, up to the clock gate or port that roots
+# its tree; the root's name ends the list
+proc tree_ancestors {inst} {
+  set chain {}
+  while {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    lappend chain [$inst getName]
+    set net [[$inst findITerm A] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      lappend chain [$net getName]
+      return $chain
+    }
+    set inst [$driver getInst]
+  }
+  lappend chain [$inst getName]
+  return $chain
+}
+
+proc slow_arrival {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [sta::get_pin_error pin $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict for {clock corners} $times {
+    if {[dict exists $corners slow]} {
+      return [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  error "no clock arrival at $name"
+}
+
+proc input_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc count_sram_crossings {} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [inst_centre [$driver getInst]] dx dy
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [inst_centre [$iterm getInst]] lx ly
+        if {[across_sram $dx $dy $lx $ly]} {
+          incr count
+          break
+        }
+      }
+    }
+  }
+  return $count
+}
+
+puts "clock nets across an SRAM as built: [count_sram_crossings]"
+
+# Tree buffers and clock gates whose loads lie mostly across an SRAM move
+# to those loads. The builder puts a branch buffer at the middle of its
+# loads, and where that falls on an SRAM or the strip behind it,
+# legalization took it into the channel on the SRAM's far side: on R021's
+# tree, 37 buffers of the output stage's gated trees stood in the channel
+# below u_mag1 with every load above it. Each goes to the centre of its
+# loads across, pushed off any SRAM or hard blockage towards them, and
+# the pass repeats, so that a parent follows its moved children. Each
+# cell moves once, as a parent and child could otherwise trade sides.
+set obstacles {}
+set halo [expr {round($sram_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc off_obstacles {x y up} {
+  global obstacles dbu
+  set margin [expr {round(5 * $dbu)}]
+  for {set step 0} {$step < 10} {incr step} {
+    set moved 0
+    foreach box $obstacles {
+      lassign $box xl yl xh yh
+      if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} {
+        set y [expr {$up ? $yh + $margin : $yl - $margin}]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
+set relocated {}
+for {set pass 1} {$pass <= $relocate_passes} {incr pass} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|slgcp|lgcp)_} [[$inst getMaster] getName]] || [$inst getName] in $relocated} {
+      continue
+    }
+    set output [clock_output $inst]
+    if {$output eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [inst_centre $inst] bx by
+    set loads 0
+    set across {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      lassign [inst_centre [$iterm getInst]] lx ly
+      if {[across_sram $bx $by $lx $ly]} {
+        lappend across [list $lx $ly]
+      }
+    }
+    if {2 * [llength $across] <= $loads} {
+      continue
+    }
+    set x_sum 0
+    set y_sum 0
+    foreach point $across {
+      incr x_sum [lindex $point 0]
+      incr y_sum [lindex $point 1]
+    }
+    set cx [expr {$x_sum / [llength $across]}]
+    set cy [expr {$y_sum / [llength $across]}]
+    lassign [off_obstacles $cx $cy [expr {$cy > $by}]] nx ny
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {$nx - $width / 2}] [expr {$ny - $height / 2}]
+    $inst setPlacementStatus PLACED
+    lappend relocated [$inst getName]
+    incr count
+  }
+  puts "relocation pass $pass: $count tree cells moved to their loads across an SRAM"
+  if {$count == 0} {
+    break
+  }
+}
+detailed_placement
+puts "clock nets across an SRAM after relocation: [count_sram_crossings]"
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# A load still across an SRAM moves to a tree buffer of the same tree on
+# its own side: one that arrives no later than its driver and at most the
+# window earlier, has room under the fanout limit and lies within reach,
+# nearest first. Balancing follows.
+# candidate parents: every tree buffer's output net
+set parents {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set ancestors [tree_ancestors $inst]
+  lassign [inst_centre $inst] x y
+  lappend parents [list $net $x $y [lindex $ancestors end] [slow_arrival $output] $ancestors]
+}
+
+set moved 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [inst_centre [$driver getInst]] dx dy
+  set root [lindex [tree_ancestors [$driver getInst]] end]
+  set arrival [slow_arrival $driver]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set load_inst [$load getInst]
+    lassign [inst_centre $load_inst] lx ly
+    if {![across_sram $dx $dy $lx $ly]} {
+      continue
+    }
+    set best ""
+    foreach parent $parents {
+      lassign $parent other x y other_root other_arrival ancestors
+      if {$other eq $net || $other_root ne $root} {
+        continue
+      }
+      if {$other_arrival > $arrival + $reparent_late || $other_arrival < $arrival - $reparent_window} {
+        continue
+      }
+      if {[across_sram $x $y $lx $ly] || [input_loads $other] >= $cts_cluster_size} {
+        continue
+      }
+      if {[$load_inst getName] in $ancestors} {
+        continue
+      }
+      set distance [expr {(abs($x - $lx) + abs($y - $ly)) / double($dbu)}]
+      if {$distance > $reparent_reach} {
+        continue
+      }
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $other $other_arrival]
+      }
+    }
+    if {$best eq ""} {
+      incr kept
+      puts [format "kept across an SRAM: %s -> %s" [[$driver getInst] getName] [$load_inst getName]]
+      continue
+    }
+    lassign $best distance other other_arrival
+    $load disconnect
+    $load connect $other
+    incr moved
+    puts [format "moved %s from %s (%.3f ns) to %s (%.3f ns, %.0f um)" [$load_inst getName] \
+      [[$driver getInst] getName] $arrival [[[net_driver $other] getInst] getName] $other_arrival $distance]
+  }
+}
+
+# tree buffers left without loads go, bottom up
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [input_loads $net] > 0} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set found 1
+  }
+}
+puts "clock loads re-parented: $moved, kept across an SRAM: $kept, empty tree buffers removed: $removed"
+puts "clock nets across an SRAM after re-parenting: [count_sram_crossings]"
+global_connect
+
+# ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 
@@ -148,7 +469,7 @@ proc clock_arrival {pin clock corner} {
 }
 
 # Each SRAM gets its own buffer beside the latest clock buffer that is
-# still early enough and nearest to the SRAM, so that the long wire to the
+# still early enough and nearest to the SRAM without an SRAM between them, so that the long wire to the
 # SRAM hangs on the new buffer and not on the tree.
 set core_mean [mean_clock_arrival clk_core slow]
 set target    [expr {$core_mean - $sram_clock_advance}]
@@ -182,6 +503,9 @@ foreach pin $sram_clock_pins {
       continue
     }
     if {[llength [clock_loads [[$inst findITerm X] getNet]]] >= $cts_cluster_size} {
+      continue
+    }
+    if {[across_sram $x $y $pin_x $pin_y]} {
       continue
     }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]

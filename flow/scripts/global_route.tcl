@@ -45,10 +45,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_design.rpt
 
+# Setup repair here sizes and swaps cells but adds no buffers: with
+# buffering it ran for over two hours on R021's routes without finishing,
+# and sizing alone took 3.5 minutes (trial R). New buffers belong to the
+# placement and tree repairs, where their nets are estimated as placed.
 estimate_parasitics -global_routing
 puts [format "setup WNS before repair, slow: %.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes $route_setup_passes
-remove_rebuffer_chains
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes $route_setup_passes \
+  -skip_buffering
+puts [format "setup WNS after repair, slow: %.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 global_route -start_incremental
