@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow report-crossings
+.PHONY: synth floorplan place cts grt route eco final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow report-crossings report-correlation
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -189,6 +189,22 @@ check-placed:
 CROSS_DB ?= $(DB)/3_3_place.odb
 report-crossings:
 	CROSS_DB=$(CROSS_DB) $(RUN_OPENROAD) -log $(LOGS)/sram_crossings.log flow/scripts/sram_crossings.tcl
+
+# Setup slack of sign-off's worst endpoints on sign-off's extraction
+# (slow corner, func), against the flow's global-route estimate of the same
+# endpoints ahead of detailed routing
+CORR_DB    ?= $(DB)/5_1_grt.odb
+CORR_FINAL ?= $(BUILD)/6_final.odb
+CORR_SPEF  ?= $(SIGNOFF_OUT)/run/parasitics/slow.spef
+
+report-correlation:
+	mkdir -p $(REPORTS) $(LOGS)
+	SLACK_DB=$(CORR_DB) SLACK_ESTIMATE=global_routing SLACK_COUNT=20000 SLACK_OUT=$(REPORTS)/slack_global_route.txt \
+	  $(RUN_OPENROAD) -log $(LOGS)/slack_global_route.log flow/scripts/endpoint_slack.tcl
+	SLACK_DB=$(CORR_FINAL) SLACK_SPEF=$(CORR_SPEF) SLACK_COUNT=200 SLACK_OUT=$(REPORTS)/slack_signoff.txt \
+	  $(RUN_OPENROAD) -log $(LOGS)/slack_signoff.log flow/scripts/endpoint_slack.tcl
+	python3 flow/slack_correlation.py $(REPORTS)/slack_global_route.txt $(REPORTS)/slack_signoff.txt 20 \
+	  | tee $(REPORTS)/slack_correlation.txt
 
 check-floorplan: place
 	$(RUN_OPENROAD) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl

@@ -210,8 +210,12 @@ set route_setup_passes 6
 # Routing
 # ----------------------------------------------------------------------------
 
-# capacity held back per layer in global routing
-set route_adjustments {Metal2 0.50 Metal3 0.35 Metal4 0.10 Metal5 0.10}
+# Capacity held back per layer in global routing. Every vertical wire
+# between the lower arm and the rest passes the two SRAM-free strips
+# beside u_mag1, and with half of Metal2 held back R021's tree left 149
+# overflows there (125 on Metal4). Holding back 35% of Metal2 and 5% of
+# Metal4 routed the same database without overflow (trial G1).
+set route_adjustments {Metal2 0.35 Metal3 0.35 Metal4 0.05 Metal5 0.10}
 set antenna_diode     sg13g2_antennanp
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_threads     8

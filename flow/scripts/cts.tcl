@@ -434,6 +434,36 @@ while {$found} {
 }
 puts "clock loads re-parented: $moved, kept across an SRAM: $kept, empty tree buffers removed: $removed"
 puts "clock nets across an SRAM after re-parenting: [count_sram_crossings]"
+
+# The nets still across an SRAM are mostly the roots of gated trees and
+# the upper levels, whose routes are longer than their estimate. Their
+# drivers take the largest tree buffer, so the detour costs little delay.
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq $cts_root_buffer} {
+    continue
+  }
+  lassign [inst_centre $inst] dx dy
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [inst_centre [$iterm getInst]] lx ly
+      if {[across_sram $dx $dy $lx $ly]} {
+        $inst swapMaster [[ord::get_db] findMaster $cts_root_buffer]
+        incr upsized
+        break
+      }
+    }
+  }
+}
+puts "drivers of clock nets across an SRAM upsized to $cts_root_buffer: $upsized"
 global_connect
 
 # ----------------------------------------------------------------------------

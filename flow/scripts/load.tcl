@@ -31,19 +31,55 @@ proc open_stage {db_file {sdc_file ""}} {
 # with the wire capacitance 12% above and below nominal. The estimates of
 # every stage take the same factors, so that placement, tree and global
 # route repair judge the wires as sign-off will.
+#
+# Clock wires are estimated as the mean of the clock layers. The platform's
+# clock estimate has 2.49 ohm/um, where Metal3 to Metal5 have 0.63 to 1.54,
+# so that long tree wires, routed on Metal4 and Metal5, came out up to
+# 0.2 ns earlier on the global routes than the tree was balanced for
+# (trial U2: the run gates' registers of lane 3).
 proc scale_wire_capacitance {} {
-  global platform_dir rc_factors
+  global platform_dir rc_factors clock_layers
   set fh [open $platform_dir/setRC.tcl]
   set lines [split [read $fh] "\n"]
   close $fh
+  set layer_rc [dict create]
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+      dict set layer_rc $layer [list $res $cap]
+    }
+  }
+  lassign [split $clock_layers -] first last
+  set clock_res 0.0
+  set clock_cap 0.0
+  set count 0
+  set inside 0
+  foreach layer [dict keys $layer_rc] {
+    if {$layer eq $first} {
+      set inside 1
+    }
+    if {$inside} {
+      lassign [dict get $layer_rc $layer] res cap
+      set clock_res [expr {$clock_res + $res}]
+      set clock_cap [expr {$clock_cap + $cap}]
+      incr count
+    }
+    if {$layer eq $last} {
+      break
+    }
+  }
+  if {$count == 0 || !$inside} {
+    error "clock layers $clock_layers not found in $platform_dir/setRC.tcl"
+  }
   foreach {corner factor} $rc_factors {
     foreach line $lines {
       if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
         set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $factor}]
-      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
-        set_wire_rc -corner $corner $kind -resistance $res -capacitance [expr {$cap * $factor}]
+      } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> res cap]} {
+        set_wire_rc -corner $corner -signal -resistance $res -capacitance [expr {$cap * $factor}]
       }
     }
+    set_wire_rc -corner $corner -clock -resistance [expr {$clock_res / $count}] \
+      -capacitance [expr {$clock_cap / $count * $factor}]
   }
 }
 
