@@ -362,6 +362,6 @@ this extraction:
 
 The clk_core registers spread 0.979 ns at the slow corner, over the tree
 check's 0.40 ns. The design holds 1,877,871 µm² of cells (45% of the
-core, fill excluded), and the flow's power estimate is 195 mW at the
-slow corner's analysis. The layout and density pictures are
+core, fill excluded), and the flow's power report reads 195 mW. The
+layout and density pictures are
 ``R022_final_layout.png`` and ``R022_final_density.png``.

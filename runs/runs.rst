@@ -42,6 +42,9 @@ R019  d38c037  glob. rt.  -4.445 (7)  n/a         -0.965 (7)  400       n/a     
 R020  1be630b  tree       -0.155 (1)  -3.238 (1)  -0.028 (1)  n/a       n/a      0.946 mm²  ``R020_sram_walls``
 R021  1be630b  tree       -0.081 (1)  -0.237 (1)  +0.029 (1)  n/a       n/a      0.946 mm²  ``R021_corridors_build``
 R021  1be630b  glob. rt.  -0.841 (7)  n/a         -0.527 (7)  149       n/a      0.946 mm²  ``R021_corridors_build``
+R022  1be630b  tree       -0.077 (1)  -0.219 (1)  +0.044 (1)  n/a       n/a      0.946 mm²  ``R022_tree_off_srams``
+R022  1be630b  glob. rt.  -0.785      -13.09      +0.036      0         n/a      0.946 mm²  ``R022_tree_off_srams``
+R022  1be630b  final      +0.248 (8)  0.000 (8)   +0.015 (8)  0         n/a      0.946 mm²  ``R022_tree_off_srams``
 ====  =======  =========  ==========  ==========  ==========  ========  =======  =========  ===========================
 
 (1) after the tree; R007 and R008 stopped in global routing before its
@@ -56,4 +59,6 @@ gives its figures, and R014's record those of R015. (5) not run. (6) R017
 and R018 stopped in global route after its congestion report, before its
 timing report. (7) on the global routes before any repair; R019's in a
 trial on its tree database, R021's hold from trial O of R020, whose
-routes are the same.
+routes are the same. (8) on the flow's own extraction of the
+final database (OpenRCX at 1.12 and 0.88 of nominal capacitance), not
+sign-off's; R022's global-route figures are after its repair.

@@ -9,33 +9,31 @@ transformer's Norton matrix. It is hardened as a flat IHP SG13G2 block with
 eight 256x64 SRAMs on an L-shaped outline, whose notch holds the solver's
 factorization block.
 
-![layout](runs/R020_corridor_place_density.png)
+![layout](runs/R022_final_layout.png)
 
-Trial O of R020 after placement: the cells coloured by density, the eight
-SRAMs dark red, the notch free at the lower right. The SRAM columns stand
-80 µm off the die edges, and the strips behind three SRAMs hold no cells.
-The solver links leave on the notch's two inner edges and the register
-access on the top edge.
+R022's final database at commit 2f66c72: the eight SRAMs in red, the
+notch free at the lower right. The SRAM columns stand 80 µm off the die
+edges, and the strips behind three SRAMs hold no cells. The solver links
+leave on the notch's two inner edges and the register access on the top
+edge.
 
 The block is **not signed off**. The RTL is frozen at commit 1be630b, for
-the reasons listed under "RTL freeze". The gap between placement
-estimates and global routes that R019 showed has its cause in nets that
-must route round the SRAM columns (R020); the columns now stand off the
-die edges, and the flow's global route reads -0.841 ns before repair
-where R019 read -4.445 ns. R021 (`make signoff` at commit f6044f0 from an
-empty build folder) had reached the setup repair of global routing when
-this README was written, so no routed database and no sign-off verdict of
-the current RTL exist yet. The routed and signed-off figures in the table
-still come from R011 to R014 on the RTL of the first freeze (commit
-9e83d81); each names its run.
+the reasons listed under "RTL freeze". R022 (`make signoff` at commit
+2f66c72 from an empty build folder, 8 threads) is the first run of the
+current RTL to reach a routed and final database: global routing without
+overflow, detailed routing without violation, two ECO rounds, and on the
+flow's own extraction of the final database setup +0.248 ns and hold
++0.015 ns with no violation (R022 record). Its `signoff run --record` had
+not ended when this README was written, so the sign-off rows of the table
+below still name the older runs where no R022 figure exists.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
 results. Bench, coverage and mutant figures come from CI on the RTL of
-commit 1be630b (a clean clone of 4083680). Placement and tree figures come
-from R021, routed timing from `signoff_R014` and the other layout figures
-from `signoff_R013`, both on the RTL of commit 9e83d81.
+commit 1be630b (a clean clone of 4083680). Layout figures marked R022 come
+from the flow's own reports of R022 (commit 2f66c72); IR drop, DRC, LVS
+and power still come from `signoff_R013` on the RTL of commit 9e83d81.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -45,12 +43,12 @@ from `signoff_R013`, both on the RTL of commit 9e83d81.
 | Bit-exact against the model | every beat | 10 of 10 bench runs on the RTL | met on the RTL; netlists not yet run |
 | Coverage | 90% of lines and branches | 99.8% and 99.8% (CI at 4083680) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (CI at 4083680) | met |
-| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | -0.081 ns over 4 endpoints after the tree, -0.841 ns at global route before repair (R021); -0.186 ns routed (R014, old RTL) | open |
-| Hold, every corner | WNS ≥ 0 | +0.029 ns after the tree (R021); +0.029 ns routed (R014, old RTL) | open until routed |
-| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.360 ns after the tree (R021); 1.389 ns routed (R011, old tree) | open until routed |
-| Die area | ≤ 4,250,000 µm² | 4,233,213 µm² (fixed outline, R016 to R021) | met |
-| Size | about 32,000 cells | 46,432 logic cells (R021) | over plan, under the 64,000 ceiling |
-| Starting utilization | about 53% over the L | 53.68% (R021) | met |
+| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.248 ns on the flow's extraction of the final database (R022); sign-off's figure pending | open until signed off |
+| Hold, every corner | WNS ≥ 0 | +0.015 ns at the fast corner on the flow's extraction (R022); sign-off's figure pending | open until signed off |
+| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.342 ns after the tree, 0.979 ns on the final extraction (R022) | not met |
+| Die area | ≤ 4,250,000 µm² | 4,233,213 µm² (fixed outline, R016 to R022) | met |
+| Size | about 32,000 cells | 46,432 logic cells (R022) | over plan, under the 64,000 ceiling |
+| Starting utilization | about 53% over the L | 53.68% (R022) | met |
 | Static IR drop | 3% per rail | 0.10% (VDD), 0.13% (VSS) (R013, old RTL) | to be judged again |
 | DRC, LVS | clean | clean (R013, old RTL) | to be judged again |
 | Power, sustained workload | not specified | 58.5 mW (R013, old RTL) | for information |
@@ -65,24 +63,35 @@ Closed at this commit:
 - the bench passes 14 of 14 items and the unit benches pass on that RTL.
   CI from a clean clone of 4083680 with an empty HOME: 7 passed, 0 failed,
   in 45 minutes;
-- the cause of the gap between placement estimates and global routes:
-  nets that must route round an SRAM column whose channels opened at one
-  end only (R020). The SRAM columns now stand 80 µm off the die edges, and
-  the strips behind the three SRAMs whose backs face the logic hold no
-  cells. Before repair, global routing read 149 overflows and -0.841 ns
-  in R021, against 400 and -4.445 ns in R019. `make report-crossings`
-  counts the signal and clock nets concerned;
-- repeaters every 1,000 µm in place of 400 (1,903 placement repair
-  buffers against 4,800, and placed setup -0.536 against -1.091 ns on
-  R019's placement), and no wire length limit in the global-route repair
-  (58 buffers in R021, against 1,961 and an hour in R019);
+- a routed database of the current RTL built by `make signoff` from an
+  empty build folder at one commit (R022, commit 2f66c72): global routing
+  without overflow, detailed routing without violation after 8 iterations
+  and three antenna rounds, two scripted ECO rounds, and on the flow's
+  extraction of the final database setup +0.248 ns, hold +0.015 ns and no
+  slew, capacitance or fanout violation;
+- global routing without overflow: 35% of Metal2 and 5% of Metal4 held
+  back, against 50% and 10% (149 overflows in R021, none in trial G1 and
+  R022), after the SRAM columns were moved 80 µm off the die edges with
+  no cells in the strips behind the three SRAMs whose backs face the logic
+  (R020);
+- clock nets kept off the SRAM columns: the tree stage moves tree cells to
+  their loads across an SRAM and re-parents single loads onto a buffer of
+  the same tree on their side (56 clock nets across an SRAM as built, 18
+  after), and clock wires are estimated as the clock layers route them.
+  On the global routes the clk_core registers arrived from 2.479 to
+  3.162 ns, against 2.545 to 3.892 ns for R021's tree, and every port
+  register within 0.196 ns of the mean;
+- the setup repair at global route sizes cells only (3.5 minutes, against
+  over two hours with buffering in R021);
+- the correlation of the flow's estimates with extraction on the same
+  database, endpoint by endpoint and net by net (R022 record, section 6,
+  `flow/slack_correlation.py`, `make report-correlation`);
+- repeaters every 1,000 µm in place of 400, and no wire length limit in
+  the global-route repair (R020);
 - four of the five mutant survivors of the last sign-off are seen by unit
   benches at a unit's ports (see "Mutants");
 - the fixed outline (R011's L, 4.23 mm²), with the floorplan check
   reporting the starting utilization and failing a die that differs;
-- the clock tree balanced on the timer's arrivals after the tree is built
-  (0.360 ns of spread in R021 at the slow corner), and the project's own
-  tree report (`make check-tree`);
 - per-corner wire capacitance (1.12 and 0.88 of nominal) in every
   estimate of the flow, as sign-off extracts;
 - hand-off views per corner, each Liberty written in a session with only
@@ -93,40 +102,32 @@ Closed at this commit:
   and the lane count from the measured latency.
 
 Open:
-- R021 (`make signoff` at commit f6044f0 from an empty build folder, 8
-  threads) passed the tree stage (setup -0.081 ns over 4 endpoints, hold
-  +0.029 ns, spread 0.360 ns) and was in the setup repair of global
-  routing when this README was written, so detailed routing, the ECO
-  rounds, the final database, the views and `signoff run --record` are
-  still to come, and `runs/signoff.csv` still holds R013's figures;
-- global routing still ends with 149 overflows, 112 of the 128 markers
-  over `u_mag1`, about eight nets; the rule of no overflow before detailed
-  routing is not met, and in trial R the router was left with about 200
-  violations, mostly Metal4 shorts, after 20 iterations (R021 record,
-  section 4). With 100 congestion iterations 60 overflows remain, and
-  wider strips behind the SRAMs left more (section 5);
-- the setup repair on global-route parasitics is slow: in R021 it had
-  run for more than an hour over 367 endpoints when this README was
-  written. A sizing-only repair took the whole stage in 3.5 minutes but
-  left -0.814 ns, and the hold repair after it put delay cells on a
-  38-level lane path (-1.347 ns), because hold falls from +0.029 ns after
-  the tree to -0.52 ns on the routes (R021 record, section 2);
-- the input `sm_ready` still reaches the enable and write port registers
-  of the coefficient memories and the link registers combinationally
-  (-0.985 ns at global route before repair in trial O of R020);
-- every sign-off row in `signoff/pending` (slack, electrical, clocks, rtl)
-  waits for a routed database's verdict; the figures given there are those
-  of the old RTL;
-- the routed tree: on the global routes of R021's tree the clk_core
-  registers arrive from 2.545 to 3.892 ns, against 2.822 to 3.187 ns on
-  placement estimates. The cause is 56 clock nets that cross an SRAM
-  column (34 over `u_mag1`), such as a tree buffer placed in the table
-  pair's channel with its leaves behind `u_mag1`; their routes go round
-  the column (R021 record, section 3). The tree builder must be kept from
-  such branches before the tree can hold its spread after routing;
+- R022's `signoff run --record` had not ended when this README was
+  written: no sign-off verdict of the current RTL exists, `runs/signoff.csv`
+  still holds R013's figures, and every sign-off row in `signoff/pending`
+  (slack, electrical, clocks, rtl) still waits for it;
+- the clock tree's spread on the routes: 0.979 ns at the slow corner on
+  the final extraction against the check's 0.40 ns (0.342 ns on placement
+  estimates after the tree). The latest registers are those of the output
+  stage's gated trees, whose registers lie on both sides of `u_mag1` and
+  beyond its end, and registers behind the ECO rounds' clock leaf buffers
+  (R022 record, sections 1 and 7). Balancing again on the routes raised
+  the insertion delay by 0.7 ns (trial B2) and was dropped;
+- the flow's estimates before routing do not match extraction: the
+  global-route estimate doubles the capacitance of short nets and falls
+  short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
+  slow and long nets from the SRAM channels up to 1.2 ns too fast; the
+  placement estimate is within 2 to 14% per net length but misses the
+  nets that route round an SRAM (R022 record, section 6). R022 started
+  detailed routing at -0.785 ns on the global-route estimate, not within
+  0.1 ns of zero;
+- paths of 33 to 39 logic levels remain (the integrators' 33-bit
+  difference, the lanes' and the rebuild unit's multiplier sums). They
+  meet setup on the final extraction (+0.32 to +0.43 ns), but no RTL
+  change has shortened them to about 20 levels;
 - synthesis maps wide adders as ripple chains even where the RTL builds a
-  prefix tree (R017), since ABC's area script has no delay target, and ABC
-  folds a late select back into the logic (R019);
+  prefix tree (R017): ABC's area script has no delay target, and a
+  delay-targeted script (trial S1) placed worse;
 - `flow/unit_cells.py` fails its own 3% check: the kept units add up to
   6.4% more cells than the flat synthesis;
 - the design is about 1.45 times the planned cell count;
@@ -188,6 +189,7 @@ machine), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make views` | GDS, LEF, netlists, SPEF and Liberty per corner, standalone SDCs and the pin order in `build/flow/views/` |
 | `make check-xstate`, `make check-scan`, `make check-tree`, `make check-abstract`, `make check-views` | the project's own checks |
 | `make report-crossings` | nets that must route round an SRAM, per SRAM (`CROSS_DB=` a stage database) |
+| `make report-correlation` | setup slack of sign-off's 20 worst endpoints on sign-off's extraction against the flow's global-route estimate (`CORR_DB=`, `CORR_FINAL=`, `CORR_SPEF=`) |
 | `python3 flow/unit_cells.py` | logic cells per unit |
 
 `.ci/run` calls `make ci`.
