@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow report-crossings report-correlation
+.PHONY: synth floorplan place cts grt route eco final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow report-crossings report-correlation check-correlation-selftest
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -205,6 +205,15 @@ report-correlation:
 	  $(RUN_OPENROAD) -log $(LOGS)/slack_signoff.log flow/scripts/endpoint_slack.tcl
 	python3 flow/slack_correlation.py $(REPORTS)/slack_global_route.txt $(REPORTS)/slack_signoff.txt 20 \
 	  | tee $(REPORTS)/slack_correlation.txt
+
+# The correlation report must read a good pair of lists and refuse a
+# slack that is no number and a reference endpoint that the estimate lacks
+check-correlation-selftest:
+	python3 flow/slack_correlation.py tests/cases/correlation/estimate.txt tests/cases/correlation/reference.txt
+	! python3 flow/slack_correlation.py tests/cases/correlation/estimate.txt tests/cases/correlation/bad_number.txt
+	! python3 flow/slack_correlation.py tests/cases/correlation/estimate.txt tests/cases/correlation/missing_endpoint.txt
+	! python3 flow/slack_correlation.py tests/cases/correlation/estimate.txt tests/cases/correlation/no_such_file.txt
+	@echo "check-correlation-selftest: PASS"
 
 check-floorplan: place
 	$(RUN_OPENROAD) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
