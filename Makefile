@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow report-crossings report-correlation check-correlation-selftest
+.PHONY: synth floorplan place cts grt route eco eco3 final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow report-crossings report-correlation check-correlation-selftest
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -47,7 +47,8 @@ CTS_KEY       := $(call key,$(PLACE_KEY),flow/settings.tcl flow/scripts/cts.tcl 
 GRT_KEY       := $(call key,$(CTS_KEY),flow/settings.tcl flow/scripts/global_route.tcl flow/scripts/global_route_report.tcl)
 ROUTE_KEY     := $(call key,$(GRT_KEY),flow/settings.tcl flow/scripts/detail_route.tcl)
 ECO_KEY       := $(call key,$(ROUTE_KEY),flow/settings_eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
-FINAL_KEY     := $(call key,$(ECO_KEY),flow/scripts/final.tcl flow/config.mk)
+ECO3_KEY      := $(call key,$(ECO_KEY),flow/settings_eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
+FINAL_KEY     := $(call key,$(ECO3_KEY),flow/scripts/final.tcl flow/config.mk)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -139,13 +140,26 @@ $(STAMPS)/eco.$(ECO_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	  $(RUN_OPENROAD) -log $(LOGS)/5_4_eco.log flow/scripts/eco.tcl
 	touch $@
 
+# A third round on the second round's routes, on their extraction at
+# sign-off's capacitance factors. In R022 the second round's reroute left
+# seven endpoints at up to -0.118 ns and one register clock pin at 188 ps
+# of slew at sign-off.
+eco3: $(STAMPS)/eco3.$(ECO3_KEY)
+
+$(STAMPS)/eco3.$(ECO3_KEY): $(STAMPS)/eco.$(ECO_KEY)
+	rm -f $(STAMPS)/eco3.* $(DB)/5_5_*
+	ECO_SOURCE=5_4_eco $(RUN_OPENROAD) -log $(LOGS)/5_5_eco_extract.log flow/scripts/eco_extract.tcl
+	ECO_SOURCE=5_4_eco ECO_TARGET=5_5_eco ECO_ROUND=3 \
+	  $(RUN_OPENROAD) -log $(LOGS)/5_5_eco.log flow/scripts/eco.tcl
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Final database and GDS
 # ----------------------------------------------------------------------------
 
 final: $(STAMPS)/final.$(FINAL_KEY)
 
-$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/eco.$(ECO_KEY)
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/eco3.$(ECO3_KEY)
 	rm -f $(STAMPS)/final.* $(BUILD)/6_final.* $(RESULTS)/6_*
 	$(RUN_OPENROAD) -log $(LOGS)/6_1_final.log flow/scripts/final.tcl
 	POWER_DB=$(BUILD)/6_final.odb POWER_SOURCES=$(BUILD)/power_sources.toml \

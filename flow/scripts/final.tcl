@@ -4,7 +4,7 @@
 
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 set ::clock_tree_built 1
-open_stage $db_dir/5_4_eco.odb
+open_stage $db_dir/5_5_eco.odb
 
 # ----------------------------------------------------------------------------
 # Views
@@ -21,11 +21,20 @@ write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 # Extracted timing
 # ----------------------------------------------------------------------------
 
+# The nominal extraction is kept for the tree check. Each corner reads it
+# scaled as sign-off scales it, 1.12 of nominal capacitance at the slow
+# corner and 0.88 at the fast one: R022's report, with nominal capacitance
+# at both corners, read +0.248 ns where sign-off read -0.118 ns.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-read_spef -corner slow $build_dir/6_final.spef
-read_spef -corner fast $build_dir/6_final.spef
+foreach {corner factor} $rc_factors {
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  write_spef $build_dir/6_final_$corner.spef
+}
+foreach {corner factor} $rc_factors {
+  read_spef -corner $corner $build_dir/6_final_$corner.spef
+}
 report_stage_timing final
 
 report_design_area
