@@ -365,3 +365,91 @@ check's 0.40 ns. The design holds 1,877,871 µm² of cells (45% of the
 core, fill excluded), and the flow's power report reads 195 mW. The
 layout and density pictures are
 ``R022_final_layout.png`` and ``R022_final_density.png``.
+
+8. Sign-off
+===========
+
+``signoff run --record`` on R022's final database (``signoff_full/run``
+of the run's build folder), with the pending rows of commit 2f66c72.
+Every group passed except these:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+         fail pending/*: nothing fails under the pending row xfmr_engine:electrical: remove the row
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/slow_1p08V_125C: -0.11806 ns (at least 0),
+              g_lane[1].u_lane.u_mult.product[28]$_DFFE_PN_/Q to g_lane[1].u_lane.high_addend[10]$_SDFF_PP1_/D;
+              7 of 16830 endpoints miss, by 0.3946 ns in all
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 187.91 ps (at most 150), u_output.g_sum[5].low[0]$_DFF_P_/CLK; 1 of 8035 pins over
+         fail slew/shift/typ_1p20V_25C: (the same pin)
+   FAIL  rtl          7 of 8 items passed
+         fail pending/*: nothing fails under the pending row xfmr_engine:rtl: remove the row
+
+Hold passed in both modes at every corner, and so did the port registers'
+offsets from the mean arrival, LVS, IR drop, antennas, equivalence,
+gate-level simulation, the bench, coverage and the mutant draw (survivors
+21, 99, 100 and 109, as before). The electrical and rtl checks passed
+their items; their pending rows, written before any routed database of
+this RTL, had gone stale.
+
+The setup miss is one the flow's final report did not show, since that
+report read the nominal extraction at both corners: on the same path it
+gave +0.248 ns, with 0.315 pF on the launch register's output where
+sign-off extracts 0.351 pF at the slow corner. The launch register
+``product[28]`` hangs behind two clock leaf buffers that the two ECO
+rounds added for its clock slew (``clkleaf1_5``, ``clkleaf2_0``), and its
+clock arrives 0.67 ns after the capture register's. Each round places
+one leaf buffer at the centre of the slow pins of a tree net, and where
+those pins lie far apart the new buffer is far from all of them, so that
+the next round finds the same pins and adds another buffer in front.
+
+DRC passed too, after 80 minutes (the kit's SRAMs as black boxes, density
+not checked). The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL xfmr_engine (not signed off): 25 passed; failed: rtl, electrical;
+   open: slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds its figures (setup -0.118 ns, hold
++0.040 ns, 98,800 synthesized cells with the scan and tie cells, 57.8 mW).
+Of the project's own checks, the four-state check, scan, floorplan,
+abstract, views and IR feed points passed, and the tree check failed at
+the slow corner (spread 0.979 ns against 0.400 ns; every port register
+within 0.098 ns of its clock's mean):
+
+.. code-block:: text
+
+   FAIL signoff
+   PASS xstate
+   PASS scan
+   PASS floorplan
+   FAIL tree
+   PASS abstract
+   PASS views
+   PASS power-sources
+   6 passed, 2 failed
+
+9. Trial U5: leaf buffers beside their registers
+================================================
+
+Among the 57 register clock pins that the first ECO round found over
+0.150 ns of slew, the drivers were leaf buffers up to 850 µm from their
+registers, mostly at the edges of the notch, where the tree builder's
+obstruction handling and legalization had left them. Trial U5 adds to the
+tree stage a pass that moves each leaf buffer (one whose loads are all
+registers) to the centre of its registers where it stands over 100 µm
+away. On R021's placement it moved 336 leaf buffers. On the global routes
+before repair:
+
+======  ========  ===========  ==========  ====================
+Trial   Overflow  Route setup  Route hold  Tree on the routes
+======  ========  ===========  ==========  ====================
+U3      0         -0.689 ns    -0.078 ns   2.479 .. 3.162 ns
+U5      0         -0.778 ns    -0.084 ns   2.479 .. 2.982 ns
+======  ========  ===========  ==========  ====================
+
+The spread on the routes falls from 0.683 to 0.503 ns. The change is not
+in the flow at this commit; it was judged at global route only.

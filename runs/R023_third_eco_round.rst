@@ -1,0 +1,107 @@
+..
+   ==========================================================================
+   R023_third_eco_round.rst : third ECO round and the corner-scaled report
+   ==========================================================================
+
+=============================================
+R023 Third ECO round on R022's routes
+=============================================
+
+R023 is ``make signoff`` at commit c8f6100. It differs from R022's commit
+2f66c72 in four ways: a third ECO round as a stage of its own
+(``make eco3``), the final report reading the extraction at 1.12 and 0.88
+of nominal capacitance per corner as sign-off does, the correlation
+report and its self-test, and a pending list without the sign-off rows.
+No stage before the ECO rounds changed, so every stage key up to
+``eco`` equals R022's: the run took R022's build folder with those
+stamps, and ``make`` ran the third round, the final stage, the views and
+sign-off. The keys hash every input of their stage, and at a fixed
+thread count the flow has twice repeated stages exactly (R021 against
+trial O of R020, R022 against trial U3); a build of this commit from an
+empty folder has not been run.
+
+1. Third ECO round
+==================
+
+The round extracted the second round's routed database at sign-off's
+factors. Its reading of the worst functional path equals sign-off's on
+R022's final database to the picosecond:
+
+.. code-block:: text
+
+   setup WNS, slow              -0.318 ns     (scan_en into 14 clock gates' SCE, flow only)
+   setup TNS, slow              -4.043 ns
+   hold WNS, fast                0.004 ns
+   setup violators                  21
+
+   slack    levels ends  startpoint                          endpoint
+   -0.117    7      7    g_lane[*].u_lane.u_mult.product[*]  g_lane[*].u_lane.high_addend[*]
+    0.053   23      1    u_mag0.rdata[*]                     g_limb[*].u_integrator.seg_new[*]
+
+The ``scan_en`` paths exist only in the flow, which times ``scan_en``
+with a 2.0 ns input delay so that shift paths get hold repair; both of
+sign-off's modes hold it by case analysis. Twelve register clock pins
+read over 0.150 ns of slew at the slow corner and got four more leaf
+buffers. The repair left +0.113 ns and hold +0.051 ns on its estimate;
+13 cells were new, resized or moved and 32 nets were routed again,
+without violation after three iterations and with no antenna violation.
+
+2. Final database
+=================
+
+With the extraction scaled per corner, the final stage reports:
+
+.. code-block:: text
+
+   setup WNS, slow               0.092 ns
+   setup TNS, slow               0.000 ns
+   hold WNS, fast                0.048 ns
+   setup violators                   0
+   hold violators                    0
+
+   slack    levels  startpoint                     endpoint
+    0.092   23      u_mag0.rdata[*]                g_limb[*].u_integrator.seg_new[*]
+    0.103   18      g_limb[*].u_integrator.flux[*] g_limb[*].u_integrator.seg_new[*]
+    0.114    7      coef_side                      g_lane[*].u_lane.coef[*]
+
+   clk_core   slow  registers  7861  min  2.598  mean  2.820  max  3.688 ns
+   clk_core   fast  registers  7861  min  1.043  mean  1.184  max  1.596 ns
+
+The slew, capacitance and fanout report lists no violation. The latest
+registers (3.688 ns) are the output stage's ``sum_index`` and
+``g_sum[*].low[0]``, now behind three stacked leaf buffers, one from each
+ECO round: each round put one buffer at the centre of pins about 900 µm
+apart.
+
+The flow's final report and sign-off now agree: sign-off reads the same
++0.092 ns and +0.048 ns (section 3).
+
+3. Sign-off
+===========
+
+``signoff run --record`` on R023's final database, with the pending list
+of commit c8f6100 (only the project's ``cell_count`` row). Every group up
+to the mutant draw passed, with no pending row:
+
+.. code-block:: text
+
+   PASS lock design placement size structure antenna grid crossings
+   PASS electrical parasitics slack corners equiv macros bench coverage
+   PASS exceptions clocks constrained sdc routing power gatesim lvs rtl ir mutants
+
+Worst slack per mode and corner, from sign-off's timing reports (ns):
+
+=====  ================  ======  ======
+Mode   Corner            Setup   Hold
+=====  ================  ======  ======
+func   slow_1p08V_125C   +0.092  +0.070
+func   typ_1p20V_25C     +1.790  +0.080
+func   fast_1p32V_m40C   +2.392  +0.048
+shift  slow_1p08V_125C   +3.478  +0.070
+shift  typ_1p20V_25C     +4.848  +0.080
+shift  fast_1p32V_m40C   +5.582  +0.048
+=====  ================  ======  ======
+
+The clocks group passed its 16 items, the typical-corner clock slew of
+``u_output.g_sum[5].low[0]`` among them. DRC, which took 80 minutes on
+R022's database, had not ended when this section was written.

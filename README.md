@@ -17,23 +17,29 @@ edges, and the strips behind three SRAMs hold no cells. The solver links
 leave on the notch's two inner edges and the register access on the top
 edge.
 
-The block is **not signed off**. The RTL is frozen at commit 1be630b, for
-the reasons listed under "RTL freeze". R022 (`make signoff` at commit
-2f66c72 from an empty build folder, 8 threads) is the first run of the
-current RTL to reach a routed and final database: global routing without
-overflow, detailed routing without violation, two ECO rounds, and on the
-flow's own extraction of the final database setup +0.248 ns and hold
-+0.015 ns with no violation (R022 record). Its `signoff run --record` had
-not ended when this README was written, so the sign-off rows of the table
-below still name the older runs where no R022 figure exists.
+The block is **not signed off yet**. The RTL is frozen at commit 1be630b,
+for the reasons listed under "RTL freeze". R022 (`make signoff` at commit
+2f66c72 from an empty build folder, 8 threads) built the first routed
+database of the current RTL: global routing without overflow, detailed
+routing without violation, two ECO rounds. Its sign-off passed 25 groups,
+DRC and LVS among them, and missed setup by 0.118 ns on 7 endpoints and
+the typical-corner clock slew on one pin (SIGNOFF FAIL, with two stale
+pending rows). R023 (commit c8f6100) adds a third ECO round as a stage of
+the Makefile and continues R022's build folder from the ECO stage, every
+earlier stage's key being unchanged: its sign-off passed every group up
+to the mutant draw, setup +0.092 ns and hold +0.048 ns among them, and
+its DRC had not ended when this README was written. The project's own
+tree check fails in both runs (spread 0.98 ns on the routes, limit
+0.40 ns).
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
 results. Bench, coverage and mutant figures come from CI on the RTL of
 commit 1be630b (a clean clone of 4083680). Layout figures marked R022 come
-from the flow's own reports of R022 (commit 2f66c72); IR drop, DRC, LVS
-and power still come from `signoff_R013` on the RTL of commit 9e83d81.
+from the flow's own reports of R022 (commit 2f66c72), those marked R023
+from its sign-off (commit c8f6100); IR drop, DRC, LVS and power from
+R022's sign-off.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -43,15 +49,15 @@ and power still come from `signoff_R013` on the RTL of commit 9e83d81.
 | Bit-exact against the model | every beat | 10 of 10 bench runs on the RTL | met on the RTL; netlists not yet run |
 | Coverage | 90% of lines and branches | 99.8% and 99.8% (CI at 4083680) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (CI at 4083680) | met |
-| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.248 ns on the flow's extraction of the final database (R022); sign-off's figure pending | open until signed off |
-| Hold, every corner | WNS ≥ 0 | +0.015 ns at the fast corner on the flow's extraction (R022); sign-off's figure pending | open until signed off |
+| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.092 ns at sign-off (R023); -0.118 ns over 7 endpoints (R022) | met in R023, verdict pending DRC |
+| Hold, every corner | WNS ≥ 0 | +0.048 ns at sign-off, fast corner, both modes (R023) | met in R023, verdict pending DRC |
 | Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.342 ns after the tree, 0.979 ns on the final extraction (R022) | not met |
 | Die area | ≤ 4,250,000 µm² | 4,233,213 µm² (fixed outline, R016 to R022) | met |
 | Size | about 32,000 cells | 46,432 logic cells (R022) | over plan, under the 64,000 ceiling |
 | Starting utilization | about 53% over the L | 53.68% (R022) | met |
-| Static IR drop | 3% per rail | 0.10% (VDD), 0.13% (VSS) (R013, old RTL) | to be judged again |
-| DRC, LVS | clean | clean (R013, old RTL) | to be judged again |
-| Power, sustained workload | not specified | 58.5 mW (R013, old RTL) | for information |
+| Static IR drop | 3% per rail | 0.132% (VDD), 0.137% (VSS) (R022 sign-off) | met |
+| DRC, LVS | clean | clean, SRAM insides not checked, density not checked (R022 sign-off) | met in R022 |
+| Power, sustained workload | not specified | 57.8 mW, typical corner (R022 sign-off) | for information |
 
 ## What is closed and what is open
 
@@ -61,14 +67,21 @@ Closed at this commit:
   reviewed against the specification (`doc/design_review.rst`, sections 4
   and 5) and frozen at commit 1be630b;
 - the bench passes 14 of 14 items and the unit benches pass on that RTL.
-  CI from a clean clone of 4083680 with an empty HOME: 7 passed, 0 failed,
-  in 45 minutes;
+  CI from a clean clone of 3b34371 with an empty HOME: 7 passed, 0 failed,
+  in 60 minutes beside two sign-off runs;
 - a routed database of the current RTL built by `make signoff` from an
   empty build folder at one commit (R022, commit 2f66c72): global routing
   without overflow, detailed routing without violation after 8 iterations
-  and three antenna rounds, two scripted ECO rounds, and on the flow's
-  extraction of the final database setup +0.248 ns, hold +0.015 ns and no
-  slew, capacitance or fanout violation;
+  and three antenna rounds, two scripted ECO rounds. Its sign-off passed
+  25 groups, DRC, LVS, IR drop, hold, equivalence and gate-level
+  simulation among them;
+- setup, hold, electrical, clocks and rtl at sign-off on R023 (commit
+  c8f6100, a third scripted ECO round on R022's routes): setup +0.092 ns,
+  hold +0.048 ns, every group up to the mutant draw passed, and the
+  pending list holds only the project's `cell_count` row;
+- the flow's final report reads the extraction at sign-off's capacitance
+  factors per corner, and agrees with sign-off to the picosecond on
+  R023 (+0.092 ns setup, +0.048 ns hold);
 - global routing without overflow: 35% of Metal2 and 5% of Metal4 held
   back, against 50% and 10% (149 overflows in R021, none in trial G1 and
   R022), after the SRAM columns were moved 80 µm off the die edges with
@@ -102,16 +115,26 @@ Closed at this commit:
   and the lane count from the measured latency.
 
 Open:
-- R022's `signoff run --record` had not ended when this README was
-  written: no sign-off verdict of the current RTL exists, `runs/signoff.csv`
-  still holds R013's figures, and every sign-off row in `signoff/pending`
-  (slack, electrical, clocks, rtl) still waits for it;
-- the clock tree's spread on the routes: 0.979 ns at the slow corner on
-  the final extraction against the check's 0.40 ns (0.342 ns on placement
-  estimates after the tree). The latest registers are those of the output
-  stage's gated trees, whose registers lie on both sides of `u_mag1` and
-  beyond its end, and registers behind the ECO rounds' clock leaf buffers
-  (R022 record, sections 1 and 7). Balancing again on the routes raised
+- R023's DRC had not ended when this README was written, so no SIGNOFF
+  PASS exists yet; `runs/signoff.csv` holds R022's figures (SIGNOFF FAIL:
+  setup -0.118 ns, one clock slew pin, two stale pending rows). R023
+  continues R022's build folder from the ECO stage; a build of its commit
+  from an empty folder has not been run;
+- the ECO rounds' clock leaf buffers stack: each round puts one buffer at
+  the centre of a tree net's slow pins, and where those lie about 900 µm
+  apart the same pins come back in the next round, so that the output
+  stage's `sum_index` registers sit behind three leaf buffers and arrive
+  at 3.688 ns (R023 record);
+- the clock tree's spread on the routes: 0.979 ns at the slow corner in
+  R022 and 1.090 ns in R023 against the check's 0.40 ns (0.342 ns on
+  placement estimates after the tree), so `make check-tree` fails. The
+  latest registers are those of the output stage's gated trees, whose
+  registers lie on both sides of `u_mag1` and beyond its end, and those
+  behind the ECO rounds' clock leaf buffers (R022 record, sections 1, 7
+  and 9). Leaf buffers that the tree builder left up to 850 µm from their
+  registers at the notch's edges are a further cause: moving them to their
+  registers took the spread on the global routes from 0.683 to 0.503 ns
+  (trial U5, not yet in the flow). Balancing again on the routes raised
   the insertion delay by 0.7 ns (trial B2) and was dropped;
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
