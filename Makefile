@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco eco3 final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow report-crossings report-correlation check-correlation-selftest
+.PHONY: synth floorplan place cts grt route eco eco3 final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow report-crossings report-correlation check-correlation-selftest picture
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -219,6 +219,15 @@ report-correlation:
 	  $(RUN_OPENROAD) -log $(LOGS)/slack_signoff.log flow/scripts/endpoint_slack.tcl
 	python3 flow/slack_correlation.py $(REPORTS)/slack_global_route.txt $(REPORTS)/slack_signoff.txt 20 \
 	  | tee $(REPORTS)/slack_correlation.txt
+
+# The README's layout picture from a final database, shrunk to 650 pixels
+PICTURE_DB ?= $(BUILD)/6_final.odb
+PICTURE    ?= runs/layout.png
+picture:
+	mkdir -p $(LOGS)
+	PICTURE_DB=$(PICTURE_DB) PICTURE_OUT=$(abspath $(LOGS))/picture_full.png \
+	  $(OPENROAD) -no_init -no_splash -exit -log $(LOGS)/picture.log flow/scripts/readme_picture.tcl
+	convert $(LOGS)/picture_full.png -resize 650x650 -colors 64 PNG8:$(PICTURE)
 
 # The correlation report must read a good pair of lists and refuse a
 # slack that is no number and a reference endpoint that the estimate lacks

@@ -45,6 +45,8 @@ R021  1be630b  glob. rt.  -0.841 (7)  n/a         -0.527 (7)  149       n/a     
 R022  1be630b  tree       -0.077 (1)  -0.219 (1)  +0.044 (1)  n/a       n/a      0.946 mm²  ``R022_tree_off_srams``
 R022  1be630b  glob. rt.  -0.785      -13.09      +0.036      0         n/a      0.946 mm²  ``R022_tree_off_srams``
 R022  1be630b  final      +0.248 (8)  0.000 (8)   +0.015 (8)  0         n/a      0.946 mm²  ``R022_tree_off_srams``
+R022  1be630b  final      -0.118 (2)  -0.395      +0.040      0         0        0.946 mm²  ``R022_tree_off_srams``
+R023  1be630b  ECO 3      +0.092 (2)  0.000       +0.048      0         n/a (4)  0.946 mm²  ``R023_third_eco_round``
 ====  =======  =========  ==========  ==========  ==========  ========  =======  =========  ===========================
 
 (1) after the tree; R007 and R008 stopped in global routing before its

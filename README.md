@@ -9,13 +9,13 @@ transformer's Norton matrix. It is hardened as a flat IHP SG13G2 block with
 eight 256x64 SRAMs on an L-shaped outline, whose notch holds the solver's
 factorization block.
 
-![layout](runs/R022_final_layout.png)
+![layout](runs/R023_final_picture.png)
 
-R022's final database at commit 2f66c72: the eight SRAMs in red, the
-notch free at the lower right. The SRAM columns stand 80 µm off the die
-edges, and the strips behind three SRAMs hold no cells. The solver links
-leave on the notch's two inner edges and the register access on the top
-edge.
+R023's final database (`make picture`): the eight SRAMs in dark red, the
+cells coloured by placement density from blue to red, the notch free at
+the lower right. The SRAM columns stand 80 µm off the die edges; the black
+strips behind three SRAMs hold no cells. The solver links leave on the
+notch's two inner edges and the register access on the top edge.
 
 The block is **not signed off yet**. The RTL is frozen at commit 1be630b,
 for the reasons listed under "RTL freeze". R022 (`make signoff` at commit
@@ -208,9 +208,10 @@ machine), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make ci` | the test command: model self-checks, four-state check, `signoff --only lock,design,bench,coverage,mutants`, the unit benches, flow through placement with its checks, `signoff --early`, scan shift simulation |
 | `make signoff` | every result from the committed files to GDS and the hand-off views, then `signoff run --record` and the own checks (hours, 8 threads) |
 | `make bench` | the testbench through `signoff` |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow up to that stage, in `build/flow/` |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco3`, `make final` | the flow up to that stage, in `build/flow/` (`eco` runs two ECO rounds, `eco3` a third) |
 | `make views` | GDS, LEF, netlists, SPEF and Liberty per corner, standalone SDCs and the pin order in `build/flow/views/` |
 | `make check-xstate`, `make check-scan`, `make check-tree`, `make check-abstract`, `make check-views` | the project's own checks |
+| `make picture` | the README's layout picture of a final database (`PICTURE_DB=`, `PICTURE=`) |
 | `make report-crossings` | nets that must route round an SRAM, per SRAM (`CROSS_DB=` a stage database) |
 | `make check-correlation-selftest` | the correlation report on a good pair of endpoint lists and on three faulty ones (`tests/cases/correlation/`) |
 | `make report-correlation` | setup slack of sign-off's 20 worst endpoints on sign-off's extraction against the flow's global-route estimate (`CORR_DB=`, `CORR_FINAL=`, `CORR_SPEF=`) |
