@@ -209,7 +209,7 @@ report-crossings:
 # endpoints ahead of detailed routing
 CORR_DB    ?= $(DB)/5_1_grt.odb
 CORR_FINAL ?= $(BUILD)/6_final.odb
-CORR_SPEF  ?= $(SIGNOFF_OUT)/run/parasitics/slow.spef
+CORR_SPEF  ?= $(SIGNOFF_OUT)/run/parasitics/slow_1p08V_125C.spef
 
 report-correlation:
 	mkdir -p $(REPORTS) $(LOGS)

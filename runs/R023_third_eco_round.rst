@@ -105,3 +105,45 @@ shift  fast_1p32V_m40C   +5.582  +0.048
 The clocks group passed its 16 items, the typical-corner clock slew of
 ``u_output.g_sum[5].low[0]`` among them. DRC, which took 80 minutes on
 R022's database, had not ended when this section was written.
+
+4. Correlation with sign-off
+============================
+
+``make report-correlation`` with the global-route database that R022 and
+R023 share, R023's final database and sign-off's slow-corner SPEF of it:
+the 20 worst endpoints at sign-off, with the flow's global-route estimate
+of each (ns). The sign-off column repeats sign-off's own worst slack,
++0.092 ns.
+
+.. code-block:: text
+
+   endpoint                                                          estimate reference    diff
+   g_limb[2].u_integrator.seg_new[1]$_DFFE_PP_/D                       -0.121     0.092  +0.213
+   mem_enable[2]$_DFF_PN0_/D                                            0.113     0.099  -0.014
+   g_limb[0].u_integrator.seg_new[2]$_DFFE_PP_/D                        0.195     0.103  -0.092
+   mem_enable[3]$_DFF_PN0_/D                                            0.128     0.112  -0.016
+   g_lane[0].u_lane.coef[15]$_DFF_P_/D                                  0.630     0.114  -0.516
+   u_rebuild.g_row[8].g_column[5].u_entry_gate.u_cell/GATE              0.699     0.125  -0.574
+   g_limb[0].u_integrator.seg_new[1]$_DFFE_PP_/D                        0.106     0.127  +0.021
+   mem_write[2]$_DFF_PN0_/D                                             0.199     0.129  -0.070
+   mem_write[0]$_DFF_PN0_/D                                             0.361     0.147  -0.214
+   g_limb[1].u_integrator.seg_new[2]$_DFFE_PP_/D                        0.124     0.149  +0.025
+   u_coef_wdata_gate.u_cell/GATE                                        0.629     0.149  -0.480
+   u_rebuild.words_written_q[2]$_DFFE_PN0P_/D                           0.109     0.151  +0.042
+   u_rebuild.g_row[6].g_column[3].stored[5]$_DFF_P_/D                   0.905     0.152  -0.753
+   mem_write[1]$_DFF_PN0_/D                                             0.216     0.153  -0.063
+   g_limb[1].u_integrator.seg_new[1]$_DFFE_PP_/D                        0.142     0.154  +0.012
+   g_limb[1].u_integrator.difference[30]$_DFF_P_/D                     -0.785     0.154  +0.939
+   u_rebuild.g_row[5].g_column[3].stored[5]$_DFF_P_/D                   0.872     0.169  -0.703
+   u_rebuild.words_written_q[1]$_DFFE_PN0P_/D                           0.136     0.172  +0.036
+   u_rebuild.g_lane[0].result_q[7]$_DFF_P_/D                           -0.478     0.174  +0.652
+   mem_write[3]$_DFF_PN0_/D                                             0.241     0.180  -0.061
+   mean reference minus estimate over 20 endpoints: -0.081 ns, from -0.753 to +0.939 ns
+
+Between the global route and sign-off lie the detailed route and three
+ECO rounds, so the differences mix the estimate's error (R022 record,
+section 6) with the repairs: the integrator differences and the rebuild
+unit's multiplier results, which the global-route estimate read 0.48 to
+0.79 ns too slow, needed no repair, while the long nets from the
+coefficient SRAMs' channel into the rebuild unit's matrix (``coef_side``,
+``u_entry_gate``) lost 0.5 to 0.75 ns against the estimate.
