@@ -106,7 +106,7 @@ The clocks group passed its 16 items, the typical-corner clock slew of
 ``u_output.g_sum[5].low[0]`` among them. DRC passed after 69 minutes (the
 kit's SRAMs as black boxes, density not checked), and the goals passed
 (step 279 of 355 cycles, history latency 22 of 23, rebuild 115 of 150,
-die 4,233,210 of 4,250,000 µm²). Static IR drop read 0.132% on VDD and
+die 4.23321e6 of 4.25e6 µm²). Static IR drop read 0.132% on VDD and
 0.137% on VSS, and the workload's power 57.8 mW at the typical corner.
 The verdict:
 

@@ -17,20 +17,17 @@ the lower right. The SRAM columns stand 80 µm off the die edges; the black
 strips behind three SRAMs hold no cells. The solver links leave on the
 notch's two inner edges and the register access on the top edge.
 
-The block is **not signed off yet**. The RTL is frozen at commit 1be630b,
-for the reasons listed under "RTL freeze". R022 (`make signoff` at commit
-2f66c72 from an empty build folder, 8 threads) built the first routed
-database of the current RTL: global routing without overflow, detailed
-routing without violation, two ECO rounds. Its sign-off passed 25 groups,
-DRC and LVS among them, and missed setup by 0.118 ns on 7 endpoints and
-the typical-corner clock slew on one pin (SIGNOFF FAIL, with two stale
-pending rows). R023 (commit c8f6100) adds a third ECO round as a stage of
-the Makefile and continues R022's build folder from the ECO stage, every
-earlier stage's key being unchanged: its sign-off passed every group up
-to the mutant draw, setup +0.092 ns and hold +0.048 ns among them, and
-its DRC had not ended when this README was written. The project's own
-tree check fails in both runs (spread 0.98 ns on the routes, limit
-0.40 ns).
+The block **signs off**: R023 (`make signoff` at commit c8f6100, 8
+threads) reads SIGNOFF PASS in its full `signoff run --record` (every
+group, `func` and `shift`, slow, typical and fast; 29 passed), with setup
++0.092 ns and hold +0.048 ns. The RTL is frozen at commit 1be630b, for
+the reasons listed under "RTL freeze". R023 continued the build folder of
+R022 (`make signoff` at commit 2f66c72 from an empty build folder) from
+the ECO stage, every earlier stage's key being unchanged, and added a
+third ECO round; a build of commit c8f6100 from an empty folder has not
+been run, and the project's own tree check still fails (spread 1.09 ns on
+the routes, limit 0.40 ns). Later commits change only records, the
+README, the correlation report and the picture script, no stage input.
 
 ## Targets and results
 
@@ -38,8 +35,7 @@ The table compares the specification's targets with the latest measured
 results. Bench, coverage and mutant figures come from CI on the RTL of
 commit 1be630b (a clean clone of 4083680). Layout figures marked R022 come
 from the flow's own reports of R022 (commit 2f66c72), those marked R023
-from its sign-off (commit c8f6100); IR drop, DRC, LVS and power from
-R022's sign-off.
+from its sign-off (commit c8f6100).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -49,15 +45,15 @@ R022's sign-off.
 | Bit-exact against the model | every beat | 10 of 10 bench runs on the RTL | met on the RTL; netlists not yet run |
 | Coverage | 90% of lines and branches | 99.8% and 99.8% (CI at 4083680) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (CI at 4083680) | met |
-| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.092 ns at sign-off (R023); -0.118 ns over 7 endpoints (R022) | met in R023, verdict pending DRC |
-| Hold, every corner | WNS ≥ 0 | +0.048 ns at sign-off, fast corner, both modes (R023) | met in R023, verdict pending DRC |
-| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.342 ns after the tree, 0.979 ns on the final extraction (R022) | not met |
-| Die area | ≤ 4,250,000 µm² | 4,233,213 µm² (fixed outline, R016 to R022) | met |
+| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.092 ns at sign-off (R023) | met |
+| Hold, every corner | WNS ≥ 0 | +0.048 ns at sign-off, fast corner, both modes (R023) | met |
+| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.342 ns after the tree, 1.090 ns on the final extraction (R023) | not met |
+| Die area | ≤ 4,250,000 µm² | 4.23321e6 µm² at sign-off (R023) | met |
 | Size | about 32,000 cells | 46,432 logic cells (R022) | over plan, under the 64,000 ceiling |
 | Starting utilization | about 53% over the L | 53.68% (R022) | met |
-| Static IR drop | 3% per rail | 0.132% (VDD), 0.137% (VSS) (R022 sign-off) | met |
-| DRC, LVS | clean | clean, SRAM insides not checked, density not checked (R022 sign-off) | met in R022 |
-| Power, sustained workload | not specified | 57.8 mW, typical corner (R022 sign-off) | for information |
+| Static IR drop | 3% per rail | 0.132% (VDD), 0.137% (VSS) (R023 sign-off) | met |
+| DRC, LVS | clean | clean, SRAM insides not checked, density not checked (R023 sign-off) | met |
+| Power, sustained workload | not specified | 57.8 mW, typical corner (R023 sign-off) | for information |
 
 ## What is closed and what is open
 
@@ -75,10 +71,10 @@ Closed at this commit:
   and three antenna rounds, two scripted ECO rounds. Its sign-off passed
   25 groups, DRC, LVS, IR drop, hold, equivalence and gate-level
   simulation among them;
-- setup, hold, electrical, clocks and rtl at sign-off on R023 (commit
-  c8f6100, a third scripted ECO round on R022's routes): setup +0.092 ns,
-  hold +0.048 ns, every group up to the mutant draw passed, and the
-  pending list holds only the project's `cell_count` row;
+- SIGNOFF PASS on R023 (commit c8f6100, a third scripted ECO round on
+  R022's routes): setup +0.092 ns, hold +0.048 ns, DRC, LVS, IR drop,
+  clocks, electrical and rtl all passed, and the pending list holds only
+  the project's `cell_count` row;
 - the flow's final report reads the extraction at sign-off's capacitance
   factors per corner, and agrees with sign-off to the picosecond on
   R023 (+0.092 ns setup, +0.048 ns hold);
@@ -115,11 +111,9 @@ Closed at this commit:
   and the lane count from the measured latency.
 
 Open:
-- R023's DRC had not ended when this README was written, so no SIGNOFF
-  PASS exists yet; `runs/signoff.csv` holds R022's figures (SIGNOFF FAIL:
-  setup -0.118 ns, one clock slew pin, two stale pending rows). R023
-  continues R022's build folder from the ECO stage; a build of its commit
-  from an empty folder has not been run;
+- R023 continues R022's build folder from the ECO stage: a build of its
+  commit from an empty folder through SIGNOFF PASS has not been run, and
+  the release run (`signoff run --release`) has not been made;
 - the ECO rounds' clock leaf buffers stack: each round puts one buffer at
   the centre of a tree net's slow pins, and where those lie about 900 µm
   apart the same pins come back in the next round, so that the output
