@@ -114,7 +114,11 @@ The verdict:
 
    SIGNOFF PASS xfmr_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-``runs/signoff.csv`` holds its figures.
+``runs/signoff.csv`` holds its figures. On sign-off's slow-corner SPEF,
+read by the flow's timer in a session of its own, the late input
+``sm_ready`` reaches the link gate's enable in ``u_rebuild`` with
++0.553 ns and its worst endpoint, ``mem_enable[2]``, with +0.099 ns
+(design review, R5-2).
 
 4. Correlation with sign-off
 ============================
