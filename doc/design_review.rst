@@ -388,6 +388,6 @@ c8f6100): its full ``signoff run --record`` reads SIGNOFF PASS, 29 groups
 passed, with setup +0.092 ns and hold +0.048 ns (R023 record). The
 findings of sections 1 to 5 whose last column names sign-off timing, the
 bench runs or gate-level simulation are covered by that run. The
-project's own tree check fails on its database (spread 1.09 ns at the
+project's own tree check fails on its database (spread 1.023 ns at the
 slow corner, limit 0.40 ns), and the run continued R022's build folder
 from the ECO stage rather than starting from an empty one.

@@ -161,3 +161,23 @@ unit's multiplier results, which the global-route estimate read 0.48 to
 0.79 ns too slow, needed no repair, while the long nets from the
 coefficient SRAMs' channel into the rebuild unit's matrix (``coef_side``,
 ``u_entry_gate``) lost 0.5 to 0.75 ns against the estimate.
+
+The project's own checks after sign-off (``make signoff``):
+
+.. code-block:: text
+
+   PASS signoff
+   PASS xstate
+   PASS scan
+   PASS floorplan
+   FAIL tree
+   PASS abstract
+   PASS views
+   PASS power-sources
+   7 passed, 1 failed
+
+   clk_core register spread                    1.023    0.400  FAIL
+
+The tree check reads the nominal extraction at each corner; every port
+register lies within 0.5 ns of its clock's mean, and the clk_core
+registers spread 1.023 ns at the slow corner.

@@ -25,7 +25,7 @@ the reasons listed under "RTL freeze". R023 continued the build folder of
 R022 (`make signoff` at commit 2f66c72 from an empty build folder) from
 the ECO stage, every earlier stage's key being unchanged, and added a
 third ECO round; a build of commit c8f6100 from an empty folder has not
-been run, and the project's own tree check still fails (spread 1.09 ns on
+been run, and the project's own tree check still fails (spread 1.023 ns on
 the routes, limit 0.40 ns). Later commits change only records, the
 README, the correlation report and the picture script, no stage input.
 
@@ -47,7 +47,7 @@ from its sign-off (commit c8f6100).
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (CI at 4083680) | met |
 | Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.092 ns at sign-off (R023) | met |
 | Hold, every corner | WNS ≥ 0 | +0.048 ns at sign-off, fast corner, both modes (R023) | met |
-| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.342 ns after the tree, 1.090 ns on the final extraction (R023) | not met |
+| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.342 ns after the tree, 1.023 ns in `make check-tree` on the final database (R023) | not met |
 | Die area | ≤ 4,250,000 µm² | 4.23321e6 µm² at sign-off (R023) | met |
 | Size | about 32,000 cells | 46,432 logic cells (R022) | over plan, under the 64,000 ceiling |
 | Starting utilization | about 53% over the L | 53.68% (R022) | met |
@@ -120,7 +120,7 @@ Open:
   stage's `sum_index` registers sit behind three leaf buffers and arrive
   at 3.688 ns (R023 record);
 - the clock tree's spread on the routes: 0.979 ns at the slow corner in
-  R022 and 1.090 ns in R023 against the check's 0.40 ns (0.342 ns on
+  R022 and 1.023 ns in R023 against the check's 0.40 ns (0.342 ns on
   placement estimates after the tree), so `make check-tree` fails. The
   latest registers are those of the output stage's gated trees, whose
   registers lie on both sides of `u_mag1` and beyond its end, and those
