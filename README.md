@@ -112,8 +112,11 @@ Closed at this commit:
 
 Open:
 - R023 continues R022's build folder from the ECO stage: a build of its
-  commit from an empty folder through SIGNOFF PASS has not been run, and
-  the release run (`signoff run --release`) has not been made;
+  commit from an empty folder through SIGNOFF PASS has not been run (one
+  of this commit, whose stage inputs equal c8f6100's, was started in a
+  build folder of its own and had not ended when this README was
+  written), and the release run (`signoff run --release`) has not been
+  made;
 - the ECO rounds' clock leaf buffers stack: each round puts one buffer at
   the centre of a tree net's slow pins, and where those lie about 900 µm
   apart the same pins come back in the next round, so that the output
@@ -140,7 +143,7 @@ Open:
   0.1 ns of zero;
 - paths of 33 to 39 logic levels remain (the integrators' 33-bit
   difference, the lanes' and the rebuild unit's multiplier sums). They
-  meet setup on the final extraction (+0.32 to +0.43 ns), but no RTL
+  meet setup at sign-off (+0.154 and +0.174 ns in R023), but no RTL
   change has shortened them to about 20 levels;
 - synthesis maps wide adders as ripple chains even where the RTL builds a
   prefix tree (R017): ABC's area script has no delay target, and a
