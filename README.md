@@ -113,7 +113,7 @@ Closed at this commit:
 Open:
 - R023 continues R022's build folder from the ECO stage: a build of its
   commit from an empty folder through SIGNOFF PASS has not been run (one
-  of this commit, whose stage inputs equal c8f6100's, was started in a
+  of commit 70d3261, whose stage inputs equal c8f6100's, was started in a
   build folder of its own and had not ended when this README was
   written), and the release run (`signoff run --release`) has not been
   made;
