@@ -181,3 +181,14 @@ The project's own checks after sign-off (``make signoff``):
 The tree check reads the nominal extraction at each corner; every port
 register lies within 0.5 ns of its clock's mean, and the clk_core
 registers spread 1.023 ns at the slow corner.
+
+5. Not checked
+==============
+
+R023 did not start from an empty build folder, and ``signoff run
+--release`` was not run on it. The tree check's failure has three causes
+found in R022 and R023 (the output stage's gated trees across
+``u_mag1``, leaf buffers far from their registers at the notch's edges,
+and the ECO rounds' stacked clock leaf buffers); only the second has a
+trial (U5 in the R022 record, judged at global route), and none is in the
+flow at this commit.
