@@ -383,11 +383,11 @@ the changed RTL made more write-data loads (for example 1,612 against
 6. Sign-off of the frozen RTL
 =============================
 
-The RTL of commit 1be630b signs off in R023 (``make signoff`` at commit
-c8f6100): its full ``signoff run --record`` reads SIGNOFF PASS, 29 groups
-passed, with setup +0.092 ns and hold +0.048 ns (R023 record). The
-findings of sections 1 to 5 whose last column names sign-off timing, the
-bench runs or gate-level simulation are covered by that run. The
-project's own tree check fails on its database (spread 1.023 ns at the
-slow corner, limit 0.40 ns), and the run continued R022's build folder
-from the ECO stage rather than starting from an empty one.
+The RTL of commit 1be630b signs off in R024 (``make signoff`` at commit
+711dbeb from a clean checkout with an empty build folder): its full
+``signoff run --record`` reads SIGNOFF PASS, 29 groups passed, with setup
++0.092 ns and hold +0.048 ns, and its release run reads SIGNOFF PASS
+(R024 record). The findings of sections 1 to 5 whose last column names
+sign-off timing, the bench runs or gate-level simulation are covered by
+that run. The project's own tree check fails on its database (spread
+1.023 ns at the slow corner, limit 0.40 ns).

@@ -15,7 +15,7 @@ is left free for the solver's factorization block. The outline is fixed:
 a bounding die of 2434.56 x 1738.80 um (4.23 mm²) with a notch of 1213.44 x
 865.62 um, as ``core_notch`` in ``flow/settings.tcl`` sets it. The solver links sit on the two inner edges of the notch, in the
 order of ``flow/pin_order.txt``, which is the solver's pin order. The
-pin-order view (section 5) gives the placed position of every pin.
+pin-order view (section 8) gives the placed position of every pin.
 
 The link pins are placed as listed below.
 
@@ -45,43 +45,104 @@ and check that limit in its own timing.
 
 The block's clock trees are built so that both clock pins see the same
 insertion delay at the crossing registers. The insertion delays of the
-routed database of run R011 (final stage, nominal extraction) are listed
-below. The chip's tree must be balanced against the figures of the final
-views.
+final database of run R024 (``make check-tree``, extracted parasitics at
+each corner's capacitance factor, no derate) are listed below. The chip's
+tree must be balanced against the figures of the final views.
 
 ============  ==============================  ==============================
 Clock         Registers, slow corner (ns)     Registers, fast corner (ns)
 ============  ==============================  ==============================
-clk_core      2.211 to 3.600, mean 2.598      0.966 to 1.838, mean 1.162
-clk_fabric    2.547 to 2.572, mean 2.558      1.083 to 1.099, mean 1.089
+clk_core      2.502 to 3.526, mean 2.718      1.082 to 1.679, mean 1.232
+clk_fabric    2.802 to 2.853, mean 2.825      1.204 to 1.226, mean 1.213
 ============  ==============================  ==============================
 
-The SRAM clock pins are tapped ahead of the registers' mean, at 1.38 to
-1.80 ns at the slow corner and 0.62 to 0.80 ns at the fast corner.
+The SRAM clock pins are tapped ahead of the registers' mean, at
+1.584 to 1.780 ns at the slow corner and 0.717 to 0.788 ns at the fast corner, so
+that the SRAM outputs arrive early in the cycle and their inputs keep hold.
 
-3. Resets and modes
-===================
+3. Port budgets
+===============
+
+Each port's budget is the external delay that the block allows on its
+side, counted from the clock arrival at a reference register near the mean
+arrival of the port's clock tree. The chip's own path to or from the
+neighbour must fit in the rest of the cycle. Sign-off assumes an
+``sg13g2_buf_4`` driving every input and 10 fF on every output.
+
+=====================  ==============  ==========  ==========  ==========
+Ports                  Clock           Mode        Input (ns)  Output (ns)
+=====================  ==============  ==========  ==========  ==========
+``sv_*``, ``sh_*``,    ``clk_core``    functional  2.8         2.8
+``sm_*``
+``s_axi_*``            ``clk_fabric``  functional  7.0         7.0
+``scan_*``             own chain       functional  3.5         3.5
+``scan_*``             own chain       shift       10.0        10.0
+=====================  ==============  ==========  ==========  ==========
+
+The solver links abut the factorization block, whose registers must be
+clocked within the same 0.10 ns as the block's own clock pins.
+
+4. Resets
+=========
 
 Each reset is asynchronous at the pin and synchronized inside the block for
 both assertion and release. It needs its clock running. The chip must hold
 each reset pin low for at least two periods of that pin's own clock, which
 is 14.1 ns on ``rst_core_n`` and 28.2 ns on ``rst_fabric_n``, because a
 shorter pulse can pass between the synchronizer's samples and be ignored.
-The two resets can be asserted and released in any order. In shift mode
-(``test_mode`` 1, ``scan_en`` 1) both clock pins run at 20 MHz, the logic
-resets are held inactive and the SRAM enables are held low. Scan chains 0
-to 6 shift on ``clk_core`` and chain 7 on ``clk_fabric``.
+The two resets can be asserted and released in any order. The register
+ports stay closed from the first synchronizer sample of a core reset until
+the logic has left reset.
 
-4. Power
+5. Scan
+=======
+
+The block has eight scan chains, stitched in placement order in the
+layout. In shift mode (``test_mode`` 1, ``scan_en`` 1) both clock pins run
+at 20 MHz, the logic resets are held inactive and the SRAM enables are
+held low. In functional mode both pins must be held low.
+
+=====  ==============  ==============  ======================================
+Chain  Clock           Flops           Ports
+=====  ==============  ==============  ======================================
+0-6    ``clk_core``    1,123 each      ``scan_in[0:6]``, ``scan_out[0:6]``
+7      ``clk_fabric``  174             ``scan_in[7]``, ``scan_out[7]``
+=====  ==============  ==============  ======================================
+
+The SRAMs are not in the chains.
+
+6. SRAMs
 ========
 
-The block is fed where the chip's TopMetal2 straps cross the block's
-TopMetal1 straps. The static IR-drop analysis assumes chip TopMetal2 straps
-at a 100 µm pitch, and uses only those crossing points as sources. The
-static drop limit of 3% per rail is the block's share. The chip's own drop
-comes on top.
+The block holds eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros. Their
+BIST ports are tied inactive inside the block (``A_BIST_EN``, ``A_BIST_MEN``,
+``A_BIST_WEN`` and ``A_BIST_REN`` low, the BIST clock, address and data
+low), so no memory test reaches the chip's pins. The chip can test the
+coefficient memories through the register window of the AXI4-Lite port.
+``A_DLY`` is tied high, as the macro's datasheet asks, and the bit mask
+``A_BM`` is tied to all ones.
 
-5. Hand-off views
+7. Power and fill
+=================
+
+The block's supply pins are its TopMetal1 straps, 2.2 µm wide at a
+75.6 µm pitch per net, with ``VDD`` and ``VSS`` alternating. The block is
+fed where the chip's TopMetal2 straps cross them. The static IR-drop
+analysis assumes chip TopMetal2 straps at a 100 µm pitch and uses only
+those crossings as sources (432 on ``VDD`` and 416 on ``VSS``,
+``signoff/xfmr_engine.power.toml``). On that grid run R024 read a static
+drop of 0.132% on ``VDD`` and 0.137% on ``VSS``, against the block's
+share of 3% per rail. The chip's own drop comes on top.
+
+At the sustained workload of the testbench (16 transformers per step under
+inrush, with a segment change in every step) the block draws 57.8 mW at
+the typical corner (run R024).
+
+The block carries no metal or active fill. Sign-off's DRC did not check
+density, so the chip must fill the block's area to the kit's density
+rules together with its own.
+
+8. Hand-off views
 =================
 
 The views are written from the final routed database by ``make views``
@@ -110,7 +171,7 @@ File                           Content and use
                                order along the edge
 =============================  ==============================================
 
-5.1 Parasitics
+8.1 Parasitics
 --------------
 
 Each corner has its own SPEF. Both come from one extraction with the kit's
@@ -118,7 +179,7 @@ OpenRCX rules, which hold a nominal model only. The slow SPEF carries the
 wire capacitance at 1.12 times nominal and the fast SPEF at 0.88 times,
 both with nominal resistance, which is how sign-off extracts the block.
 
-5.2 Timing models
+8.2 Timing models
 -----------------
 
 Each model is written in a session that holds only its own corner's
@@ -141,7 +202,7 @@ corner with the slow SPEF, without derates and uncertainty, and requires
 the slow model's setup and clock-to-output on every link port to agree
 with that run within 20 ps.
 
-5.3 Constraints
+8.3 Constraints
 ---------------
 
 The two SDC files stand alone and source no file. Each is written out by
@@ -154,7 +215,7 @@ exceptions are given in the project SDCs in ``constraints/``, and the
 functional SDC states in a comment the 0.10 ns skew between the clock
 pins that its crossings assume (section 2).
 
-5.4 Pin order
+8.4 Pin order
 -------------
 
 The pin-order view lists the pins of the final database by edge, in the

@@ -47,6 +47,7 @@ R022  1be630b  glob. rt.  -0.785      -13.09      +0.036      0         n/a     
 R022  1be630b  final      +0.248 (8)  0.000 (8)   +0.015 (8)  0         n/a      0.946 mm²  ``R022_tree_off_srams``
 R022  1be630b  final      -0.118 (2)  -0.395      +0.040      0         0        0.946 mm²  ``R022_tree_off_srams``
 R023  1be630b  ECO 3      +0.092 (2)  0.000       +0.048      0         n/a (4)  0.946 mm²  ``R023_third_eco_round``
+R024  1be630b  final      +0.092 (2)  0.000       +0.048      0         0        0.946 mm²  ``R024_clean_build_release``
 ====  =======  =========  ==========  ==========  ==========  ========  =======  =========  ===========================
 
 (1) after the tree; R007 and R008 stopped in global routing before its

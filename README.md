@@ -17,43 +17,42 @@ the lower right. The SRAM columns stand 80 µm off the die edges; the black
 strips behind three SRAMs hold no cells. The solver links leave on the
 notch's two inner edges and the register access on the top edge.
 
-The block **signs off**: R023 (`make signoff` at commit c8f6100, 8
-threads) reads SIGNOFF PASS in its full `signoff run --record` (every
-group, `func` and `shift`, slow, typical and fast; 29 passed), with setup
-+0.092 ns and hold +0.048 ns. The RTL is frozen at commit 1be630b, for
-the reasons listed under "RTL freeze". R023 continued the build folder of
-R022 (`make signoff` at commit 2f66c72 from an empty build folder) from
-the ECO stage, every earlier stage's key being unchanged, and added a
-third ECO round; a build of commit c8f6100 from an empty folder has not
-been run, and the project's own tree check still fails (spread 1.023 ns on
-the routes, limit 0.40 ns). Later commits change only records, the
-README, the correlation report and the picture script, no stage input.
+**Release 1.0** is commit 711dbeb. The block **signs off**: R024,
+`make signoff` at commit 711dbeb from a clean checkout with an empty
+build folder (8 threads, every stage and all three ECO rounds scripted),
+reads SIGNOFF PASS in its full `signoff run --record` (every group, `func`
+and `shift`, slow, typical and fast; 29 passed), with setup +0.092 ns and
+hold +0.048 ns, and `signoff run --release` on the same database reads
+SIGNOFF PASS (30 passed). The RTL is frozen at commit 1be630b, for the
+reasons listed under "RTL freeze". The project's own tree check still
+fails (spread 1.023 ns on the routes, limit 0.40 ns). The picture is of
+R023's database, which R024 rebuilt with the same figures at every stage.
+Later commits change only records and documents, no stage input.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-results. Bench, coverage and mutant figures come from CI on the RTL of
-commit 1be630b (a clean clone of 4083680). Layout figures marked R022 come
-from the flow's own reports of R022 (commit 2f66c72), those marked R023
-from its sign-off (commit c8f6100).
+results. Bench, coverage, mutant and layout figures come from R024's
+sign-off (`make signoff` at commit 711dbeb), the RTL being that of commit
+1be630b. CI from a clean clone of 711dbeb passed as well.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Step, 16 transformers, one rebuild | ≤ 355 cycles | 279 | met (bench) |
 | History latency | ≤ 23 cycles | 22 | met (bench) |
 | Rebuild with matrix sent | ≤ 150 cycles | 115 | met (bench) |
-| Bit-exact against the model | every beat | 10 of 10 bench runs on the RTL | met on the RTL; netlists not yet run |
-| Coverage | 90% of lines and branches | 99.8% and 99.8% (CI at 4083680) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (CI at 4083680) | met |
-| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.092 ns at sign-off (R023) | met |
-| Hold, every corner | WNS ≥ 0 | +0.048 ns at sign-off, fast corner, both modes (R023) | met |
-| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.342 ns after the tree, 1.023 ns in `make check-tree` on the final database (R023) | not met |
-| Die area | ≤ 4,250,000 µm² | 4.23321e6 µm² at sign-off (R023) | met |
-| Size | about 32,000 cells | 46,432 logic cells (R022) | over plan, under the 64,000 ceiling |
-| Starting utilization | about 53% over the L | 53.68% (R022) | met |
-| Static IR drop | 3% per rail | 0.132% (VDD), 0.137% (VSS) (R023 sign-off) | met |
-| DRC, LVS | clean | clean, SRAM insides not checked, density not checked (R023 sign-off) | met |
-| Power, sustained workload | not specified | 57.8 mW, typical corner (R023 sign-off) | for information |
+| Bit-exact against the model | every beat | 10 of 10 bench runs on the RTL, the synthesized and the final netlists (R024 sign-off) | met |
+| Coverage | 90% of lines and branches | 99.8% and 99.8% (R024 sign-off) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (R024 sign-off) | met |
+| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.092 ns at sign-off (R024) | met |
+| Hold, every corner | WNS ≥ 0 | +0.048 ns at sign-off, fast corner, both modes (R024) | met |
+| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.342 ns after the tree, 1.023 ns in `make check-tree` on the final database (R024) | not met |
+| Die area | ≤ 4,250,000 µm² | 4,233,213 µm² at sign-off (R024) | met |
+| Size | about 32,000 cells | 46,427 logic cells at sign-off (R024) | over plan, under the 64,000 ceiling |
+| Starting utilization | about 53% over the L | 53.68% (R024) | met |
+| Static IR drop | 3% per rail | 0.132% (VDD), 0.137% (VSS) (R024 sign-off) | met |
+| DRC, LVS | clean | clean, SRAM insides not checked, density not checked (R024 sign-off) | met |
+| Power, sustained workload | not specified | 57.8 mW, typical corner (R024 sign-off) | for information |
 
 ## What is closed and what is open
 
@@ -63,8 +62,17 @@ Closed at this commit:
   reviewed against the specification (`doc/design_review.rst`, sections 4
   and 5) and frozen at commit 1be630b;
 - the bench passes 14 of 14 items and the unit benches pass on that RTL.
-  CI from a clean clone of 3b34371 with an empty HOME: 7 passed, 0 failed,
-  in 60 minutes beside two sign-off runs;
+  CI from a clean clone of 711dbeb with an empty HOME: 7 passed, 0 failed,
+  in 19 minutes beside a `make signoff`;
+- `make signoff` from a clean checkout of commit 711dbeb with an empty
+  build folder (R024, 112 minutes at 8 threads): SIGNOFF PASS in the full
+  `signoff run --record`, and SIGNOFF PASS in `signoff run --release` on
+  the same database, with every figure equal to R023's (R024 record). The
+  release run and the exit criteria are shown in the R024 record,
+  sections 3 and 5;
+- integration notes (`doc/integration.rst`) with R024's insertion delays
+  per tree and corner, port budgets, resets, scan chains, the tied SRAM
+  pins, the power grid and its IR figure, fill and power;
 - a routed database of the current RTL built by `make signoff` from an
   empty build folder at one commit (R022, commit 2f66c72): global routing
   without overflow, detailed routing without violation after 8 iterations
@@ -111,12 +119,6 @@ Closed at this commit:
   and the lane count from the measured latency.
 
 Open:
-- R023 continues R022's build folder from the ECO stage: a build of its
-  commit from an empty folder through SIGNOFF PASS has not been run (one
-  of commit 70d3261, whose stage inputs equal c8f6100's, was started in a
-  build folder of its own and had not ended when this README was
-  written), and the release run (`signoff run --release`) has not been
-  made;
 - the ECO rounds' clock leaf buffers stack: each round puts one buffer at
   the centre of a tree net's slow pins, and where those lie about 900 µm
   apart the same pins come back in the next round, so that the output
