@@ -147,3 +147,36 @@ Abstract fits the notch, pins in order         ``make check-abstract`` passed:
 Density, the SRAMs' insides and the chip-level antenna rule across the
 block's edge were not checked. No silicon figure exists. The tree
 spread stays open (section 4).
+
+7. Tree trials on R024's placement
+==================================
+
+Three trials of the tree stage started from R024's placed database and
+ran the tree, its repair and global routing with repair at 4 threads. The
+figures are on the global-route estimate after repair, so they do not
+compare directly with trial U5 of R022, whose figures were before repair.
+
+=====  ======================================  ===========  ==========  ========================
+Trial  Change                                  Setup (ns)   Hold (ns)   clk_core slow, spread
+=====  ======================================  ===========  ==========  ========================
+base   none                                    -0.785       +0.036      2.501 .. 3.117, 0.615
+T1     335 leaf buffers moved to their         -0.862       +0.005      2.477 .. 3.112, 0.635
+       registers (U5 again)
+T2     T1, and 45 drivers of clock nets over   -0.859       +0.019      2.585 .. 3.108, 0.523
+       300 µm upsized to the root buffer
+T3     the upsizing of T2 alone                -0.740       +0.016      2.585 .. 3.180, 0.595
+=====  ======================================  ===========  ==========  ========================
+
+None reached 0.40 ns, and none went into the flow. T2 raised the mean
+insertion by 0.066 ns and moved the ``u_coef_a0`` tap to 1.883 ns. The
+traces show why the leaf move alone fails: some leaf nets hold registers
+about 940 µm apart, and the moved buffer then lands midway (the output
+stage's ``low_clk`` leaf at (949, 1003) µm drives registers at 442 and
+1381 µm), as the ECO rounds' stacked buffers do. The output stage's
+gates stand below ``u_mag1`` with their registers above it and beyond its
+end, and their branch buffers (``sg13g2_buf_8`` with spread loads) take
+0.32 to 0.41 ns, so those registers sit 1.1 to 1.2 ns behind their gate
+against about 0.5 ns elsewhere. The next trial splits leaf nets whose
+registers span more than twice the leaf reach, gives the output stage's
+gates a branch buffer on each side of ``u_mag1``, and upsizes only those
+branch buffers. None of these trials was routed in detail.

@@ -9,13 +9,14 @@ transformer's Norton matrix. It is hardened as a flat IHP SG13G2 block with
 eight 256x64 SRAMs on an L-shaped outline, whose notch holds the solver's
 factorization block.
 
-![layout](runs/R023_final_picture.png)
+![layout](runs/R024_final_picture.png)
 
-R023's final database (`make picture`): the eight SRAMs in dark red, the
+R024's final database (`make picture`): the eight SRAMs in dark red, the
 cells coloured by placement density from blue to red, the notch free at
-the lower right. The SRAM columns stand 80 µm off the die edges; the black
-strips behind three SRAMs hold no cells. The solver links leave on the
-notch's two inner edges and the register access on the top edge.
+the lower right. The white rulers span the pins of each edge: the register
+access, clocks, resets and test pins on the top edge, the history and
+matrix outputs on the notch's horizontal edge and the voltage inputs on
+its vertical edge (each ruler is labelled with its length in µm).
 
 **Release 1.0** is commit 711dbeb. The block **signs off**: R024,
 `make signoff` at commit 711dbeb from a clean checkout with an empty
@@ -25,9 +26,8 @@ and `shift`, slow, typical and fast; 29 passed), with setup +0.092 ns and
 hold +0.048 ns, and `signoff run --release` on the same database reads
 SIGNOFF PASS (30 passed). The RTL is frozen at commit 1be630b, for the
 reasons listed under "RTL freeze". The project's own tree check still
-fails (spread 1.023 ns on the routes, limit 0.40 ns). The picture is of
-R023's database, which R024 rebuilt with the same figures at every stage.
-Later commits change only records and documents, no stage input.
+fails (spread 1.023 ns on the routes, limit 0.40 ns). Later commits change
+only records, documents and the picture script, no stage input.
 
 ## Targets and results
 
