@@ -14,9 +14,9 @@ propagated clocks and placement parasitics after the tree, global-route
 parasitics at global route. The RTL column names the commit of the RTL,
 and the record names the flow's.
 
-====  =======  =========  ==========  ==========  ==========  ========  =======  =========  ===========================
+====  =======  =========  ==========  ==========  ==========  ========  =======  =========  ================================
 Run   RTL      Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC      Cell area  Record
-====  =======  =========  ==========  ==========  ==========  ========  =======  =========  ===========================
+====  =======  =========  ==========  ==========  ==========  ========  =======  =========  ================================
 R001  95d0238  placement  -3.512      -3301       -0.061      n/a       n/a      0.966 mm²  ``R001_first_placement``
 R002  72c7e06  placement  -1.714      -184.8      -0.046      n/a       n/a      0.919 mm²  ``R002_pipelined_rtl``
 R003  4950d0e  placement  -1.942      -119.6      -0.069      n/a       n/a      0.921 mm²  ``R003_R004_mapping``
@@ -48,7 +48,9 @@ R022  1be630b  final      +0.248 (8)  0.000 (8)   +0.015 (8)  0         n/a     
 R022  1be630b  final      -0.118 (2)  -0.395      +0.040      0         0        0.946 mm²  ``R022_tree_off_srams``
 R023  1be630b  ECO 3      +0.092 (2)  0.000       +0.048      0         n/a (4)  0.946 mm²  ``R023_third_eco_round``
 R024  1be630b  final      +0.092 (2)  0.000       +0.048      0         0        0.946 mm²  ``R024_clean_build_release``
-====  =======  =========  ==========  ==========  ==========  ========  =======  =========  ===========================
+R025  1be630b  tree       -0.203 (1)  -0.725 (1)  +0.039 (1)  n/a       n/a      0.946 mm²  ``R025_gate_clones_gap_repeaters``
+R025  1be630b  glob. rt.  -0.863      -15.79      +0.046      0         n/a      0.946 mm²  ``R025_gate_clones_gap_repeaters``
+====  =======  =========  ==========  ==========  ==========  ========  =======  =========  ================================
 
 (1) after the tree; R007 and R008 stopped in global routing before its
 timing report. (2) from ``signoff run`` on the extracted layout. The DRC

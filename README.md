@@ -18,16 +18,24 @@ access, clocks, resets and test pins on the top edge, the history and
 matrix outputs on the notch's horizontal edge and the voltage inputs on
 its vertical edge (each ruler is labelled with its length in µm).
 
-**Release 1.0** is commit 711dbeb. The block **signs off**: R024,
+**Release 1.0** is commit 711dbeb. The block **signs off** there: R024,
 `make signoff` at commit 711dbeb from a clean checkout with an empty
 build folder (8 threads, every stage and all three ECO rounds scripted),
 reads SIGNOFF PASS in its full `signoff run --record` (every group, `func`
 and `shift`, slow, typical and fast; 29 passed), with setup +0.092 ns and
 hold +0.048 ns, and `signoff run --release` on the same database reads
 SIGNOFF PASS (30 passed). The RTL is frozen at commit 1be630b, for the
-reasons listed under "RTL freeze". The project's own tree check still
-fails (spread 1.023 ns on the routes, limit 0.40 ns). Later commits change
-only records, documents and the picture script, no stage input.
+reasons listed under "RTL freeze". The project's own tree check fails on
+R024 (spread 1.023 ns on the routes, limit 0.40 ns).
+
+Commit 618b9f0 changes the tree stage to remove that failure's causes:
+clock gates whose registers lie in groups far apart are cloned, one clone
+per group, and the loads of a tree net across an SRAM hang on a repeater
+in the gap at the SRAM's end (R025 record, section 1). On R024's placement
+the spread on the global routes fell from 0.615 to 0.456 ns. R025 is
+`make signoff` at commit 618b9f0 from a clean checkout; at this commit
+its sign-off has not ended, so no figure of the targets table comes from
+it yet.
 
 ## Targets and results
 
@@ -117,24 +125,30 @@ Closed at this commit:
   `make check-views-selftest`);
 - the plan's size section: logic cells per unit (`flow/unit_cells.py`)
   and the lane count from the measured latency.
+- the tree stage clones clock gates whose registers lie in groups over
+  300 µm apart (121 gates, 173 clones) and puts a repeater in the SRAM
+  gap for every tree net across an SRAM (14), so that no clock net crosses
+  an SRAM after the tree (R025 record, sections 1 and 2);
+- the self-tests of the Liberty view check and the abstract check passed
+  again at this commit (each failed its faulty case with its 8 planted
+  faults), and the tree check fails on a database that does not exist.
 
 Open:
-- the ECO rounds' clock leaf buffers stack: each round puts one buffer at
-  the centre of a tree net's slow pins, and where those lie about 900 µm
-  apart the same pins come back in the next round, so that the output
-  stage's `sum_index` registers sit behind three leaf buffers and arrive
-  at 3.688 ns (R023 record);
-- the clock tree's spread on the routes: 0.979 ns at the slow corner in
-  R022 and 1.023 ns in R023 against the check's 0.40 ns (0.342 ns on
-  placement estimates after the tree), so `make check-tree` fails. The
-  latest registers are those of the output stage's gated trees, whose
-  registers lie on both sides of `u_mag1` and beyond its end, and those
-  behind the ECO rounds' clock leaf buffers (R022 record, sections 1, 7
-  and 9). Leaf buffers that the tree builder left up to 850 µm from their
-  registers at the notch's edges are a further cause: moving them to their
-  registers took the spread on the global routes from 0.683 to 0.503 ns
-  (trial U5, not yet in the flow). Balancing again on the routes raised
-  the insertion delay by 0.7 ns (trial B2) and was dropped;
+- the clock tree's spread: `make check-tree` failed on R024's final
+  database at 1.023 ns (limit 0.40 ns). Its causes on R024's routes were
+  the output stage's gated trees, whose registers lie on both sides of
+  `u_mag1`, tree nets routed through the far gap of an SRAM, and the ECO
+  rounds' clock leaf buffers, which stacked where one net's slow pins lay
+  up to 940 µm apart (57 clock pins over 150 ps on R024's routes). Gate
+  clones and gap repeaters (commit 618b9f0) took the spread on the global
+  routes to 0.456 ns in trial D, with the global-route estimate reading
+  each of up to 17 tree stages 0.02 to 0.05 ns slower than the placement
+  estimate that the tree is balanced on; on R025's routes the ECO found 5
+  clock pins over 150 ps. The spread on R025's final database is not yet
+  measured at this commit. Clocks on TopMetal1 (0.365 ns, trial B) are
+  outside the specification's routing layers, and a second balance on the
+  routes (trial C) raised the latest register by 0.24 ns and stopped the
+  repair with EST-0104;
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
   short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
