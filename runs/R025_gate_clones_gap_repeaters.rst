@@ -107,8 +107,8 @@ Tree and its repair             10          setup -0.203 ns, hold +0.039 ns
 Global route and repair         13          no overflow, setup -0.863 ns
 Detailed route and antennas     75          0 violations; 61, then 2 antenna
                                             nets, repaired with 98 and 2 diodes
-ECO rounds 1 to 3               running     not ended at this commit
-Final stage and GDS             not run
+ECO rounds 1 to 3               over 70     setup -2.828 ns, hold +0.051 ns
+Final stage and GDS             not ended   (at this commit)
 Views and sign-off              not run
 Own checks                      not run
 ==============================  ==========  =====================================
@@ -145,10 +145,50 @@ them, and two antenna rounds each routed again. The ECO's extraction found
 On the flow's extraction the first round started at -0.366 ns (R024:
 -0.267 ns) and its repair reached -0.058 ns (R024: -0.001 ns).
 
+The second and third rounds went wrong. On the flow's extraction the
+second round started at -1.547 ns (R024: -0.285 ns), led by
+``u_mag1.rdata`` into ``seg_new`` (13 levels), and its repair reached
+-0.656 ns (R024: -0.294 ns), led by the integrators' ``offset_new`` into
+``difference`` (25 levels). That repair strung 64 one-input buffers (``rebuffer30288`` down to
+``rebuffer29458``) along this path, which legalization then spread out, so that the third round started at
+-3.238 ns on the same endpoints and ended at -2.828 ns:
+
+.. code-block:: text
+
+   setup WNS, slow              -2.828 ns
+   setup TNS, slow              -8.209 ns
+   hold WNS, fast                0.051 ns
+   slack    arrival  levels ends    startpoint                                   endpoint
+     -2.828   12.001      3     11  g_limb[*].u_integrator.offset_new[*]$_DFF_P_/Q g_limb[*].u_integrator.difference[*]$_DFF_P_/D
+      0.101    9.108     33      1  u_rebuild.g_lane[*].u_mult.stage2_upper_carry[*]$_SDFF_PN0_/Q u_rebuild.g_lane[*].result_q[*]$_DFF_P_/D
+
+   g_limb[1].u_integrator.offset_new[1]$_DFF_P_/Q   3.177
+   _089716_/X (sg13g2_xor2_1)                        3.430
+   rebuffer30288/X (sg13g2_buf_2)                    3.624
+   rebuffer30287/X (sg13g2_buf_1)                    3.778
+   ...                                               (one buffer every 0.10 to 0.15 ns)
+   rebuffer30270/X (sg13g2_buf_1)                    5.861
+   ...
+   rebuffer29458/X (sg13g2_buf_1)                   11.646
+
+The placement and tree repairs take such chains out again
+(``remove_rebuffer_chains`` in ``load.tcl``); the ECO rounds do not, since
+buffer removal on routed nets stopped incremental global routing with
+GRT-0703 in R011. The chain is new in the round that made it, so its
+inner buffers can go before legalization; that change is not yet made or
+tried. The launch and capture clocks of the worst path differ by 0.092 ns
+against it (2.766 and 2.674 ns), so the chain and not the tree made the
+miss.
+
+A database that misses setup by 2.8 ns does not sign off, so the tree
+change is reverted in the flow at the next commit, whose stage inputs
+equal those of commit 711dbeb again, so that R024 stands for them.
+
 3. Not checked
 ==============
 
-At this commit the ECO rounds, the final stage, the views, sign-off and
-the project's own checks of R025 have not ended, so no sign-off figure,
-tree check or picture of R025 exists yet. The trials of section 1 were
-not routed in detail.
+At this commit R025's final stage, its views, sign-off and the project's
+own checks have not ended, so no sign-off figure, tree check on the
+final routes or picture of R025 exists. The trials of section 1 were not
+routed in detail, and the removal of the ECO's rebuffer chains was not
+tried.

@@ -28,14 +28,16 @@ SIGNOFF PASS (30 passed). The RTL is frozen at commit 1be630b, for the
 reasons listed under "RTL freeze". The project's own tree check fails on
 R024 (spread 1.023 ns on the routes, limit 0.40 ns).
 
-Commit 618b9f0 changes the tree stage to remove that failure's causes:
-clock gates whose registers lie in groups far apart are cloned, one clone
-per group, and the loads of a tree net across an SRAM hang on a repeater
-in the gap at the SRAM's end (R025 record, section 1). On R024's placement
-the spread on the global routes fell from 0.615 to 0.456 ns. R025 is
-`make signoff` at commit 618b9f0 from a clean checkout; at this commit
-its sign-off has not ended, so no figure of the targets table comes from
-it yet.
+Commit 618b9f0 changed the tree stage to remove that failure's causes:
+clock gates whose registers lie in groups far apart were cloned, one
+clone per group, and the loads of a tree net across an SRAM hung on a
+repeater in the gap at the SRAM's end (R025 record, section 1). On R024's
+placement the spread on the global routes fell from 0.615 to 0.456 ns.
+R025, `make signoff` at 618b9f0 from a clean checkout, routed without
+violation, but the setup repair of its second ECO round strung 64
+buffers along one integrator path and the third round ended at
+-2.828 ns, so the change is reverted: at this commit the flow's stage
+inputs equal those of 711dbeb again, and R024 stands for them.
 
 ## Targets and results
 
@@ -125,10 +127,6 @@ Closed at this commit:
   `make check-views-selftest`);
 - the plan's size section: logic cells per unit (`flow/unit_cells.py`)
   and the lane count from the measured latency.
-- the tree stage clones clock gates whose registers lie in groups over
-  300 µm apart (121 gates, 173 clones) and puts a repeater in the SRAM
-  gap for every tree net across an SRAM (14), so that no clock net crosses
-  an SRAM after the tree (R025 record, sections 1 and 2);
 - the self-tests of the Liberty view check and the abstract check passed
   again at this commit (each failed its faulty case with its 8 planted
   faults), and the tree check fails on a database that does not exist.
@@ -143,12 +141,17 @@ Open:
   clones and gap repeaters (commit 618b9f0) took the spread on the global
   routes to 0.456 ns in trial D, with the global-route estimate reading
   each of up to 17 tree stages 0.02 to 0.05 ns slower than the placement
-  estimate that the tree is balanced on; on R025's routes the ECO found 5
-  clock pins over 150 ps. The spread on R025's final database is not yet
-  measured at this commit. Clocks on TopMetal1 (0.365 ns, trial B) are
-  outside the specification's routing layers, and a second balance on the
-  routes (trial C) raised the latest register by 0.24 ns and stopped the
-  repair with EST-0104;
+  estimate that the tree is balanced on, and on R025's routes the ECO
+  found 5 clock pins over 150 ps. They are reverted until the ECO rounds
+  take out the rebuffer chains of their own setup repair, whose 64-buffer
+  chain failed R025 (R025 record, section 2). No tree check on final
+  routes of the changed tree exists. Clocks on TopMetal1 (0.365 ns,
+  trial B) are outside the specification's routing layers, and a second
+  balance on the routes (trial C) raised the latest register by 0.24 ns
+  and stopped the repair with EST-0104;
+- the ECO rounds' setup repair can string long chains of one-input
+  buffers, which the placement and tree repairs take out and the ECO
+  rounds do not (R025);
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
   short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
