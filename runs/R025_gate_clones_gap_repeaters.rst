@@ -108,9 +108,9 @@ Global route and repair         13          no overflow, setup -0.863 ns
 Detailed route and antennas     75          0 violations; 61, then 2 antenna
                                             nets, repaired with 98 and 2 diodes
 ECO rounds 1 to 3               over 70     setup -2.828 ns, hold +0.051 ns
-Final stage and GDS             not ended   (at this commit)
-Views and sign-off              not run
-Own checks                      not run
+Final stage and GDS             1
+Views and sign-off              running     not ended at this commit
+Own checks                      tree only   fails at 0.770 ns (section 3)
 ==============================  ==========  =====================================
 
 The tree stage ran as in trial D, figure for figure: 121 gates cloned
@@ -184,11 +184,51 @@ A database that misses setup by 2.8 ns does not sign off, so the tree
 change is reverted in the flow at the next commit, whose stage inputs
 equal those of commit 711dbeb again, so that R024 stands for them.
 
-3. Not checked
+3. Tree on the final routes
+===========================
+
+The tree check (``flow/scripts/tree_report.tcl``, as ``make check-tree``
+runs it) read R025's final database with its extraction at 4 threads.
+The slow corner fails, the fast corner passes its port-register limits:
+
+.. code-block:: text
+
+   group                          pins      min     mean      max   spread
+   clk_core registers             7861    2.467    2.630    3.238    0.770
+   clk_core port registers         476    2.508    2.691    2.767    0.259
+   SRAM clock pins                   8    1.348    1.478    1.613    0.265
+   clk_fabric registers            174    2.532    2.604    2.679    0.147
+
+   clock gate                     pins gate CLK      min     mean      max   spread
+   (behind a gate)                5499        -    2.494    2.625    2.785    0.290
+   (behind no gate)               2362        -    2.467    2.642    3.238    0.770
+
+   Latest clk_core registers
+   g_limb[2].u_integrator.base_load$_DFF_PN0_/CLK      3.238   1108.32    945.00
+   u_mag1.rdata[47]$_DFFE_PP_/CLK                      3.224   1032.96    729.54
+   u_mag0.rdata[15]$_DFFE_PP_/CLK                      3.211   1058.88    665.28
+   g_lane[1].u_lane.u_mult.product[28]$_DFFE_PN_/CLK   3.206   1169.28    230.58
+   g_lane[1].u_lane.u_mult.product[26]$_DFFE_PN_/CLK   3.204   1200.00    476.28
+   mem_addr[43]$_DFF_P_/CLK                            2.836    108.00    612.36
+
+   clk_core register spread                    0.770    0.400  FAIL
+
+Against R024's 1.023 ns the spread fell, the mean arrival stayed within
+0.09 ns (2.630 against 2.718 ns), and every gated tree lies within
+0.290 ns. The five latest registers are the only ones above 2.836 ns. A
+trace of their tree paths shows all five behind the three ECO rounds'
+leaf buffers ``clkleaf1_0``, ``clkleaf2_0`` and ``clkleaf3_0``, stacked
+at (1,130, 618) µm: each round put one buffer at the centre of the same
+five slow pins, which lie from y 232 to 947 µm. Without them the
+registers span 2.467 to 2.836 ns, 0.369 ns. Grouping a net's slow pins
+by place before each leaf buffer (split while a group spans more than
+100 µm) is written for the ECO stage but not yet run, so it is not in the
+flow.
+
+4. Not checked
 ==============
 
-At this commit R025's final stage, its views, sign-off and the project's
-own checks have not ended, so no sign-off figure, tree check on the
-final routes or picture of R025 exists. The trials of section 1 were not
-routed in detail, and the removal of the ECO's rebuffer chains was not
-tried.
+At this commit R025's views, sign-off and the project's other own checks
+have not ended, so no sign-off figure or picture of R025 exists. The
+trials of section 1 were not routed in detail, and neither the removal
+of the ECO's rebuffer chains nor the grouping of its leaf pins was tried.

@@ -144,8 +144,12 @@ Open:
   estimate that the tree is balanced on, and on R025's routes the ECO
   found 5 clock pins over 150 ps. They are reverted until the ECO rounds
   take out the rebuffer chains of their own setup repair, whose 64-buffer
-  chain failed R025 (R025 record, section 2). No tree check on final
-  routes of the changed tree exists. Clocks on TopMetal1 (0.365 ns,
+  chain failed R025 (R025 record, section 2). On R025's final routes the
+  tree check read 0.770 ns at the slow corner, every gated tree within
+  0.290 ns, and only five registers above 2.836 ns: those behind three
+  stacked ECO leaf buffers, without which the spread is 0.369 ns (R025
+  record, section 3). Grouping the ECO's slow clock pins by place is
+  written but not yet run. Clocks on TopMetal1 (0.365 ns,
   trial B) are outside the specification's routing layers, and a second
   balance on the routes (trial C) raised the latest register by 0.24 ns
   and stopped the repair with EST-0104;
