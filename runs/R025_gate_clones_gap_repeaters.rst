@@ -225,10 +225,15 @@ by place before each leaf buffer (split while a group spans more than
 100 µm) is written for the ECO stage but not yet run, so it is not in the
 flow.
 
+The final database, drawn by ``make picture`` (cells coloured by
+placement density, the SRAMs in dark red, rulers over each edge's pins):
+
+.. image:: R025_final_picture.png
+
 4. Not checked
 ==============
 
 At this commit R025's views, sign-off and the project's other own checks
-have not ended, so no sign-off figure or picture of R025 exists. The
+have not ended, so no sign-off figure of R025 exists. The
 trials of section 1 were not routed in detail, and neither the removal
 of the ECO's rebuffer chains nor the grouping of its leaf pins was tried.

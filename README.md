@@ -72,7 +72,8 @@ Closed at this commit:
   reviewed against the specification (`doc/design_review.rst`, sections 4
   and 5) and frozen at commit 1be630b;
 - the bench passes 14 of 14 items and the unit benches pass on that RTL.
-  CI from a clean clone of 711dbeb with an empty HOME: 7 passed, 0 failed,
+  CI from a clean clone of commit ac05d57 with an empty HOME: 7 passed,
+  0 failed; from a clean clone of 711dbeb: 7 passed, 0 failed,
   in 19 minutes beside a `make signoff`;
 - `make signoff` from a clean checkout of commit 711dbeb with an empty
   build folder (R024, 112 minutes at 8 threads): SIGNOFF PASS in the full
