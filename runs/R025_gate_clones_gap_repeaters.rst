@@ -109,7 +109,7 @@ Detailed route and antennas     75          0 violations; 61, then 2 antenna
                                             nets, repaired with 98 and 2 diodes
 ECO rounds 1 to 3               over 70     setup -2.828 ns, hold +0.051 ns
 Final stage and GDS             1
-Views and sign-off              running     not ended at this commit
+Views and sign-off              over 45     SIGNOFF FAIL: slack, clocks
 Own checks                      tree only   fails at 0.770 ns (section 3)
 ==============================  ==========  =====================================
 
@@ -184,6 +184,32 @@ A database that misses setup by 2.8 ns does not sign off, so the tree
 change is reverted in the flow at the next commit, whose stage inputs
 equal those of commit 711dbeb again, so that R024 stands for them.
 
+Sign-off
+--------
+
+The full ``signoff run --record`` on R025's final database (8 threads)
+failed two groups. Up to the DRC decks, which had not ended when this was
+written, every other group passed, LVS, equivalence, gate-level
+simulation, IR drop, antennas, electrical and hold among them:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 294 s
+           fail setup/func/slow_1p08V_125C: -3.0326 ns (at least 0),
+             g_limb[1].u_integrator.offset_new[1]$_DFF_P_/Q to
+             g_limb[1].u_integrator.difference[1]$_DFF_P_/D; 11 of 17003 endpoints miss
+   FAIL  clocks       14 of 16 items passed, 883 s
+           fail slew/func/typ_1p20V_25C: 151.94 ps (at most 150),
+             g_limb[2].u_integrator.base_load$_DFF_PN0_/CLK; 1 of 8035 pins over
+           fail slew/shift/typ_1p20V_25C: (the same pin)
+   PASS  lvs          10 of 10 items passed, 1728 s
+   PASS  mutants      2 of 2 items passed, 1802 s
+
+The setup miss is the rebuffer chain above. The slew pin is one of the
+five registers behind the stacked ECO leaf buffers of section 3.
+``runs/signoff.csv`` keeps R024's figures, since this run does not sign
+off.
+
 3. Tree on the final routes
 ===========================
 
@@ -233,7 +259,7 @@ placement density, the SRAMs in dark red, rulers over each edge's pins):
 4. Not checked
 ==============
 
-At this commit R025's views, sign-off and the project's other own checks
-have not ended, so no sign-off figure of R025 exists. The
+At this commit R025's DRC decks and the project's own checks other than
+the tree check had not ended. The
 trials of section 1 were not routed in detail, and neither the removal
 of the ECO's rebuffer chains nor the grouping of its leaf pins was tried.
