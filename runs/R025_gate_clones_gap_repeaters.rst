@@ -187,10 +187,11 @@ equal those of commit 711dbeb again, so that R024 stands for them.
 Sign-off
 --------
 
-The full ``signoff run --record`` on R025's final database (8 threads)
-failed two groups. Up to the DRC decks, which had not ended when this was
-written, every other group passed, LVS, equivalence, gate-level
-simulation, IR drop, antennas, electrical and hold among them:
+The full ``signoff run --record`` on R025's final database (8 threads,
+62 minutes of DRC) read ``SIGNOFF FAIL xfmr_engine (not signed off): 27
+passed; failed: slack, clocks``. DRC (SRAM insides and density not
+checked, as in R024), LVS, equivalence, gate-level simulation, IR drop,
+antennas, electrical and hold passed:
 
 .. code-block:: text
 
@@ -259,7 +260,6 @@ placement density, the SRAMs in dark red, rulers over each edge's pins):
 4. Not checked
 ==============
 
-At this commit R025's DRC decks and the project's own checks other than
-the tree check had not ended. The
+The project's own checks other than the tree check were not run on R025. The
 trials of section 1 were not routed in detail, and neither the removal
 of the ECO's rebuffer chains nor the grouping of its leaf pins was tried.

@@ -37,7 +37,7 @@ R025, `make signoff` at 618b9f0 from a clean checkout, routed without
 violation, but the setup repair of its second ECO round strung 64
 buffers along one integrator path, the third round ended at -2.828 ns
 and sign-off failed (setup -3.033 ns on 11 endpoints, one clock pin at
-151.94 ps of slew; LVS, equivalence and hold passed). The change is
+151.94 ps of slew; DRC, LVS, equivalence, IR drop and hold passed). The change is
 therefore reverted: at this commit the flow's stage
 inputs equal those of 711dbeb again, and R024 stands for them.
 
