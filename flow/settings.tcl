@@ -231,3 +231,15 @@ set scan_chains {
   4 clk_core  5 clk_core  6 clk_core  7 clk_fabric
 }
 set scan_first_stages {u_core_reset.sync1 u_fabric_reset.sync1}
+
+# Clock gates whose registers span more than gate_clone_span um are
+# cloned, one clone per group of at least gate_clone_min registers (cts.tcl)
+set gate_clone_span 300.0
+set gate_clone_min  8
+
+# Loads of a tree net across an SRAM hang on a repeater in the gap at the
+# SRAM's nearer end, gap_margin um past its halo and the crossing reach,
+# in up to gap_passes passes (cts.tcl)
+set gap_buffer  sg13g2_buf_8
+set gap_margin  5.0
+set gap_passes  4

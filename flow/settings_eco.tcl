@@ -20,4 +20,8 @@ set eco_port_buffer  sg13g2_buf_4
 set eco_clock_slew   0.15
 set eco_clock_buffer sg13g2_buf_8
 
+# Slow clock pins of one net more than this apart (um) get separate leaf
+# buffers (eco.tcl)
+set eco_leaf_span    100.0
+
 set eco_electrical_buffer sg13g2_buf_8

@@ -30,6 +30,115 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc place_near {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------------
+
+# A clock gate whose registers lie in groups far apart drives a subtree
+# whose trunk crosses the block: on R024's tree the output stage's
+# history and low-part gates stood at (634, 554) and (845, 618) um with
+# their registers in two groups about 700 um apart, across u_mag1, and
+# those trunks came out 0.3 to 0.4 ns slower on the global routes than on
+# the placement estimate, which made them the latest registers of the
+# block. Each such gate is cloned, one clone per group: the registers are
+# split along the longer side of their box at the widest gap, while a part
+# spans more than gate_clone_span and both halves keep gate_clone_min
+# registers. A clone takes the gate's clock, enable and test enable and
+# stands at its group's centre, so the long wire becomes part of the
+# clk_core tree, which the builder buffers and balances.
+proc split_sinks {sinks} {
+  global gate_clone_span gate_clone_min dbu
+  set xs [lmap s $sinks {lindex $s 0}]
+  set ys [lmap s $sinks {lindex $s 1}]
+  set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {max($width, $height) <= $gate_clone_span || [llength $sinks] < 2 * $gate_clone_min} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set best -1
+  set best_gap -1
+  for {set index $gate_clone_min} {$index <= [llength $sorted] - $gate_clone_min} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $best_gap} {
+      set best_gap $gap
+      set best $index
+    }
+  }
+  return [concat [split_sinks [lrange $sorted 0 [expr {$best - 1}]]] \
+                 [split_sinks [lrange $sorted $best end]]]
+}
+
+set clone_count 0
+set cloned_gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gclk [$inst findITerm GCLK]
+  set net [$gclk getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set parts [split_sinks $sinks]
+  if {[llength $parts] == 1} {
+    continue
+  }
+  incr cloned_gates
+  set original_name [$inst getName]
+  set index 0
+  foreach part $parts {
+    set x_sum 0
+    set y_sum 0
+    foreach sink $part {
+      incr x_sum [lindex $sink 0]
+      incr y_sum [lindex $sink 1]
+    }
+    set cx [expr {$x_sum / [llength $part]}]
+    set cy [expr {$y_sum / [llength $part]}]
+    if {$index == 0} {
+      place_near $inst $cx $cy
+    } else {
+      set clone [odb::dbInst_create $block [$inst getMaster] ${original_name}_clone$index]
+      set clone_net [odb::dbNet_create $block [$net getName]_clone$index]
+      $clone_net setSigType CLOCK
+      foreach pin {CLK GATE SCE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $clone_net
+      foreach sink $part {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      place_near $clone $cx $cy
+      incr clone_count
+    }
+    puts [format "gate %s part %d: %d registers at (%.0f, %.0f) um" $original_name $index \
+      [llength $part] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+    incr index
+  }
+}
+global_connect
+detailed_placement
+puts "clock gates cloned: $cloned_gates gates, $clone_count clones added"
+
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
@@ -62,11 +171,6 @@ proc clock_loads {net} {
     }
   }
   return $loads
-}
-
-proc place_near {inst x y} {
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
 }
 
 set split_count 0
@@ -434,6 +538,121 @@ while {$found} {
 }
 puts "clock loads re-parented: $moved, kept across an SRAM: $kept, empty tree buffers removed: $removed"
 puts "clock nets across an SRAM after re-parenting: [count_sram_crossings]"
+
+# ----------------------------------------------------------------------------
+# Gap repeaters
+# ----------------------------------------------------------------------------
+
+# A tree net still across an SRAM is routed through a gap at one of the
+# SRAM's ends, and the router's Steiner tree picks that gap from where the
+# net branches and not from the driver: on the first global routes of
+# trial A, clknet_1_0_0_clk_core_regs went from its driver at the right end
+# of u_mag1 through the gap at the left end, 0.298 pF of wire against the
+# 0.115 pF of its estimate, and its 280 registers arrived 0.4 ns late. The
+# loads across each SRAM now hang on a buffer of their own, placed in the
+# gap at the end that makes the shorter path, just past the SRAM on their
+# side, so that both nets run where the estimate counts them. A buffer's
+# own net may cross the next SRAM, so the pass repeats.
+proc crossed_box {x1 y1 x2 y2} {
+  global sram_boxes sram_cross_reach dbu
+  set reach [expr {$sram_cross_reach * $dbu}]
+  set best ""
+  foreach box $sram_boxes {
+    lassign $box xl yl xh yh
+    if {min($x1, $x2) < $xl - $reach || max($x1, $x2) > $xh + $reach} {
+      continue
+    }
+    if {max($y1, $y2) >= $yh && min($y1, $y2) <= $yl} {
+      # the SRAM nearest the driver is crossed first
+      set distance [expr {abs(($yl + $yh) / 2 - $y1)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $box]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+set die_box [$block getDieArea]
+set gap_count 0
+for {set pass 1} {$pass <= $gap_passes} {incr pass} {
+  set groups [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [inst_centre [$driver getInst]] dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [inst_centre [$iterm getInst]] lx ly
+      set box [crossed_box $dx $dy $lx $ly]
+      if {$box eq ""} {
+        continue
+      }
+      dict lappend groups [list [$net getName] $box [expr {$ly > $dy}]] [list $iterm $lx $ly]
+    }
+  }
+  set added 0
+  dict for {key loads} $groups {
+    lassign $key net_name box up
+    lassign $box xl yl xh yh
+    set net [$block findNet $net_name]
+    lassign [inst_centre [[net_driver $net] getInst]] dx dy
+    set x_sum 0
+    foreach load $loads {
+      incr x_sum [lindex $load 1]
+    }
+    set lx [expr {$x_sum / [llength $loads]}]
+    set offset [expr {round((max($sram_halo, $sram_cross_reach) + $gap_margin) * $dbu)}]
+    set ends {}
+    if {$xl - $offset > [$die_box xMin]} {
+      lappend ends [expr {$xl - $offset}]
+    }
+    if {$xh + $offset < [$die_box xMax]} {
+      lappend ends [expr {$xh + $offset}]
+    }
+    set gx ""
+    foreach end $ends {
+      set path [expr {abs($dx - $end) + abs($end - $lx)}]
+      if {$gx eq "" || $path < $best_path} {
+        set gx $end
+        set best_path $path
+      }
+    }
+    set gy [expr {$up ? $yh + $offset : $yl - $offset}]
+    set name clkgap_$gap_count
+    incr gap_count
+    incr added
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gap_buffer] $name]
+    set gap_net [odb::dbNet_create $block ${name}_net]
+    $gap_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $gap_net
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $gap_net
+    }
+    set width  [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    place_near $buffer [expr {$gx - $width / 2}] [expr {$gy - $height / 2}]
+    puts [format "gap repeater %s: %d loads of %s across the SRAM at y %.0f, placed at (%.0f, %.0f) um" \
+      $name [llength $loads] $net_name [expr {$yl / double($dbu)}] [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]]
+  }
+  global_connect
+  detailed_placement
+  puts "gap pass $pass: $added repeaters"
+  if {$added == 0} {
+    break
+  }
+}
+puts "clock nets across an SRAM after gap repeaters: [count_sram_crossings]"
 
 # The nets still across an SRAM are mostly the roots of gated trees and
 # the upper levels, whose routes are longer than their estimate. Their

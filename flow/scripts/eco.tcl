@@ -84,28 +84,66 @@ while {[gets $list line] >= 0} {
 }
 close $list
 
+# The slow pins of one net are grouped by place first: where they lay up to
+# 940 um apart, one buffer at their centre drove them all from midway and
+# the same pins came back in the next round behind a second buffer, and
+# on R024's routes the registers behind such stacked leaves were the latest
+# of the block (3.69 ns against a mean of 2.82 ns). A group is split along
+# the longer side of its box at the widest gap while that side exceeds
+# eco_leaf_span um.
+proc leaf_groups {pins} {
+  global eco_leaf_span dbu
+  set xs [lmap p $pins {lindex $p 0}]
+  set ys [lmap p $pins {lindex $p 1}]
+  set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {max($width, $height) <= $eco_leaf_span || [llength $pins] < 2} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $pins]
+  set best 1
+  set best_gap -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $best_gap} {
+      set best_gap $gap
+      set best $index
+    }
+  }
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$best - 1}]]] \
+                 [leaf_groups [lrange $sorted $best end]]]
+}
+
 set leaf_count 0
 dict for {net_name far} $far_pins {
-  set x_sum 0
-  set y_sum 0
+  set pins {}
   foreach iterm $far {
     lassign [$iterm getAvgXY] found x y
-    incr x_sum $x
-    incr y_sum $y
+    lappend pins [list $x $y $iterm]
   }
-  set name clkleaf${eco_round}_$leaf_count
-  incr leaf_count
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_buffer] $name]
-  set leaf_net [odb::dbNet_create $block ${name}_net]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $net_name]
-  [$buffer findITerm X] connect $leaf_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $leaf_net
+  foreach group [leaf_groups $pins] {
+    set x_sum 0
+    set y_sum 0
+    foreach pin $group {
+      incr x_sum [lindex $pin 0]
+      incr y_sum [lindex $pin 1]
+    }
+    set name clkleaf${eco_round}_$leaf_count
+    incr leaf_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_buffer] $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm X] connect $leaf_net
+    foreach pin $group {
+      set iterm [lindex $pin 2]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+    $buffer setPlacementStatus PLACED
   }
-  $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
-  $buffer setPlacementStatus PLACED
 }
 global_connect
 puts "eco: $leaf_count clock leaf buffers added"
@@ -128,6 +166,24 @@ proc add_buffer {name location net loads} {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $new_net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
+
+# A buffer beside a weak driver takes the driver's place on its net, and
+# the driver moves to the short new net. The routed net keeps its name and
+# so its extracted parasitics, which still describe it. The other way round
+# (R025), the driver kept the name and with it the extracted load of the
+# whole route, 0.302 pF on a net to a buffer beside it, and the repair
+# worked against that load.
+proc add_driver_buffer {name location net driver} {
+  global block eco_electrical_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_electrical_buffer] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $driver disconnect
+  $driver connect $new_net
+  [$buffer findITerm A] connect $new_net
+  [$buffer findITerm X] connect $net
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
 }
@@ -158,7 +214,7 @@ dict for {net_name iterms} $miss_nets {
   set driver_cell [[[$driver getInst] getMaster] getName]
   if {$driver_cell eq $sram_master || [regexp {_[12]$} $driver_cell]} {
     lassign [$driver getAvgXY] found x y
-    add_buffer eco${eco_round}_drive_$electrical_count [list $x $y] $net $loads
+    add_driver_buffer eco${eco_round}_drive_$electrical_count [list $x $y] $net $driver
     incr electrical_count
     continue
   }
@@ -195,6 +251,45 @@ repair_design -slew_margin 10 -max_wire_length $max_wire_length
 # then stops with GRT-0703 (R011), so existing buffers stay
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -max_passes $eco_max_passes -skip_last_gasp -skip_buffer_removal
+
+# The setup repair can string one-input buffers in a row along one path:
+# in R025's second round 64 of them (rebuffer30288 to rebuffer29458) along
+# an integrator path, which the estimates passed at -0.656 ns and the next
+# extraction read at -3.238 ns. Each inner buffer of such a chain that this
+# round made (a buffer from the repair both before and after it) comes out
+# again before legalization. Its nets are new in the round and unrouted, so
+# their merging leaves incremental routing consistent.
+set chained {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match rebuffer* $name] || [dict exists $before_inst $name]} {
+    continue
+  }
+  set upstream 0
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    set other [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal] && [string match rebuffer* $other]
+        && ![dict exists $before_inst $other]} {
+      set upstream 1
+    }
+  }
+  set downstream 0
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    set other [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [string match rebuffer* $other]
+        && ![dict exists $before_inst $other]} {
+      set downstream 1
+    }
+  }
+  if {$upstream && $downstream && [llength [$output getITerms]] == 2} {
+    lappend chained $name
+  }
+}
+puts "eco: [llength $chained] inner buffers of new rebuffer chains removed"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 report_stage_timing eco${eco_round}_repaired
 
