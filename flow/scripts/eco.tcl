@@ -56,6 +56,33 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Antenna diodes out of the repair's sight
+# ----------------------------------------------------------------------------
+
+# repair_design counts an antenna diode as a load against Liberty's fanout
+# limit of 8; sign-off counts it aside. On R025's routes, trial F, the read
+# data register u_mag1.rdata[20] drove nine pins, two of them diodes:
+# each round put one more fanout buffer beside the driver, each of them
+# drove part of the same 500 um spread of loads, and after three rounds
+# the path missed by 0.979 ns behind three buffers on 0.26 to 0.33 pF
+# each. The diodes are taken off their nets for the repair and put back
+# on the same nets before legalization, so that no net is touched by it.
+set diode_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $antenna_diode} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend diode_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "eco: [llength $diode_pins] antenna diodes off their nets for the repair"
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -292,6 +319,21 @@ if {[llength $chained]} {
 }
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 report_stage_timing eco${eco_round}_repaired
+
+# The diodes go back on their nets. A net that the repair took away takes
+# its diodes with it.
+set diode_lost 0
+foreach pair $diode_pins {
+  lassign $pair iterm name
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    odb::dbInst_destroy [$iterm getInst]
+    incr diode_lost
+  } else {
+    $iterm connect $net
+  }
+}
+puts "eco: antenna diodes back on their nets, $diode_lost removed with their net"
 
 # Cells that kept their master and place are locked, so that legalization
 # moves only new and resized cells
