@@ -1,0 +1,159 @@
+..
+   ==========================================================================
+   R026_eco_diodes_clean_build.rst : ECO fixes on the gate-clone tree
+   ==========================================================================
+
+==================================================
+R026 ECO fixes on the gate-clone tree, clean build
+==================================================
+
+R025 (commit 618b9f0) routed the gate-clone tree without violation, but
+its ECO rounds failed: the second round's setup repair strung 64
+one-input buffers along an integrator path, and the leaf buffers of three
+rounds stacked at one place. R026 puts the tree change back, changes the
+ECO stage where R025's and trial F's reports show the causes, and runs
+``make signoff`` from a fresh checkout with an empty build folder at the
+Makefile's 8 threads. The RTL is that of commit 1be630b.
+
+The ECO changes, all in ``flow/scripts/eco.tcl``:
+
+- **Leaf groups** (commit 3bd11f2). The slow clock pins of one net are
+  split along the longer side of their box at the widest gap while that
+  side exceeds ``eco_leaf_span`` (100 µm), and each group gets its own
+  leaf buffer at its centre. R025's rounds put one buffer at the centre
+  of five pins from y 232 to 947 µm, in each round again.
+- **Driver buffers keep the route's name** (commit 3bd11f2). A buffer
+  beside a weak driver takes the driver's place on the routed net, and
+  the driver moves to the new short net. The repair reads extracted
+  parasitics by net name, so in R025 the driver kept the extracted load
+  of the whole route (0.302 pF on ``u_mag1.rdata[20]`` to a buffer beside
+  it) and the repair worked against a load that was no longer there.
+- **Rebuffer chains** (commit 3bd11f2). Each inner buffer of a chain of
+  one-input ``rebuffer*`` cells that the round's setup repair made comes
+  out again before legalization, as ``remove_rebuffer_chains`` does at
+  placement and after the tree.
+- **Antenna diodes** (commit f044d5e). The diodes are taken off their
+  nets for the repair and put back on the same nets before legalization
+  (section 2).
+
+1. Trial F: the first three changes on R025's routes
+====================================================
+
+Trial F ran the three ECO rounds of commit 3bd11f2 on R025's routed
+database (``5_2_route``, the same as this clean build's, section 3) at
+8 threads, each round on the extraction of the round before, and one
+extraction after the third. Setup and hold are the flow's figures on its
+own extraction (OpenRCX at 1.12 and 0.88 of nominal capacitance):
+
+===========================  ==========  ==========  ==========  ==========
+Round                        setup WNS   setup TNS   hold WNS    R025 setup
+                             (ns)        (ns)        (ns)        WNS (ns)
+===========================  ==========  ==========  ==========  ==========
+1, on the routes             -0.366      -4.206      -0.015      -0.366
+1, repaired                  -0.058      -0.070      +0.051      -0.058
+2, on round 1's routes       -0.657      -7.884      -0.143      -1.547
+2, repaired                  -0.353      -5.720      +0.050      -0.656
+3, on round 2's routes       -1.029      -17.022     +0.050      -3.238
+3, repaired                  +0.002      0.000       +0.050      -2.828
+after round 3                -0.979      -4.106      +0.050      n/a
+===========================  ==========  ==========  ==========  ==========
+
+The flow's setup figures include the paths from ``scan_en`` into the
+scan enables, which the ECO constrains with a 2.0 ns input delay so that
+its hold repair sees the scan paths; sign-off holds ``scan_en`` constant
+in both modes and does not time them. Round 2's repaired -0.353 ns is
+such a path; its worst register path stood at +0.074 ns.
+
+The leaf groups worked: round 1 put four leaf buffers on the five slow
+clock pins (R025: one), and the extractions after rounds 1, 2 and 3
+found no register clock pin over 0.150 ns at the slow corner (R025: 5 in
+each). Round 1's repair made chains as well: 36 inner buffers came out.
+No round strung a chain after that.
+
+After round 3 every path met setup by +0.101 ns or more but one group:
+``u_mag1.rdata[*]`` into the integrators' ``seg_new`` at -0.979 ns on
+9 endpoints:
+
+.. code-block:: text
+
+   u_mag1.rdata[20]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_2)         2.923
+   u_mag1.rdata[20]$_DFFE_PP_/Q     fanout 2  0.222 pF       3.743
+   fanout30100/X  (sg13g2_buf_2)    fanout 3  0.264 pF       4.583
+   fanout30217/X  (sg13g2_buf_2)    fanout 2  0.295 pF       5.465
+   fanout30228/X  (sg13g2_buf_4)    fanout 8  0.325 pF       6.231
+   ...  (13 levels)
+   g_limb[1].u_integrator.seg_new[1]$_DFFE_PP_/D             10.068
+   slack                                                      -0.979
+
+The three fanout buffers stand side by side at (782 to 786, 609) µm,
+one from each round, and each drives part of the same loads from x 542
+to 1,060 µm and y 546 to 1,037 µm. On round 2's database
+``fanout30217`` drove nine pins, two of them antenna diodes
+(``ANTENNA_519``, ``ANTENNA_543``). ``repair_design`` counts a diode as a
+load against Liberty's fanout limit of 8, and so each round found a
+fanout violation on this net (24 in round 1) and put a buffer beside the
+driver; each reroute added diodes again. Sign-off counts the fanout with
+antenna diodes aside.
+
+2. Trial G: antenna diodes out of the repair's sight
+====================================================
+
+Commit f044d5e takes the 507 antenna diodes of the routed database off
+their nets after the snapshot of the round and puts them back on the same
+net before legalization, so that the diodes touch no net. In round 1 on
+R025's routes (trial G, same database and threads as trial F):
+
+===========================  ==============  ==============
+Round 1                      trial F         trial G
+===========================  ==============  ==============
+fanout violations            24              0
+slew violations              8               8
+``repair_design`` buffers    52 in 40 nets   7 in 14 nets
+setup repair buffers         53              53
+cells new, resized, moved    440             381
+nets touched                 886             780
+setup WNS, repaired          -0.058 ns       -0.058 ns
+===========================  ==============  ==============
+
+Trial G went on into round 2, and its second extraction gave the
+figures that the clean build repeats (section 3): round 2 started at
+-0.068 ns (trial F: -0.657 ns, R025: -1.547 ns) with two setup
+violators, and its repair reached +0.104 ns on every register path with
+two resized cells, four pin swaps, one ``repair_design`` buffer and nine
+hold buffers. The negative figures of the flow's report after that repair
+(-0.391 ns) are all on ``scan_en``. Trial G was stopped while routing
+round 2, since the clean build ran the same rounds on the same database.
+
+3. Clean build
+==============
+
+A fresh clone of commit 3bd11f2 with ``build/`` linked to an empty
+folder ran ``make route`` (synthesis to detailed routing), and the clone
+was then moved forward to commit f044d5e, whose only change is in
+``flow/scripts/eco.tcl``, for ``make signoff``. The stage keys of the
+Makefile hash the stage inputs, so the stages up to detailed routing
+are the ones that a clean build of f044d5e runs, and ``make signoff``
+kept them. Up to detailed routing the flow's inputs equal those of
+commit 618b9f0, and the build repeated R025 figure for figure (the same
+tree and global-route figures, the same wire lengths after detailed
+routing).
+
+==============================  ==========  =====================================
+Stage                           Minutes     Result
+==============================  ==========  =====================================
+Synthesis to placement          6           as R025
+Tree and its repair             9           setup -0.203 ns, hold +0.039 ns
+Global route and repair         13          no overflow, setup -0.863 ns
+Detailed route, antennas        92          0 violations (R025: 75 minutes)
+ECO round 1                     43          -0.365 ns, repaired -0.058 ns
+ECO round 2                     see below   -0.068 ns, repaired +0.104 ns on
+                                            register paths
+==============================  ==========  =====================================
+
+The first two ECO rounds gave trial G's figures. The detailed routing
+of round 2 touched 40 nets and 14 cells, but left 90 violations (shorts
+and spacing on Metal2 to Metal5) through its guide iterations, the sixth
+of which took 38 minutes, and its stubborn-tile iterations had brought
+them down to 12 by 06:44 UTC, over an hour into the round.
+
+.. CLEAN-BUILD-LATER

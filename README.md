@@ -29,17 +29,23 @@ reasons listed under "RTL freeze". The project's own tree check fails on
 R024 (spread 1.023 ns on the routes, limit 0.40 ns).
 
 Commit 618b9f0 changed the tree stage to remove that failure's causes:
-clock gates whose registers lie in groups far apart were cloned, one
-clone per group, and the loads of a tree net across an SRAM hung on a
-repeater in the gap at the SRAM's end (R025 record, section 1). On R024's
-placement the spread on the global routes fell from 0.615 to 0.456 ns.
-R025, `make signoff` at 618b9f0 from a clean checkout, routed without
-violation, but the setup repair of its second ECO round strung 64
-buffers along one integrator path, the third round ended at -2.828 ns
-and sign-off failed (setup -3.033 ns on 11 endpoints, one clock pin at
-151.94 ps of slew; DRC, LVS, equivalence, IR drop and hold passed). The change is
-therefore reverted: at this commit the flow's stage
-inputs equal those of 711dbeb again, and R024 stands for them.
+clock gates whose registers lie in groups far apart are cloned, one
+clone per group, and the loads of a tree net across an SRAM hang on a
+repeater in the gap at the SRAM's end (R025 record, section 1). R025,
+`make signoff` at 618b9f0, routed without violation but failed sign-off
+on setup (-3.033 ns), after the second ECO round's setup repair strung 64
+buffers along one integrator path. Commit 3bd11f2 puts the tree change
+back with three ECO fixes (leaf buffers per group of slow clock pins,
+driver buffers that leave the routed net its name, removal of the
+round's rebuffer chains), and commit f044d5e a fourth: antenna diodes
+out of the ECO repair's sight, since `repair_design` counted them against
+the fanout limit and grew a chain of fanout buffers (R026 record,
+sections 1 and 2). On R025's routes, the second ECO round then started
+at -0.068 ns, against -1.547 ns in R025. **R026**, `make signoff` at
+commit f044d5e from a clean checkout with an empty build folder, had not
+ended when this README was written (section "What is closed and what is
+open"); until it signs off, the flow of f044d5e is not signed off and
+R024 at 711dbeb stands.
 
 ## Targets and results
 
@@ -136,29 +142,17 @@ Closed at this commit:
 
 Open:
 - the clock tree's spread: `make check-tree` failed on R024's final
-  database at 1.023 ns (limit 0.40 ns). Its causes on R024's routes were
-  the output stage's gated trees, whose registers lie on both sides of
-  `u_mag1`, tree nets routed through the far gap of an SRAM, and the ECO
-  rounds' clock leaf buffers, which stacked where one net's slow pins lay
-  up to 940 µm apart (57 clock pins over 150 ps on R024's routes). Gate
-  clones and gap repeaters (commit 618b9f0) took the spread on the global
-  routes to 0.456 ns in trial D, with the global-route estimate reading
-  each of up to 17 tree stages 0.02 to 0.05 ns slower than the placement
-  estimate that the tree is balanced on, and on R025's routes the ECO
-  found 5 clock pins over 150 ps. They are reverted until the ECO rounds
-  take out the rebuffer chains of their own setup repair, whose 64-buffer
-  chain failed R025 (R025 record, section 2). On R025's final routes the
-  tree check read 0.770 ns at the slow corner, every gated tree within
-  0.290 ns, and only five registers above 2.836 ns: those behind three
-  stacked ECO leaf buffers, without which the spread is 0.369 ns (R025
-  record, section 3). Grouping the ECO's slow clock pins by place is
-  written but not yet run. Clocks on TopMetal1 (0.365 ns,
-  trial B) are outside the specification's routing layers, and a second
-  balance on the routes (trial C) raised the latest register by 0.24 ns
-  and stopped the repair with EST-0104;
-- the ECO rounds' setup repair can string long chains of one-input
-  buffers, which the placement and tree repairs take out and the ECO
-  rounds do not (R025);
+  database at 1.023 ns (limit 0.40 ns), and on R025's at 0.770 ns, where
+  only five registers behind three stacked ECO leaf buffers lay above
+  2.836 ns (0.369 ns without them, R025 record, section 3). The ECO now
+  gives each group of slow clock pins its own leaf buffer: on R025's
+  routes its extractions found no clock pin over 150 ps after the first
+  round (trial F, R026 record). The tree check on R026's final routes
+  decides this item; R026 had not ended when this was written;
+- R026 itself: its second ECO round's detailed routing took over an
+  hour, with 90 violations through the guide iterations that the
+  stubborn-tile iterations brought down to 12 and then worked on; its
+  outcome and sign-off had not been reached when this README was written;
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
   short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
