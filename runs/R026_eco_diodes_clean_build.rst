@@ -146,14 +146,46 @@ Tree and its repair             9           setup -0.203 ns, hold +0.039 ns
 Global route and repair         13          no overflow, setup -0.863 ns
 Detailed route, antennas        92          0 violations (R025: 75 minutes)
 ECO round 1                     43          -0.365 ns, repaired -0.058 ns
-ECO round 2                     see below   -0.068 ns, repaired +0.104 ns on
+ECO round 2                     100         -0.068 ns, repaired +0.104 ns on
                                             register paths
+ECO round 3                     see below   -0.045 ns on register paths,
+                                            repaired +0.104 ns
 ==============================  ==========  =====================================
 
 The first two ECO rounds gave trial G's figures. The detailed routing
 of round 2 touched 40 nets and 14 cells, but left 90 violations (shorts
 and spacing on Metal2 to Metal5) through its guide iterations, the sixth
 of which took 38 minutes, and its stubborn-tile iterations had brought
-them down to 12 by 06:44 UTC, over an hour into the round.
+them down to 12 and then to none in the ninth iteration; two antenna
+rounds (23 and 2 diodes) each routed again without violation. Round 3's
+extraction found no clock pin over 0.150 ns and no slew or capacitance
+miss; on it the worst register path stood at -0.045 ns
+(``u_mag0.rdata`` into ``seg_new``, 25 levels) and the repair reached
++0.104 ns on every path, ``scan_en`` included:
+
+.. code-block:: text
+
+   setup WNS, slow               0.104 ns
+   setup TNS, slow               0.000 ns
+   hold WNS, fast                0.050 ns
+   slack    arrival  levels ends    startpoint                                   endpoint
+      0.104    8.374      0      1  scan_en                                      g_limb[*].u_integrator.u_sum_gate.u_cell/SCE
+      0.112    9.094     33      1  u_rebuild.g_lane[*].u_mult.stage2_upper_carry[*]$_SDFF_PN0_/Q u_rebuild.g_lane[*].result_q[*]$_DFF_P_/D
+      0.116    8.920     36      1  g_limb[*].u_integrator.offset_new[*]$_DFF_P_/Q g_limb[*].u_integrator.difference[*]$_DFF_P_/D
+      0.136    8.499      9      1  u_rebuild.state_q[*]$_DFF_PN1_/Q             u_coef_wdata_gate.u_cell_clone5/GATE
+
+Round 3's detailed routing repeated round 2's pattern: 6,083 violations
+after the first pass (round 2: 6,082), 91 left after seven iterations.
+
+**The slow ECO routing.** Every ECO round of this build started its
+detailed routing at 6,000 to 7,600 violations and round 2 and 3 kept
+about 90 through many iterations, against 842 to 4,443 at the start and
+no stuck set in trial F and R025, whose rounds touched as many nets or
+more (trial F's round 2: 77 nets, this build's: 40). The one change
+between them is that this build takes 507 to 567 antenna diodes off
+their nets and puts them back in each round. That this disturbs the
+routed wires at the diode pins is a likely cause that was not checked;
+the routing still converged in round 2, and the database is judged by
+DRC and LVS at sign-off.
 
 .. CLEAN-BUILD-LATER

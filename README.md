@@ -149,10 +149,13 @@ Open:
   routes its extractions found no clock pin over 150 ps after the first
   round (trial F, R026 record). The tree check on R026's final routes
   decides this item; R026 had not ended when this was written;
-- R026 itself: its second ECO round's detailed routing took over an
-  hour, with 90 violations through the guide iterations that the
-  stubborn-tile iterations brought down to 12 and then worked on; its
-  outcome and sign-off had not been reached when this README was written;
+- R026 itself: its third ECO round's repair reached +0.104 ns setup and
+  +0.050 ns hold on the flow's extraction, but the detailed routing of
+  its second and third rounds kept about 90 violations through many
+  iterations (round 2: 100 minutes, against 19 in R025), likely because
+  each round takes the antenna diodes off their nets and puts them back
+  (R026 record, section 3; not checked). Round 3's routing, the final
+  stage and sign-off had not ended when this README was written;
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
   short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
