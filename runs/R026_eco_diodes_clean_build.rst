@@ -183,9 +183,11 @@ about 90 through many iterations, against 842 to 4,443 at the start and
 no stuck set in trial F and R025, whose rounds touched as many nets or
 more (trial F's round 2: 77 nets, this build's: 40). The one change
 between them is that this build takes 507 to 567 antenna diodes off
-their nets and puts them back in each round. That this disturbs the
-routed wires at the diode pins is a likely cause that was not checked;
-the routing still converged in round 2, and the database is judged by
-DRC and LVS at sign-off.
+their nets and puts them back in each round. The routed wires do not
+hold references to the pins that such a step could break: on R025's
+routes the wires of two diode nets, decoded before, during and after
+the step, named no pin at all. The cause is therefore not found. The
+routing still converged in round 2, and the database is judged by DRC
+and LVS at sign-off.
 
 .. CLEAN-BUILD-LATER

@@ -82,7 +82,8 @@ Closed at this commit:
 - the bench passes 14 of 14 items and the unit benches pass on that RTL.
   CI from a clean clone of commit ac05d57 with an empty HOME: 7 passed,
   0 failed; from a clean clone of 711dbeb: 7 passed, 0 failed,
-  in 19 minutes beside a `make signoff`;
+  in 19 minutes beside a `make signoff`; from a clean clone of 59b2490
+  (the flow of f044d5e): 7 passed, 0 failed;
 - `make signoff` from a clean checkout of commit 711dbeb with an empty
   build folder (R024, 112 minutes at 8 threads): SIGNOFF PASS in the full
   `signoff run --record`, and SIGNOFF PASS in `signoff run --release` on
@@ -152,9 +153,9 @@ Open:
 - R026 itself: its third ECO round's repair reached +0.104 ns setup and
   +0.050 ns hold on the flow's extraction, but the detailed routing of
   its second and third rounds kept about 90 violations through many
-  iterations (round 2: 100 minutes, against 19 in R025), likely because
-  each round takes the antenna diodes off their nets and puts them back
-  (R026 record, section 3; not checked). Round 3's routing, the final
+  iterations (round 2: 100 minutes, against 19 in R025), the only
+  difference from trial F being that each round takes the antenna
+  diodes off their nets and puts them back (R026 record, section 3; the cause is not found). Round 3's routing, the final
   stage and sign-off had not ended when this README was written;
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
