@@ -153,10 +153,11 @@ Open:
 - R026 itself: its third ECO round's repair reached +0.104 ns setup and
   +0.050 ns hold on the flow's extraction, but the detailed routing of
   its second and third rounds kept about 90 violations through many
-  iterations (round 2: 100 minutes, against 19 in R025), the only
-  difference from trial F being that each round takes the antenna
-  diodes off their nets and puts them back (R026 record, section 3; the cause is not found). Round 3's routing, the final
-  stage and sign-off had not ended when this README was written;
+  iterations (round 2: 100 minutes, against 19 in R025). The only
+  difference from trial F is that each round takes the antenna diodes
+  off their nets and puts them back; the cause is not found (R026
+  record, section 3). Round 3's routing, the final stage and sign-off
+  had not ended when this README was written;
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
   short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
