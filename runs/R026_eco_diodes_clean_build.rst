@@ -148,7 +148,7 @@ Detailed route, antennas        92          0 violations (R025: 75 minutes)
 ECO round 1                     43          -0.365 ns, repaired -0.058 ns
 ECO round 2                     100         -0.068 ns, repaired +0.104 ns on
                                             register paths
-ECO round 3                     see below   -0.045 ns on register paths,
+ECO round 3                     over 75     -0.045 ns on register paths,
                                             repaired +0.104 ns
 ==============================  ==========  =====================================
 
@@ -175,7 +175,9 @@ miss; on it the worst register path stood at -0.045 ns
       0.136    8.499      9      1  u_rebuild.state_q[*]$_DFF_PN1_/Q             u_coef_wdata_gate.u_cell_clone5/GATE
 
 Round 3's detailed routing repeated round 2's pattern: 6,083 violations
-after the first pass (round 2: 6,082), 91 left after seven iterations.
+after the first pass (round 2: 6,082), 91 left after seven iterations,
+4 after the first stubborn-tile iteration and none after the fifteenth
+iteration, 64 minutes into the routing; its antenna rounds followed.
 
 **The slow ECO routing.** Every ECO round of this build started its
 detailed routing at 6,000 to 7,600 violations and round 2 and 3 kept
@@ -190,4 +192,5 @@ the step, named no pin at all. The cause is therefore not found. The
 routing still converged in round 2, and the database is judged by DRC
 and LVS at sign-off.
 
-.. CLEAN-BUILD-LATER
+The final stage, sign-off and the project's own checks of R026 had not
+ended when this record was written.

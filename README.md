@@ -156,8 +156,9 @@ Open:
   iterations (round 2: 100 minutes, against 19 in R025). The only
   difference from trial F is that each round takes the antenna diodes
   off their nets and puts them back; the cause is not found (R026
-  record, section 3). Round 3's routing, the final stage and sign-off
-  had not ended when this README was written;
+  record, section 3). Round 3's routing reached no violation after 64
+  minutes; its antenna rounds, the final stage and sign-off had not
+  ended when this README was written;
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
   short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
