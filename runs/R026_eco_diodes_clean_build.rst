@@ -192,5 +192,59 @@ the step, named no pin at all. The cause is therefore not found. The
 routing still converged in round 2, and the database is judged by DRC
 and LVS at sign-off.
 
-The final stage, sign-off and the project's own checks of R026 had not
-ended when this record was written.
+The final stage's report, on the flow's extraction of the final
+database at sign-off's capacitance factors (on R023 it agreed with
+sign-off to the picosecond):
+
+.. code-block:: text
+
+   setup WNS, slow               0.098 ns
+   setup TNS, slow               0.000 ns
+   hold WNS, fast                0.036 ns
+   slack    arrival  levels ends    startpoint                                   endpoint
+      0.098    9.106     33      1  u_rebuild.g_lane[*].u_mult.stage2_upper_carry[*]$_SDFF_PN0_/Q u_rebuild.g_lane[*].result_q[*]$_DFF_P_/D
+      0.099    9.026     24      1  g_limb[*].u_integrator.flux[*]$_SDFF_PP1_/Q  g_limb[*].u_integrator.seg_new[*]$_DFFE_PP_/D
+      0.105    8.942     13      1  u_mag1.rdata[*]$_DFFE_PP_/Q                  g_limb[*].u_integrator.seg_new[*]$_DFFE_PP_/D
+      0.116    8.944     36      1  g_limb[*].u_integrator.offset_new[*]$_DFF_P_/Q g_limb[*].u_integrator.difference[*]$_DFF_P_/D
+
+4. Tree on the final routes
+===========================
+
+The tree check (``flow/scripts/tree_report.tcl`` with the final database
+and its extraction, as ``make check-tree`` runs it, 4 threads) passes at
+both corners:
+
+.. code-block:: text
+
+   slow corner                    pins      min     mean      max   spread
+   clk_core registers             7861    2.467    2.628    2.832    0.366
+   clk_core port registers         476    2.502    2.696    2.777    0.275
+   SRAM clock pins                   8    1.348    1.477    1.607    0.259
+   clk_fabric registers            174    2.539    2.612    2.686    0.147
+   (behind a gate)                5499             2.492    2.625    2.800    0.308
+   (behind no gate)               2362             2.467    2.634    2.832    0.366
+
+   fast corner
+   clk_core registers             7861    1.070    1.152    1.258    0.187
+   clk_fabric registers            174    1.079    1.115    1.149    0.070
+
+   clk_core register spread                    0.366    0.400  pass
+   clk_core port registers from the mean       0.149    0.500  pass
+   clk_fabric port registers from the mean     0.074    0.500  pass
+
+Against R024's 1.023 ns and R025's 0.770 ns on their final routes, the
+spread is now 0.366 ns, the mean arrival 2.628 ns (R024: 2.718 ns). The
+latest registers are those of lane 0's multiplier at x 30 to 72 µm,
+y 582 to 616 µm, at 2.832 ns, just below ``u_mag1`` at the die's left edge.
+
+The final database, drawn by ``make picture`` (cells coloured by
+placement density, the SRAMs in dark red, rulers over each edge's pins):
+
+.. image:: R026_final_picture.png
+
+5. Sign-off
+===========
+
+The full ``signoff run --record`` of ``make signoff`` started at 08:31
+UTC and had not ended when this record was written, nor had the project's
+own checks that follow it in ``make signoff``.

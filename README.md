@@ -42,10 +42,12 @@ out of the ECO repair's sight, since `repair_design` counted them against
 the fanout limit and grew a chain of fanout buffers (R026 record,
 sections 1 and 2). On R025's routes, the second ECO round then started
 at -0.068 ns, against -1.547 ns in R025. **R026**, `make signoff` at
-commit f044d5e from a clean checkout with an empty build folder, had not
-ended when this README was written (section "What is closed and what is
-open"); until it signs off, the flow of f044d5e is not signed off and
-R024 at 711dbeb stands.
+commit f044d5e from a clean checkout with an empty build folder, built
+its final database with setup +0.098 ns and hold +0.036 ns on the flow's
+own extraction, and the tree check passes on its routes: the clk_core
+registers span 0.366 ns at the slow corner (limit 0.40 ns). Its full
+sign-off had not ended when this README was written; until it signs
+off, the flow of f044d5e is not signed off and R024 at 711dbeb stands.
 
 ## Targets and results
 
@@ -64,7 +66,7 @@ sign-off (`make signoff` at commit 711dbeb), the RTL being that of commit
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (R024 sign-off) | met |
 | Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.092 ns at sign-off (R024) | met |
 | Hold, every corner | WNS ≥ 0 | +0.048 ns at sign-off, fast corner, both modes (R024) | met |
-| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.342 ns after the tree, 1.023 ns in `make check-tree` on the final database (R024) | not met |
+| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.366 ns in the tree check on R026's final database (commit f044d5e, not yet signed off); 1.023 ns on R024's | met on R026, sign-off open |
 | Die area | ≤ 4,250,000 µm² | 4,233,213 µm² at sign-off (R024) | met |
 | Size | about 32,000 cells | 46,427 logic cells at sign-off (R024) | over plan, under the 64,000 ceiling |
 | Starting utilization | about 53% over the L | 53.68% (R024) | met |
@@ -142,23 +144,18 @@ Closed at this commit:
   faults), and the tree check fails on a database that does not exist.
 
 Open:
-- the clock tree's spread: `make check-tree` failed on R024's final
-  database at 1.023 ns (limit 0.40 ns), and on R025's at 0.770 ns, where
-  only five registers behind three stacked ECO leaf buffers lay above
-  2.836 ns (0.369 ns without them, R025 record, section 3). The ECO now
-  gives each group of slow clock pins its own leaf buffer: on R025's
-  routes its extractions found no clock pin over 150 ps after the first
-  round (trial F, R026 record). The tree check on R026's final routes
-  decides this item; R026 had not ended when this was written;
+- the clock tree's spread is met on R026's final routes (0.366 ns at the
+  slow corner, R026 record, section 4) but not yet on a signed-off
+  database: R024 read 1.023 ns;
 - R026 itself: its third ECO round's repair reached +0.104 ns setup and
   +0.050 ns hold on the flow's extraction, but the detailed routing of
   its second and third rounds kept about 90 violations through many
   iterations (round 2: 100 minutes, against 19 in R025). The only
   difference from trial F is that each round takes the antenna diodes
   off their nets and puts them back; the cause is not found (R026
-  record, section 3). Round 3's routing reached no violation after 64
-  minutes; its antenna rounds, the final stage and sign-off had not
-  ended when this README was written;
+  record, section 3). The final stage ended at 08:29 UTC; the full
+  sign-off and the own checks had not ended when this README was
+  written;
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
   short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
