@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco eco3 final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-placed check-floorplan signoff-early ci-flow clean-flow report-crossings report-correlation check-correlation-selftest picture
+.PHONY: synth floorplan place cts grt route eco eco3 final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-routes check-placed check-floorplan signoff-early ci-flow clean-flow report-crossings report-correlation check-correlation-selftest picture
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -267,6 +267,13 @@ check-scan-final: final
 TREE_DB   ?= $(BUILD)/6_final.odb
 TREE_SPEF ?= $(if $(filter $(BUILD)/6_final.odb,$(TREE_DB)),$(BUILD)/6_final.spef)
 
+# Every signal net of the final database has a wire (R026: one merged
+# net of an ECO round was never routed)
+check-routes:
+	mkdir -p $(REPORTS) $(LOGS)
+	CHECK_DB=$(BUILD)/6_final.odb CHECK_OUT=$(REPORTS)/final_routes.txt \
+	  $(RUN_OPENROAD) -log $(LOGS)/check_routes.log flow/scripts/check_routes.tcl
+
 check-tree:
 	mkdir -p $(REPORTS) $(LOGS)
 	failed=0; \
@@ -283,7 +290,7 @@ check-tree:
 # Every result from the committed files, then the sign-off command and the
 # project's own checks. Each part leaves a result line, as in CI.
 SIGNOFF_OUT   = build/signoff_full
-SIGNOFF_PARTS = signoff xstate scan floorplan tree abstract views power-sources
+SIGNOFF_PARTS = signoff xstate scan floorplan routes tree abstract views power-sources
 
 signoff: final views
 	rm -rf $(SIGNOFF_OUT)/parts
@@ -295,6 +302,8 @@ signoff: final views
 	  && touch $(SIGNOFF_OUT)/parts/scan.pass
 	-CHECK_DB=$(BUILD)/6_final.odb $(RUN_OPENROAD) -log $(SIGNOFF_OUT)/parts/floorplan.log flow/check_floorplan.tcl \
 	  && touch $(SIGNOFF_OUT)/parts/floorplan.pass
+	-$(MAKE) --no-print-directory check-routes > $(SIGNOFF_OUT)/parts/routes.log 2>&1 \
+	  && touch $(SIGNOFF_OUT)/parts/routes.pass
 	-$(MAKE) --no-print-directory check-tree > $(SIGNOFF_OUT)/parts/tree.log 2>&1 \
 	  && touch $(SIGNOFF_OUT)/parts/tree.pass
 	-$(MAKE) --no-print-directory check-abstract > $(SIGNOFF_OUT)/parts/abstract.log 2>&1 \

@@ -246,5 +246,54 @@ placement density, the SRAMs in dark red, rulers over each edge's pins):
 ===========
 
 The full ``signoff run --record`` of ``make signoff`` started at 08:31
-UTC and had not ended when this record was written, nor had the project's
-own checks that follow it in ``make signoff``.
+UTC. By 09:12 every group but DRC had ended. Setup, hold, clocks,
+electrical, equivalence, gate-level simulation, IR drop, antennas, the
+bench, coverage and mutants passed; three groups failed on one net:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  equiv         6 of 6 items passed
+   PASS  ir            2 of 2 items passed
+   FAIL  parasitics    0 of 3 items passed
+           fail slow_1p08V_125C: 1 of 67751 loaded nets have no or partial
+             parasitics (unrouted or open?): net30099   (typ and fast alike)
+   FAIL  routing       5 of 6 items passed
+           fail opens: 1 of 67758 signal nets open: net30099 (rebuffer30112/X
+             on Metal1 at 272.655 161.620 um does not reach rebuffer30110/A)
+   FAIL  lvs           9 of 10 items passed
+           fail opens: 1 opens: net30099 is in 2 pieces, the smallest with
+             rebuffer30112/X (272.16, 160.65)
+
+**The open net.** ``net30099`` joins ``rebuffer30112/X`` to
+``rebuffer30110/A``. Both buffers come from the first ECO round's setup
+repair, and ``rebuffer30111`` between them was one of the 36 inner chain
+buffers that the round removed. On the round's own output database
+(``5_3_eco.odb``) the merged net has its two pins, no wire and no
+global-route guide, and the later rounds did not touch it. The ECO script
+takes out the wires of every net whose pins changed, which for a net
+that is new in the round and has no wire does nothing; the incremental
+global router took no guide for the merged net, and the detailed routing
+of every round reported no violation with the net unrouted. The fix is to mark such nets for the
+incremental global router in the ECO (for example by taking one pin off
+and on again between ``-start_incremental`` and ``-end_incremental``),
+not yet made or tried.
+
+A new own check, ``flow/scripts/check_routes.tcl`` (``make
+check-routes``, now one of the parts of ``make signoff``), fails on any
+signal net of two or more pins without a wire. It fails on R026's round-1
+and final databases (``net30099``, 1 of 67,730 and 67,751 nets), passes
+on R025's final database (67,996 nets), and fails when the database is
+missing.
+
+**The slow ECO routing** (section 3) has a likely cause that fits the
+same mechanism but was not checked: the incremental global router marks
+every net whose pins change between ``-start_incremental`` and
+``-end_incremental``, and the diodes go back on their nets inside that
+window, so each round may route some 540 diode nets again.
+
+DRC had not ended when this record was written. With three groups
+failed, R026 does not sign off, and ``runs/signoff.csv`` keeps R024's
+figures.

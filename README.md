@@ -46,8 +46,11 @@ commit f044d5e from a clean checkout with an empty build folder, built
 its final database with setup +0.098 ns and hold +0.036 ns on the flow's
 own extraction, and the tree check passes on its routes: the clk_core
 registers span 0.366 ns at the slow corner (limit 0.40 ns). Its full
-sign-off had not ended when this README was written; until it signs
-off, the flow of f044d5e is not signed off and R024 at 711dbeb stands.
+sign-off passed setup, hold, clocks, electrical, equivalence and IR drop
+but fails on one open net: `net30099`, which the first ECO round's
+removal of a rebuffer chain left without a wire or a global-route guide
+(R026 record, section 5). R026 does not sign off, so R024 at 711dbeb
+stands. A new own check, `make check-routes`, fails on such a net.
 
 ## Targets and results
 
@@ -66,7 +69,7 @@ sign-off (`make signoff` at commit 711dbeb), the RTL being that of commit
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (R024 sign-off) | met |
 | Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.092 ns at sign-off (R024) | met |
 | Hold, every corner | WNS ≥ 0 | +0.048 ns at sign-off, fast corner, both modes (R024) | met |
-| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.366 ns in the tree check on R026's final database (commit f044d5e, not yet signed off); 1.023 ns on R024's | met on R026, sign-off open |
+| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.366 ns in the tree check on R026's final database (commit f044d5e, which does not sign off: one open net); 1.023 ns on R024's | met on R026, not on a signed-off database |
 | Die area | ≤ 4,250,000 µm² | 4,233,213 µm² at sign-off (R024) | met |
 | Size | about 32,000 cells | 46,427 logic cells at sign-off (R024) | over plan, under the 64,000 ceiling |
 | Starting utilization | about 53% over the L | 53.68% (R024) | met |
@@ -147,15 +150,15 @@ Open:
 - the clock tree's spread is met on R026's final routes (0.366 ns at the
   slow corner, R026 record, section 4) but not yet on a signed-off
   database: R024 read 1.023 ns;
-- R026 itself: its third ECO round's repair reached +0.104 ns setup and
-  +0.050 ns hold on the flow's extraction, but the detailed routing of
-  its second and third rounds kept about 90 violations through many
-  iterations (round 2: 100 minutes, against 19 in R025). The only
-  difference from trial F is that each round takes the antenna diodes
-  off their nets and puts them back; the cause is not found (R026
-  record, section 3). The final stage ended at 08:29 UTC; the full
-  sign-off and the own checks had not ended when this README was
-  written;
+- R026 itself: sign-off fails on one open net, `net30099`, left without
+  a wire when the first ECO round removed a rebuffer chain (the ECO must
+  mark such merged nets for the incremental global router; not yet
+  done). The detailed routing of its second and third ECO rounds kept
+  about 90 violations through many iterations (round 2: 100 minutes,
+  against 19 in R025); a likely cause, not checked, is that the antenna
+  diodes go back on their nets inside the incremental routing window,
+  so that their nets are routed again (R026 record, sections 3 and 5).
+  DRC had not ended when this README was written;
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
   short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
@@ -230,7 +233,7 @@ machine), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make bench` | the testbench through `signoff` |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco3`, `make final` | the flow up to that stage, in `build/flow/` (`eco` runs two ECO rounds, `eco3` a third) |
 | `make views` | GDS, LEF, netlists, SPEF and Liberty per corner, standalone SDCs and the pin order in `build/flow/views/` |
-| `make check-xstate`, `make check-scan`, `make check-tree`, `make check-abstract`, `make check-views` | the project's own checks |
+| `make check-xstate`, `make check-scan`, `make check-routes`, `make check-tree`, `make check-abstract`, `make check-views` | the project's own checks |
 | `make picture` | the README's layout picture of a final database (`PICTURE_DB=`, `PICTURE=`) |
 | `make report-crossings` | nets that must route round an SRAM, per SRAM (`CROSS_DB=` a stage database) |
 | `make check-correlation-selftest` | the correlation report on a good pair of endpoint lists and on three faulty ones (`tests/cases/correlation/`) |
