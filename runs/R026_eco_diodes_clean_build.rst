@@ -297,3 +297,29 @@ window, so each round may route some 540 diode nets again.
 DRC had not ended when this record was written. With three groups
 failed, R026 does not sign off, and ``runs/signoff.csv`` keeps R024's
 figures.
+
+6. Trial H: diodes back after the global route
+==============================================
+
+Trial H ran ECO round 1 on this build's routed database at 6 threads
+with two changes to ``eco.tcl``: the diodes of untouched nets went back
+on their nets only after ``global_route -end_incremental`` (those of
+touched nets before it, so that the new routes reach them), and one pin
+of every touched net came off and went back on inside the incremental
+window, so that the global router would see the merged chain net.
+
+=================================  ================  ===============
+Round 1                            R026 (8 threads)  trial H (6)
+=================================  ================  ===============
+violations after each iteration    7578, 874, 699,   3180, 421, 320,
+                                   69, 2, 1, 1, 0    4, 0
+diodes back after global route     none              460 of 507
+``net30099`` without a wire        yes               yes
+=================================  ================  ===============
+
+The first change halved the violations of the first iteration and
+shortened the routing by three iterations. The second did not route
+``net30099``: ``make check-routes``'s script still failed on trial H's
+database with that net alone. The second change is therefore not kept;
+the first is, in ``eco.tcl`` of the commit after this record's, which
+has not been run through all three rounds.

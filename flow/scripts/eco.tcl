@@ -66,7 +66,8 @@ foreach net [$block getNets] {
 # drove part of the same 500 um spread of loads, and after three rounds
 # the path missed by 0.979 ns behind three buffers on 0.26 to 0.33 pF
 # each. The diodes are taken off their nets for the repair and put back
-# on the same nets before legalization, so that no net is touched by it.
+# on the same nets, those of untouched nets after the incremental global
+# route, so that no net is touched by it.
 set diode_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $antenna_diode} {
@@ -320,20 +321,22 @@ if {[llength $chained]} {
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 report_stage_timing eco${eco_round}_repaired
 
-# The diodes go back on their nets. A net that the repair took away takes
-# its diodes with it.
+# A diode whose net the repair took away goes with it. The others go back
+# on their nets after the reroute is set up (below).
+set diode_kept {}
 set diode_lost 0
+set diode_names [dict create]
 foreach pair $diode_pins {
   lassign $pair iterm name
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  if {[$block findNet $name] eq "NULL"} {
     odb::dbInst_destroy [$iterm getInst]
     incr diode_lost
   } else {
-    $iterm connect $net
+    lappend diode_kept $pair
+    dict lappend diode_names $name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 }
-puts "eco: antenna diodes back on their nets, $diode_lost removed with their net"
+puts "eco: $diode_lost antenna diodes removed with their net"
 
 # Cells that kept their master and place are locked, so that legalization
 # moves only new and resized cells
@@ -376,7 +379,11 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]} {
+  set pins [net_pins $net]
+  if {[dict exists $diode_names $name]} {
+    set pins [lsort [concat $pins [dict get $diode_names $name]]]
+  }
+  if {![dict exists $before_net $name] || [dict get $before_net $name] ne $pins} {
     dict set touched $name 1
   }
 }
@@ -394,9 +401,29 @@ foreach name [dict keys $touched] {
 }
 puts "eco: $changed_insts cells new, resized or moved; [dict size $touched] nets touched, $destroyed wires taken out"
 
+# The diodes of touched nets go back on now, so that the new routes reach
+# them; the others after the incremental global route, so that their nets
+# keep their routes. R026 put every diode back before legalization, inside
+# the incremental window, and each of its rounds' detailed routing started
+# at over 6,000 violations (not shown to be the cause).
+set diode_late {}
+foreach pair $diode_kept {
+  lassign $pair iterm name
+  if {[dict exists $touched $name]} {
+    $iterm connect [$block findNet $name]
+  } else {
+    lappend diode_late $pair
+  }
+}
+
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $report_dir/eco${eco_round}_congestion.rpt
 global_connect
+foreach pair $diode_late {
+  lassign $pair iterm name
+  $iterm connect [$block findNet $name]
+}
+puts "eco: [llength $diode_kept] antenna diodes back on their nets, [llength $diode_late] after the global route"
 
 set_thread_count $route_threads
 set route_args [list -output_drc $report_dir/eco${eco_round}_drc.rpt -verbose 1]

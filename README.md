@@ -151,14 +151,17 @@ Open:
   slow corner, R026 record, section 4) but not yet on a signed-off
   database: R024 read 1.023 ns;
 - R026 itself: sign-off fails on one open net, `net30099`, left without
-  a wire when the first ECO round removed a rebuffer chain (the ECO must
-  mark such merged nets for the incremental global router; not yet
-  done). The detailed routing of its second and third ECO rounds kept
-  about 90 violations through many iterations (round 2: 100 minutes,
-  against 19 in R025); a likely cause, not checked, is that the antenna
-  diodes go back on their nets inside the incremental routing window,
-  so that their nets are routed again (R026 record, sections 3 and 5).
-  DRC had not ended when this README was written;
+  a wire when the first ECO round removed a rebuffer chain; taking a pin
+  of each touched net off and on inside the incremental routing window
+  did not route it (trial H), so its cause is open. The detailed
+  routing of R026's second and third ECO rounds kept about 90 violations
+  through many iterations (round 2: 100 minutes, against 19 in R025).
+  With the diodes of untouched nets put back only after the incremental
+  global route, round 1's routing started at 3,180 violations against
+  7,578 and ended three iterations sooner (trial H); that change is in
+  `eco.tcl` at this commit but has not been run through all three
+  rounds (R026 record, sections 3, 5 and 6). DRC had not ended when
+  this README was written;
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
   short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
