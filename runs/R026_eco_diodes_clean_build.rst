@@ -246,7 +246,7 @@ placement density, the SRAMs in dark red, rulers over each edge's pins):
 ===========
 
 The full ``signoff run --record`` of ``make signoff`` started at 08:31
-UTC. By 09:12 every group but DRC had ended. Setup, hold, clocks,
+UTC and ended at about 09:50. Setup, hold, clocks,
 electrical, equivalence, gate-level simulation, IR drop, antennas, the
 bench, coverage and mutants passed; three groups failed on one net:
 
@@ -294,9 +294,28 @@ every net whose pins change between ``-start_incremental`` and
 ``-end_incremental``, and the diodes go back on their nets inside that
 window, so each round may route some 540 diode nets again.
 
-DRC had not ended when this record was written. With three groups
-failed, R026 does not sign off, and ``runs/signoff.csv`` keeps R024's
-figures.
+DRC passed after 4,443 s (0 markers; SRAM insides and density not
+checked, as in R024). The run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL xfmr_engine (not signed off): 26 passed; failed: routing,
+     lvs, parasitics; not applicable: frozen, rebuilt, levels, faults, record
+
+   setup_slack_func_slow_1p08V_125C_ns    0.09817    (flow's final: 0.098)
+   hold_slack_func_fast_1p32V_m40C_ns     0.036296   (flow's final: 0.036)
+   hold_slack_shift_fast_1p32V_m40C_ns    0.036291
+   clock_skew_ns                          0.392
+   port_skew_ns                           0.153
+   clock_slew_ps                          84.506
+   ir_drop_pct                            0.1205
+   drc_violations                         0
+   power_mw                               59.92
+   die_area_um2                           4,233,212.928
+
+The flow's final report and sign-off agree to the picosecond on setup
+and hold. With three groups failed on the one open net, R026 does not
+sign off, and ``runs/signoff.csv`` keeps R024's figures.
 
 6. Trial H: diodes back after the global route
 ==============================================

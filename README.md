@@ -160,8 +160,10 @@ Open:
   global route, round 1's routing started at 3,180 violations against
   7,578 and ended three iterations sooner (trial H); that change is in
   `eco.tcl` at this commit but has not been run through all three
-  rounds (R026 record, sections 3, 5 and 6). DRC had not ended when
-  this README was written;
+  rounds (R026 record, sections 3, 5 and 6). R026's sign-off read
+  SIGNOFF FAIL, 26 passed, failed only routing, LVS and parasitics, all
+  on that net: setup +0.098 ns and hold +0.036 ns, equal to the flow's
+  final report, DRC clean, IR drop 0.12%;
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
   short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
