@@ -342,3 +342,11 @@ shortened the routing by three iterations. The second did not route
 database with that net alone. The second change is therefore not kept;
 the first is, in ``eco.tcl`` of the commit after this record's, which
 has not been run through all three rounds.
+
+Not yet tried for the open net: taking the chain's inner buffers out by
+database edits of the script's own (the loads of the buffer's output net
+moved pin by pin onto its input net, then the buffer and the emptied net
+deleted), whose every step the incremental global router sees, in place
+of ``remove_buffers``; and ``make check-routes`` run on each round's
+output inside the ECO stage, so that a round that leaves a net without a
+wire stops the build.
