@@ -88,7 +88,9 @@ Closed at this commit:
   CI from a clean clone of commit ac05d57 with an empty HOME: 7 passed,
   0 failed; from a clean clone of 711dbeb: 7 passed, 0 failed,
   in 19 minutes beside a `make signoff`; from a clean clone of 59b2490
-  (the flow of f044d5e): 7 passed, 0 failed;
+  (the flow of f044d5e): 7 passed, 0 failed; from a clean clone of
+  cf11997 (`make check-routes`, the diode change in the ECO): 7 passed,
+  0 failed;
 - `make signoff` from a clean checkout of commit 711dbeb with an empty
   build folder (R024, 112 minutes at 8 threads): SIGNOFF PASS in the full
   `signoff run --record`, and SIGNOFF PASS in `signoff run --release` on
