@@ -40,6 +40,28 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Signal nets of two or more pins without a wire; with guides set, those
+# that have no route guide either (after the global route)
+proc open_nets {guides} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      continue
+    }
+    if {$guides && [llength [$net getGuides]]} {
+      continue
+    }
+    lappend names [$net getName]
+  }
+  return $names
+}
+
 proc inst_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -314,10 +336,33 @@ foreach inst [$block getInsts] {
     lappend chained $name
   }
 }
-puts "eco: [llength $chained] inner buffers of new rebuffer chains removed"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
+# They come out by hand, not by remove_buffers: that command merges the
+# buffer's two nets (dbNet::mergeNet), and global routing's merge hook then
+# took the surviving net as routed. In R026's first round net30099, the
+# survivor of one such merge, got no guide and no wire, and only sign-off
+# found the open. Here each load moves onto the buffer's input net, which
+# marks that net for the incremental route like any other new connection,
+# and the buffer and its emptied output net are deleted.
+foreach name $chained {
+  set inst [$block findInst $name]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  foreach iterm $loads {
+    $iterm connect $in_net
+  }
 }
+puts "eco: [llength $chained] inner buffers of new rebuffer chains removed"
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 report_stage_timing eco${eco_round}_repaired
 
@@ -418,6 +463,11 @@ foreach pair $diode_kept {
 
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $report_dir/eco${eco_round}_congestion.rpt
+set unguided [open_nets 1]
+if {[llength $unguided]} {
+  puts "eco: ERROR [llength $unguided] signal nets without wire or guide after the global route: [lrange $unguided 0 19]"
+  exit 1
+}
 global_connect
 foreach pair $diode_late {
   lassign $pair iterm name
@@ -437,6 +487,11 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $report_dir/eco${eco_round}_antennas.txt
+set unrouted [open_nets 0]
+if {[llength $unrouted]} {
+  puts "eco: ERROR [llength $unrouted] signal nets without wire after detailed routing: [lrange $unrouted 0 19]"
+  exit 1
+}
 
 filler_placement $fill_cells
 global_connect
