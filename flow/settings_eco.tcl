@@ -12,6 +12,18 @@ set eco_rc_factors   {slow 1.12 fast 0.88}
 set eco_setup_margin 0.10
 set eco_max_passes   10
 
+# The last round's repair is judged on placement estimates of the nets it
+# reroutes, and no round follows to correct them. Its setup margin and
+# moves are set apart: in R027's third round two pin swaps on one
+# integrator path (_165913_, _165915_) read +0.143 ns on the estimates,
+# and the rerouted nets read -0.054 ns on the final extraction, against
+# -0.003 ns before the round. Without pin swaps and with a margin of
+# 0.20 ns, the same round on the same database ended at +0.095 ns on the
+# final extraction (trial L); with 0.10 ns it repaired to +0.068 ns only.
+set eco_last_round        3
+set eco_last_setup_margin 0.20
+set eco_last_pin_swap     0
+
 set eco_port_buffer  sg13g2_buf_4
 
 # Register clock pins over this slew at the slow corner get a leaf buffer.

@@ -299,7 +299,14 @@ repair_design -slew_margin 10 -max_wire_length $max_wire_length
 
 # Buffer removal merges two routed nets, and incremental global routing
 # then stops with GRT-0703 (R011), so existing buffers stay
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+set setup_args [list -setup_margin $eco_setup_margin]
+if {$eco_round == $eco_last_round} {
+  set setup_args [list -setup_margin $eco_last_setup_margin]
+  if {!$eco_last_pin_swap} {
+    lappend setup_args -skip_pin_swap
+  }
+}
+repair_timing -setup {*}$setup_args -repair_tns 100 \
   -max_passes $eco_max_passes -skip_last_gasp -skip_buffer_removal
 
 # The setup repair can string one-input buffers in a row along one path:
