@@ -52,6 +52,22 @@ removal of a rebuffer chain left without a wire or a global-route guide
 (R026 record, section 5). R026 does not sign off, so R024 at 711dbeb
 stands. A new own check, `make check-routes`, fails on such a net.
 
+The open net came from `remove_buffers`: it merges the buffer's two
+nets, and the incremental global router then took the merged net as
+routed. Commit 5e99685 takes the chain buffers out by moving each load
+onto the buffer's input net, and the ECO stage now fails on any signal
+net left without a guide or a wire (seen to fail on R026's way, trial
+J). **R027**, the ECO rounds and sign-off of commit 5e99685 on R026's
+routed database, had no open net and passed routing, LVS, parasitics
+and DRC, but read SIGNOFF FAIL on setup, -0.054 ns on one path: its
+third round had swapped pins on that path and judged the rerouted nets
+on placement estimates. Commit 3bbda43 repairs the last round to a
+0.20 ns margin without pin swaps (trial L on the same database: final
+setup +0.095 ns, hold +0.051 ns). The tree check fails on trial L's
+final routes, whose first two rounds are R027's: 0.580 ns at the slow
+corner, from four registers that the first round moved behind leaf
+buffers at the far end of a 0.46 pF tree net (R027 record).
+
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
@@ -152,20 +168,18 @@ Open:
 - the clock tree's spread is met on R026's final routes (0.366 ns at the
   slow corner, R026 record, section 4) but not yet on a signed-off
   database: R024 read 1.023 ns;
-- R026 itself: sign-off fails on one open net, `net30099`, left without
-  a wire when the first ECO round removed a rebuffer chain; taking a pin
-  of each touched net off and on inside the incremental routing window
-  did not route it (trial H), so its cause is open. The detailed
-  routing of R026's second and third ECO rounds kept about 90 violations
-  through many iterations (round 2: 100 minutes, against 19 in R025).
-  With the diodes of untouched nets put back only after the incremental
-  global route, round 1's routing started at 3,180 violations against
-  7,578 and ended three iterations sooner (trial H); that change is in
-  `eco.tcl` at this commit but has not been run through all three
-  rounds (R026 record, sections 3, 5 and 6). R026's sign-off read
-  SIGNOFF FAIL, 26 passed, failed only routing, LVS and parasitics, all
-  on that net: setup +0.098 ns and hold +0.036 ns, equal to the flow's
-  final report, DRC clean, IR drop 0.12%;
+- R027 (commit 5e99685 on R026's routes) reads SIGNOFF FAIL, 28
+  passed, failed only setup: -0.054 ns on one integrator path after the
+  third ECO round's pin swaps (R027 record, section 2). The fix, commit
+  3bbda43, was tried on R027's second-round database (trial L, +0.095 ns)
+  and is being built from a clean checkout (R028);
+- the clock tree's spread after the ECO rounds of commit 5e99685 and
+  later: 0.580 ns at the slow corner on trial L's final routes, sign-off
+  skew 0.634 ns on R027's. Four registers behind round 1's leaf buffers
+  arrive up to 0.42 ns after the mean, since the leaf buffers stand at
+  the far end of a long tree net whose wire delay to them is 0.30 to
+  0.34 ns. R026's same leaf buffers were not late; the cause of the
+  difference is not found (R027 record, section 2);
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
   short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
