@@ -185,3 +185,56 @@ Commit 3bbda43 sets the last round's margin to 0.20 ns without pin
 swaps (``eco_last_setup_margin``, ``eco_last_pin_swap`` in
 ``flow/settings_eco.tcl``); the first two rounds are unchanged. A clean
 build of that commit is R028.
+
+4. Where the late registers start
+=================================
+
+The four late registers, with ``g_limb[2].u_integrator.base_load``, hang
+directly on ``clknet_6_56__leaf_clk_core_regs`` from the tree stage on
+(``4_1_tree.odb``): a net of the tree's sixth level whose other loads are
+leaf buffers, driven by ``clkbuf_6_56__f_clk_core_regs`` at (1332, 873) µm,
+with the registers at (1200, 275), (1200, 476), (1058, 665) and
+(1032, 729) µm. Its routed wire grew from 1,418 µm (Metal2 172, Metal3
+506, Metal4 740) on the routed database to 1,835 µm (Metal2 99, Metal3
+410, Metal4 768, Metal5 558, 84 vias) after round 1, and trial H's
+round 1 on R026's routes routed it the same way. The ECO's leaf buffers
+isolate the register pins but keep the wire; the cause is the tree
+stage, which leaves registers on an upper tree net hundreds of microns
+from its driver. Next step: in the tree stage, move each register pin
+on a net that drives leaf buffers, and far from that net's driver, onto
+the nearest leaf buffer of the same tree and clock gate, and check the
+spread at the tree and at global route before routing.
+
+5. Trial M: far registers in the tree stage
+===========================================
+
+Trial M ran the tree stage, its repair and global routing on R026's
+placed database (8 threads) with one addition to ``cts.tcl``, not
+committed: a register clock pin more than 150 µm from the tree buffer
+that drives it moves to the nearest tree net of the same tree root that
+lies at most half as far, arrives no earlier than the old driver and at
+most 0.30 ns after it, and has room under the fanout limit; balancing
+follows as before.
+
+==============================  ==========  ==========
+Tree and global route           R026/R027   trial M
+==============================  ==========  ==========
+far register pins moved         n/a         16 (420 kept)
+clk_core spread after the tree  0.277 ns    0.270 ns
+clk_core mean after the tree    2.581 ns    2.518 ns
+global-route overflow           0           0
+global-route setup WNS          -0.863 ns   -0.828 ns
+global-route hold WNS           +0.046 ns   +0.015 ns
+==============================  ==========  ==========
+
+Three of the five far registers of ``clknet_6_56__leaf_clk_core_regs``
+moved (``u_mag0.rdata[15]``, ``u_mag1.rdata[47]`` and
+``g_limb[2].u_integrator.base_load``, to leaf nets 43 to 94 µm away).
+``g_lane[1].u_lane.u_mult.product[26]`` and ``[28]`` stayed: the only
+tree nets near them are the clock-gated subtrees of lane 1's rows, whose
+roots differ, and the delay chain of the SRAM taps at 1.48 to 1.70 ns,
+earlier than the old driver. Those two need a buffer of their own from an
+early net near them, with the balancing adding the delay, or a tree
+builder whose clusters take them in. The tree figures above are on
+placement estimates; the change has not been routed, so it stays out of
+the flow until a routed trial shows the spread on extraction.

@@ -67,6 +67,11 @@ setup +0.095 ns, hold +0.051 ns). The tree check fails on trial L's
 final routes, whose first two rounds are R027's: 0.580 ns at the slow
 corner, from four registers that the first round moved behind leaf
 buffers at the far end of a 0.46 pF tree net (R027 record).
+**R028**, `make signoff` from a clean checkout of commit 3bbda43 (the
+stages up to detailed routing made from that clone at commit 5e99685,
+whose inputs to them are the same), built its final database with setup
++0.095 ns and hold +0.051 ns on the flow's extraction, figure for figure
+trial L's; its sign-off is running at this commit.
 
 ## Targets and results
 
