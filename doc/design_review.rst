@@ -387,7 +387,11 @@ The RTL of commit 1be630b signs off in R024 (``make signoff`` at commit
 711dbeb from a clean checkout with an empty build folder): its full
 ``signoff run --record`` reads SIGNOFF PASS, 29 groups passed, with setup
 +0.092 ns and hold +0.048 ns, and its release run reads SIGNOFF PASS
-(R024 record). The findings of sections 1 to 5 whose last column names
-sign-off timing, the bench runs or gate-level simulation are covered by
-that run. The project's own tree check fails on its database (spread
-1.023 ns at the slow corner, limit 0.40 ns).
+(R024 record). It signs off again in R028 (``make signoff`` from a clean
+checkout of commit 3bbda43, the flow with the gate-clone tree and the
+ECO changes since R024): SIGNOFF PASS, 29 groups passed, setup
++0.095 ns and hold +0.043 ns (R028 record). The findings of sections 1
+to 5 whose last column names sign-off timing, the bench runs or
+gate-level simulation are covered by both runs. The project's own tree
+check fails on both databases (spread 1.023 ns on R024's, 0.580 ns on
+R028's, at the slow corner, limit 0.40 ns).

@@ -57,6 +57,9 @@ R026  1be630b  ECO 3      +0.104 (8)  0.000 (8)   +0.050 (8)  0         n/a     
 R026  1be630b  final      +0.098 (2)  n/a         +0.036 (2)  0         0        0.946 mm²  ``R026_eco_diodes_clean_build``
 R027  1be630b  ECO 3      +0.111 (8)  0.000 (8)   +0.051 (8)  0         n/a      0.946 mm²  ``R027_open_net_last_round``
 R027  1be630b  final      -0.054 (2)  n/a         +0.043 (2)  0         0        0.946 mm²  ``R027_open_net_last_round``
+R028  1be630b  glob. rt.  -0.863      -15.79      +0.046      0         n/a      0.946 mm²  ``R028_clean_build``
+R028  1be630b  ECO 3      +0.072 (8)  0.000 (8)   +0.051 (8)  0         n/a      0.946 mm²  ``R028_clean_build``
+R028  1be630b  final      +0.095 (2)  n/a         +0.043 (2)  0         0        0.946 mm²  ``R028_clean_build``
 ====  =======  =========  ==========  ==========  ==========  ========  =======  =========  ================================
 
 (1) after the tree; R007 and R008 stopped in global routing before its

@@ -9,94 +9,75 @@ transformer's Norton matrix. It is hardened as a flat IHP SG13G2 block with
 eight 256x64 SRAMs on an L-shaped outline, whose notch holds the solver's
 factorization block.
 
-![layout](runs/R024_final_picture.png)
+![layout](runs/R028_final_picture.png)
 
-R024's final database (`make picture`): the eight SRAMs in dark red, the
+R028's final database (`make picture`): the eight SRAMs in dark red, the
 cells coloured by placement density from blue to red, the notch free at
 the lower right. The white rulers span the pins of each edge: the register
 access, clocks, resets and test pins on the top edge, the history and
 matrix outputs on the notch's horizontal edge and the voltage inputs on
 its vertical edge (each ruler is labelled with its length in µm).
 
-**Release 1.0** is commit 711dbeb. The block **signs off** there: R024,
-`make signoff` at commit 711dbeb from a clean checkout with an empty
-build folder (8 threads, every stage and all three ECO rounds scripted),
-reads SIGNOFF PASS in its full `signoff run --record` (every group, `func`
-and `shift`, slow, typical and fast; 29 passed), with setup +0.092 ns and
-hold +0.048 ns, and `signoff run --release` on the same database reads
-SIGNOFF PASS (30 passed). The RTL is frozen at commit 1be630b, for the
-reasons listed under "RTL freeze". The project's own tree check fails on
-R024 (spread 1.023 ns on the routes, limit 0.40 ns).
+The block **signs off at commit 3bbda43**: R028, `make signoff` from a
+clean checkout with an empty build folder (8 threads, every stage and all
+three ECO rounds scripted), reads SIGNOFF PASS in its full
+`signoff run --record` (every group, `func` and `shift`, slow, typical
+and fast; 29 passed), with setup +0.095 ns, hold +0.043 ns, DRC clean
+and IR drop 0.12% (R028 record). The clone that built it was made at
+commit 5e99685 for the stages up to detailed routing, whose inputs
+3bbda43 leaves unchanged, and moved to 3bbda43 before the ECO stage.
+The project's own tree check fails on R028: the clk_core registers span
+0.580 ns at the slow corner (limit 0.40 ns), four of them behind leaf
+buffers at the far end of one long tree net (R027 record, sections 2
+and 4). The RTL is frozen at commit 1be630b, for the reasons listed
+under "RTL freeze".
 
-Commit 618b9f0 changed the tree stage to remove that failure's causes:
-clock gates whose registers lie in groups far apart are cloned, one
-clone per group, and the loads of a tree net across an SRAM hang on a
-repeater in the gap at the SRAM's end (R025 record, section 1). R025,
-`make signoff` at 618b9f0, routed without violation but failed sign-off
-on setup (-3.033 ns), after the second ECO round's setup repair strung 64
-buffers along one integrator path. Commit 3bd11f2 puts the tree change
-back with three ECO fixes (leaf buffers per group of slow clock pins,
-driver buffers that leave the routed net its name, removal of the
-round's rebuffer chains), and commit f044d5e a fourth: antenna diodes
-out of the ECO repair's sight, since `repair_design` counted them against
-the fanout limit and grew a chain of fanout buffers (R026 record,
-sections 1 and 2). On R025's routes, the second ECO round then started
-at -0.068 ns, against -1.547 ns in R025. **R026**, `make signoff` at
-commit f044d5e from a clean checkout with an empty build folder, built
-its final database with setup +0.098 ns and hold +0.036 ns on the flow's
-own extraction, and the tree check passes on its routes: the clk_core
-registers span 0.366 ns at the slow corner (limit 0.40 ns). Its full
-sign-off passed setup, hold, clocks, electrical, equivalence and IR drop
-but fails on one open net: `net30099`, which the first ECO round's
-removal of a rebuffer chain left without a wire or a global-route guide
-(R026 record, section 5). R026 does not sign off, so R024 at 711dbeb
-stands. A new own check, `make check-routes`, fails on such a net.
+**Release 1.0** is commit 711dbeb (R024: SIGNOFF PASS in its
+`signoff run --record`, 29 passed, and in `signoff run --release`, 30
+passed; setup +0.092 ns, hold +0.048 ns; tree spread 1.023 ns).
 
-The open net came from `remove_buffers`: it merges the buffer's two
-nets, and the incremental global router then took the merged net as
-routed. Commit 5e99685 takes the chain buffers out by moving each load
-onto the buffer's input net, and the ECO stage now fails on any signal
-net left without a guide or a wire (seen to fail on R026's way, trial
-J). **R027**, the ECO rounds and sign-off of commit 5e99685 on R026's
-routed database, had no open net and passed routing, LVS, parasitics
-and DRC, but read SIGNOFF FAIL on setup, -0.054 ns on one path: its
-third round had swapped pins on that path and judged the rerouted nets
-on placement estimates. Commit 3bbda43 repairs the last round to a
-0.20 ns margin without pin swaps (trial L on the same database: final
-setup +0.095 ns, hold +0.051 ns). The tree check fails on trial L's
-final routes, whose first two rounds are R027's: 0.580 ns at the slow
-corner, from four registers that the first round moved behind leaf
-buffers at the far end of a 0.46 pF tree net (R027 record).
-**R028**, `make signoff` from a clean checkout of commit 3bbda43 (the
-stages up to detailed routing made from that clone at commit 5e99685,
-whose inputs to them are the same), built its final database with setup
-+0.095 ns and hold +0.051 ns on the flow's extraction, figure for figure
-trial L's; its sign-off is running at this commit.
+Since R024, the flow has changed in the tree stage and in the ECO
+stage. Commit 618b9f0 clones clock gates whose registers lie in groups
+far apart and adds repeaters in the gaps at the SRAMs' ends (R025
+record, section 1). The ECO stage gives slow clock pins leaf buffers per
+group, keeps the routed net's name when it buffers a driver, removes
+the rebuffer chains of each round, keeps antenna diodes out of the
+repair's fanout count (R026 record), takes the chain buffers out by
+moving their loads instead of `remove_buffers`, whose net merge left
+R026 with an open net, and fails on any net left without a guide or a
+wire (commit 5e99685, R027 record, section 1). Its last round repairs
+to a 0.20 ns margin without pin swaps, since R027's pin swaps were
+judged on placement estimates and cost 0.054 ns at sign-off (commit
+3bbda43, R027 record, sections 2 and 3). R026 (commit f044d5e) failed
+sign-off on the open net and R027 (commit 5e99685) on setup, -0.054 ns;
+R026's final routes had a tree spread of 0.366 ns, within the limit.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-results. Bench, coverage, mutant and layout figures come from R024's
-sign-off (`make signoff` at commit 711dbeb), the RTL being that of commit
-1be630b. CI from a clean clone of 711dbeb passed as well.
+results, all from R028's sign-off (`make signoff` from a clean checkout
+of commit 3bbda43, SIGNOFF PASS), the RTL being that of commit 1be630b.
+CI from a clean clone of commit e53b94f (the flow of 3bbda43) passed
+with an empty HOME: 7 passed, 0 failed.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Step, 16 transformers, one rebuild | ≤ 355 cycles | 279 | met (bench) |
 | History latency | ≤ 23 cycles | 22 | met (bench) |
 | Rebuild with matrix sent | ≤ 150 cycles | 115 | met (bench) |
-| Bit-exact against the model | every beat | 10 of 10 bench runs on the RTL, the synthesized and the final netlists (R024 sign-off) | met |
-| Coverage | 90% of lines and branches | 99.8% and 99.8% (R024 sign-off) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (R024 sign-off) | met |
-| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.092 ns at sign-off (R024) | met |
-| Hold, every corner | WNS ≥ 0 | +0.048 ns at sign-off, fast corner, both modes (R024) | met |
-| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.366 ns in the tree check on R026's final database (commit f044d5e, which does not sign off: one open net); 1.023 ns on R024's | met on R026, not on a signed-off database |
-| Die area | ≤ 4,250,000 µm² | 4,233,213 µm² at sign-off (R024) | met |
-| Size | about 32,000 cells | 46,427 logic cells at sign-off (R024) | over plan, under the 64,000 ceiling |
-| Starting utilization | about 53% over the L | 53.68% (R024) | met |
-| Static IR drop | 3% per rail | 0.132% (VDD), 0.137% (VSS) (R024 sign-off) | met |
-| DRC, LVS | clean | clean, SRAM insides not checked, density not checked (R024 sign-off) | met |
-| Power, sustained workload | not specified | 57.8 mW, typical corner (R024 sign-off) | for information |
+| Bit-exact against the model | every beat | bench 14 of 14 items on the RTL, gate-level simulation 20 of 20 items on the synthesized and final netlists (R028 sign-off) | met |
+| Coverage | 90% of lines and branches | 99.8% and 99.8% (R028 sign-off) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (R028 sign-off) | met |
+| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.095 ns at sign-off (R028) | met |
+| Hold, every corner | WNS ≥ 0 | +0.043 ns at sign-off, fast corner, both modes (R028) | met |
+| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.580 ns in the tree check on R028's final database; 0.366 ns on R026's (not signed off) | not met |
+| Port registers from their clock's mean | ≤ 0.5 ns (sign-off) | 0.131 ns (clk_core), 0.073 ns (clk_fabric), slow corner (R028) | met |
+| Die area | ≤ 4,250,000 µm² | 4,233,213 µm² at sign-off (R028) | met |
+| Size | about 32,000 cells | 46,427 logic cells at sign-off (R028) | over plan, under the 64,000 ceiling |
+| Starting utilization | about 53% over the L | 53.68% (R028) | met |
+| Static IR drop | 3% per rail | 0.097% (VDD), 0.121% (VSS) (R028 sign-off) | met |
+| DRC, LVS | clean | clean, SRAM insides not checked, density not checked (R028 sign-off) | met |
+| Power, sustained workload | not specified | 59.9 mW, typical corner (R028 sign-off) | for information |
 
 ## What is closed and what is open
 
@@ -111,7 +92,19 @@ Closed at this commit:
   in 19 minutes beside a `make signoff`; from a clean clone of 59b2490
   (the flow of f044d5e): 7 passed, 0 failed; from a clean clone of
   cf11997 (`make check-routes`, the diode change in the ECO): 7 passed,
-  0 failed;
+  0 failed; from a clean clone of e53b94f (the flow of 3bbda43): 7
+  passed, 0 failed;
+- SIGNOFF PASS on R028 (commit 3bbda43, `make signoff` from a clean
+  checkout with an empty build folder): 29 groups passed, setup
+  +0.095 ns, hold +0.043 ns, DRC 0 markers, LVS, antennas, IR drop
+  0.12%; `runs/signoff.csv` comes from this run. `make signoff`'s own
+  parts: 8 passed, the tree check failed (R028 record);
+- the open net of R026: the ECO's chain removal no longer merges nets,
+  and the ECO stage fails on a net without a guide after the global
+  route or without a wire after routing (seen to fail on R026's way in
+  trial J, R027 record, section 1); `make check-routes` passes on R028;
+- the last ECO round's repair judged on estimates: a 0.20 ns margin
+  without pin swaps (trial L and R028, R027 record, section 3);
 - `make signoff` from a clean checkout of commit 711dbeb with an empty
   build folder (R024, 112 minutes at 8 threads): SIGNOFF PASS in the full
   `signoff run --record`, and SIGNOFF PASS in `signoff run --release` on
@@ -170,28 +163,28 @@ Closed at this commit:
   faults), and the tree check fails on a database that does not exist.
 
 Open:
-- the clock tree's spread is met on R026's final routes (0.366 ns at the
-  slow corner, R026 record, section 4) but not yet on a signed-off
-  database: R024 read 1.023 ns;
-- R027 (commit 5e99685 on R026's routes) reads SIGNOFF FAIL, 28
-  passed, failed only setup: -0.054 ns on one integrator path after the
-  third ECO round's pin swaps (R027 record, section 2). The fix, commit
-  3bbda43, was tried on R027's second-round database (trial L, +0.095 ns)
-  and is being built from a clean checkout (R028);
-- the clock tree's spread after the ECO rounds of commit 5e99685 and
-  later: 0.580 ns at the slow corner on trial L's final routes, sign-off
-  skew 0.634 ns on R027's. Four registers behind round 1's leaf buffers
-  arrive up to 0.42 ns after the mean, since the leaf buffers stand at
-  the far end of a long tree net whose wire delay to them is 0.30 to
-  0.34 ns. R026's same leaf buffers were not late; the cause of the
-  difference is not found (R027 record, section 2);
+- the clock tree's spread on the signed-off database: 0.580 ns at the
+  slow corner on R028 (limit 0.40 ns; R026's routes, not signed off,
+  read 0.366 ns). Four registers that the tree stage left on a
+  sixth-level tree net up to 727 µm from its driver arrive up to
+  0.42 ns after the mean, behind the first ECO round's leaf buffers at
+  the far end of that net, whose wire delay to them is 0.30 to 0.34 ns.
+  R026's same leaf buffers were not late, and the cause of the
+  difference is not found. A tree-stage move of such registers to a
+  nearer tree net (trial M, not in the flow) moved three of them and
+  found no net for the two worst (R027 record, sections 2, 4 and 5);
+- R028 was built by a clone made at commit 5e99685 and moved to
+  3bbda43 before the ECO stage, not by one `make signoff` at 3bbda43
+  (the stages before the ECO stage have the same inputs at both);
+- the flow's own hold figure on the final extraction (+0.051 ns) and
+  sign-off's (+0.043 ns) differ by 8 ps on R028; setup agrees;
 - the flow's estimates before routing do not match extraction: the
   global-route estimate doubles the capacitance of short nets and falls
   short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
   slow and long nets from the SRAM channels up to 1.2 ns too fast; the
   placement estimate is within 2 to 14% per net length but misses the
-  nets that route round an SRAM (R022 record, section 6). R022 started
-  detailed routing at -0.785 ns on the global-route estimate, not within
+  nets that route round an SRAM (R022 record, section 6). R028 started
+  detailed routing at -0.863 ns on the global-route estimate, not within
   0.1 ns of zero;
 - paths of 33 to 39 logic levels remain (the integrators' 33-bit
   difference, the lanes' and the rebuild unit's multiplier sums). They
