@@ -111,7 +111,7 @@ Closed at this commit:
   the same database, with every figure equal to R023's (R024 record). The
   release run and the exit criteria are shown in the R024 record,
   sections 3 and 5;
-- integration notes (`doc/integration.rst`) with R024's insertion delays
+- integration notes (`doc/integration.rst`) with R028's insertion delays
   per tree and corner, port budgets, resets, scan chains, the tied SRAM
   pins, the power grid and its IR figure, fill and power;
 - a routed database of the current RTL built by `make signoff` from an
