@@ -238,3 +238,17 @@ early net near them, with the balancing adding the delay, or a tree
 builder whose clusters take them in. The tree figures above are on
 placement estimates; the change has not been routed, so it stays out of
 the flow until a routed trial shows the spread on extraction.
+
+Trial P added one step to trial M: a far register with no later tree net
+near it gets a buffer of its own (``sg13g2_buf_8`` at the register), fed
+from the nearest earlier tree net of the same root within half the old
+distance, and the balancing delays that branch. ``product[28]`` went
+behind a buffer on ``clkbuf_leaf_135_clk_core`` (1.614 ns, 65 µm) and
+``product[26]`` behind one on ``delaybuf_83_clk_core`` (1.483 ns, 59 µm);
+66 far registers moved or were buffered in all (49 buffered), 370 stayed,
+and the balancing added 141 buffers. On placement estimates the tree
+spread rose to 0.319 ns after the tree (0.326 ns at global route), against
+0.277 ns without the step; at global route: no overflow, setup -0.827 ns
+(TNS -12.82 ns against -15.79 ns), hold +0.011 ns. Whether the long
+routed branches go away can only be seen on routes; trial P was not
+routed.
