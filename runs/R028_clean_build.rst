@@ -114,6 +114,17 @@ static IR drop with ideal supplies at the committed feed points; four
 mutant survivors (21, 99, 100 and 109, the same as R024's; see the
 README's "Mutants").
 
+**Release run.** ``signoff run signoff/xfmr_engine.toml --release`` on the
+same database, in the same clone with R028's ``runs/signoff.csv``,
+read SIGNOFF PASS: 30 groups passed, with record comparing its 18
+figures to ``runs/signoff.csv`` (18 of 18 passed), and frozen, rebuilt,
+levels and faults not applicable.
+
+.. code-block:: text
+
+   SIGNOFF PASS xfmr_engine: 30 passed; not applicable: frozen, rebuilt,
+     levels, faults
+
 3. Own checks
 =============
 

@@ -23,7 +23,8 @@ clean checkout with an empty build folder (8 threads, every stage and all
 three ECO rounds scripted), reads SIGNOFF PASS in its full
 `signoff run --record` (every group, `func` and `shift`, slow, typical
 and fast; 29 passed), with setup +0.095 ns, hold +0.043 ns, DRC clean
-and IR drop 0.12% (R028 record). The clone that built it was made at
+and IR drop 0.12%, and `signoff run --release` on the same database
+reads SIGNOFF PASS (30 passed; R028 record). The clone that built it was made at
 commit 5e99685 for the stages up to detailed routing, whose inputs
 3bbda43 leaves unchanged, and moved to 3bbda43 before the ECO stage.
 The project's own tree check fails on R028: the clk_core registers span
@@ -97,7 +98,8 @@ Closed at this commit:
 - SIGNOFF PASS on R028 (commit 3bbda43, `make signoff` from a clean
   checkout with an empty build folder): 29 groups passed, setup
   +0.095 ns, hold +0.043 ns, DRC 0 markers, LVS, antennas, IR drop
-  0.12%; `runs/signoff.csv` comes from this run. `make signoff`'s own
+  0.12%, and SIGNOFF PASS in `signoff run --release` on the same
+  database (30 passed); `runs/signoff.csv` comes from this run. `make signoff`'s own
   parts: 8 passed, the tree check failed (R028 record);
 - the open net of R026: the ECO's chain removal no longer merges nets,
   and the ECO stage fails on a net without a guide after the global
