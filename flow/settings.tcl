@@ -170,6 +170,18 @@ set reparent_window  0.30
 set reparent_late    0.02
 set reparent_reach   400.0
 
+# A register clock pin more than far_reach um from its driver moves to a
+# net of the same tree at most far_ratio as far, that arrives up to
+# far_late ns after the old driver and drives fewer than the cluster size
+# plus far_extra_loads pins, or else gets a far_buffer of its own fed from
+# a net of the same tree at most far_early ns earlier (cts.tcl)
+set far_reach       150.0
+set far_ratio       0.5
+set far_late        0.30
+set far_extra_loads 0
+set far_early      0.50
+set far_buffer      sg13g2_buf_8
+
 # Balance on the timer's arrivals after the builder: every register within
 # the window of the latest at the slow corner, by delay buffers of about
 # the step delay each. Repeaters every 400 um rather than 250 took the

@@ -686,6 +686,169 @@ puts "drivers of clock nets across an SRAM upsized to $cts_root_buffer: $upsized
 global_connect
 
 # ----------------------------------------------------------------------------
+# Far registers
+# ----------------------------------------------------------------------------
+
+# The steps above leave some registers hanging on a tree net far from its
+# driver, on a net whose other loads may be tree buffers. On R028 five
+# registers sat on clknet_6_56__leaf_clk_core_regs from this stage on, up
+# to 727 um from its driver: its routed wire grew to 1,835 um with the
+# first ECO round, and they arrived 0.30 to 0.34 ns after the net's other
+# loads, the latest registers of the block (2.80 to 3.05 ns at the slow
+# corner; 2.848 ns without them). A register clock pin more than far_reach
+# from its driver moves to the nearest net of the same tree whose driver
+# lies at most far_ratio of that distance away, on its own side of every
+# SRAM, that arrives from the old driver's time to far_late after it, and
+# that drives fewer than the cluster size plus far_extra_loads pins. Where
+# no such net exists, the register gets a buffer of its own beside it,
+# fed from the nearest earlier net of the same tree within the same
+# distance and at most far_early before the old driver, and the balancing
+# below delays that branch.
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc is_tree_cell {inst} {
+  return [regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]
+}
+
+# register clock pins further than far_reach from the driver of their net,
+# driven by a tree buffer: {distance pin net}
+proc far_register_pins {} {
+  global block dbu far_reach
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [inst_centre [$driver getInst]] dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [inst_centre $inst] lx ly
+      set distance [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($dbu)}]
+      if {$distance > $far_reach} {
+        lappend found [list $distance $iterm $net]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 0 $found]
+}
+
+set far_pins [far_register_pins]
+puts "register clock pins more than $far_reach um from their driver: [llength $far_pins]"
+
+set parents {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set ancestors [tree_ancestors $inst]
+  lassign [inst_centre $inst] x y
+  lappend parents [list $net $x $y [lindex $ancestors end] [slow_arrival $output]]
+}
+
+set far_moved 0
+set far_buffered 0
+set far_kept 0
+set far_master [[ord::get_db] findMaster $far_buffer]
+foreach far $far_pins {
+  lassign $far distance load net
+  set driver [net_driver $net]
+  set root [lindex [tree_ancestors [$driver getInst]] end]
+  set arrival [slow_arrival $driver]
+  set load_inst [$load getInst]
+  lassign [inst_centre $load_inst] lx ly
+  set reach [expr {$distance * $far_ratio}]
+  set later ""
+  set earlier ""
+  foreach parent $parents {
+    lassign $parent other x y other_root other_arrival
+    if {$other eq $net || $other_root ne $root} {
+      continue
+    }
+    if {[input_loads $other] >= $cts_cluster_size + $far_extra_loads || [across_sram $x $y $lx $ly]} {
+      continue
+    }
+    set hop [expr {(abs($x - $lx) + abs($y - $ly)) / double($dbu)}]
+    if {$hop > $reach} {
+      continue
+    }
+    if {$other_arrival >= $arrival && $other_arrival <= $arrival + $far_late} {
+      if {$later eq "" || $hop < [lindex $later 0]} {
+        set later [list $hop $other $other_arrival]
+      }
+    } elseif {$other_arrival < $arrival && $other_arrival >= $arrival - $far_early} {
+      if {$earlier eq "" || $hop < [lindex $earlier 0]} {
+        set earlier [list $hop $other $other_arrival]
+      }
+    }
+  }
+  set pin_name [$load_inst getName]/[[$load getMTerm] getName]
+  if {$later ne ""} {
+    lassign $later hop other other_arrival
+    $load disconnect
+    $load connect $other
+    incr far_moved
+    puts [format "far register %s: %.0f um from %s (%.3f ns), moved to %s (%.3f ns, %.0f um)" \
+      $pin_name $distance [[$driver getInst] getName] $arrival [[[net_driver $other] getInst] getName] $other_arrival $hop]
+  } elseif {$earlier ne ""} {
+    lassign $earlier hop other other_arrival
+    set name clkfar_$far_buffered
+    set buffer [odb::dbInst_create $block $far_master $name]
+    set far_net [odb::dbNet_create $block ${name}_net]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $other
+    [$buffer findITerm X] connect $far_net
+    $load disconnect
+    $load connect $far_net
+    set width  [$far_master getWidth]
+    set height [$far_master getHeight]
+    place_near $buffer [expr {$lx - $width / 2}] [expr {$ly - $height / 2}]
+    incr far_buffered
+    puts [format "far register %s: %.0f um from %s (%.3f ns), buffered from %s (%.3f ns, %.0f um)" \
+      $pin_name $distance [[$driver getInst] getName] $arrival [[[net_driver $other] getInst] getName] $other_arrival $hop]
+  } else {
+    incr far_kept
+  }
+}
+global_connect
+detailed_placement
+puts "far registers: $far_moved moved, $far_buffered buffered, $far_kept kept"
+
+# tree buffers left without loads go, bottom up
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [input_loads $net] > 0} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set found 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 
@@ -776,6 +939,15 @@ foreach pin $sram_clock_pins {
   place_near $buffer $x $y
   puts [format "%-24s tapped after %-36s %6.0f um away" $sram [$parent getName] [expr {$distance / double($dbu)}]]
 }
+global_connect
+
+# The taps load tree nets of the upper levels with a buffer and a long
+# wire each, which makes the registers below those nets later: on R028's
+# placement with the far-register step the latest register went from
+# 2.700 ns after the balance to 2.754 ns in the stage's report. A second
+# balance brings the rest back within the window of the new latest.
+detailed_placement
+balance_clock_tree clk_core placement clkrebalance {} detailed_placement
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -888,5 +1060,8 @@ foreach pin $sram_clock_pins {
   puts $report [format "%-28s slow %6.3f  fast %6.3f ns" $name \
     [clock_arrival [get_pins $name] clk_core slow] [clock_arrival [get_pins $name] clk_core fast]]
 }
+set far_pins [far_register_pins]
+puts $report [format "register clock pins more than %.0f um from their driver: %d, furthest %.0f um" \
+  $far_reach [llength $far_pins] [expr {[llength $far_pins] ? [lindex $far_pins 0 0] : 0}]]
 close $report
 puts [exec cat $report_dir/cts_tree.txt]
