@@ -306,8 +306,22 @@ if {$eco_round == $eco_last_round} {
     lappend setup_args -skip_pin_swap
   }
 }
-repair_timing -setup {*}$setup_args -repair_tns 100 \
-  -max_passes $eco_max_passes -skip_last_gasp -skip_buffer_removal
+# The rebuffering builds a net's tree from its global route, and stops the
+# repair with RSZ-0074 where it cannot reach every load cell from the
+# driver's: in the second round of commit e370cbb's build on net21225, a
+# buf_2 and two o21ai_1 loads within 8 um, one load in the driver's 7.2 um
+# routing cell and one in the cell below ("found route to 1 pins,
+# expected 2"). The repair then goes on from where it stopped, without
+# buffering, and the log says so.
+set repair_args [list -setup {*}$setup_args -repair_tns 100 \
+  -max_passes $eco_max_passes -skip_last_gasp -skip_buffer_removal]
+if {[catch {repair_timing {*}$repair_args} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "eco: setup repair stopped with RSZ-0074, repeated without buffering"
+  repair_timing {*}$repair_args -skip_buffering
+}
 
 # The setup repair can string one-input buffers in a row along one path:
 # in R025's second round 64 of them (rebuffer30288 to rebuffer29458) along
