@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco eco3 final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-routes check-placed check-floorplan signoff-early ci-flow clean-flow report-crossings report-correlation check-correlation-selftest picture
+.PHONY: synth floorplan place cts grt route eco eco3 drc final gds signoff bench ci ci-function ci-units ci-physical check-power-sources check-scan-final check-tree check-routes check-placed check-floorplan signoff-early ci-flow clean-flow report-crossings report-correlation check-correlation-selftest picture
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------------
@@ -48,7 +48,8 @@ GRT_KEY       := $(call key,$(CTS_KEY),flow/settings.tcl flow/scripts/global_rou
 ROUTE_KEY     := $(call key,$(GRT_KEY),flow/settings.tcl flow/scripts/detail_route.tcl)
 ECO_KEY       := $(call key,$(ROUTE_KEY),flow/settings_eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
 ECO3_KEY      := $(call key,$(ECO_KEY),flow/settings_eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
-FINAL_KEY     := $(call key,$(ECO3_KEY),flow/scripts/final.tcl flow/config.mk)
+DRC_KEY       := $(call key,$(ECO3_KEY),flow/drc_markers.txt flow/scripts/drc_eco.tcl)
+FINAL_KEY     := $(call key,$(DRC_KEY),flow/scripts/final.tcl flow/config.mk)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -153,13 +154,22 @@ $(STAMPS)/eco3.$(ECO3_KEY): $(STAMPS)/eco.$(ECO_KEY)
 	  $(RUN_OPENROAD) -log $(LOGS)/5_5_eco.log flow/scripts/eco.tcl
 	touch $@
 
+# Nets under the markers of sign-off's DRC (flow/drc_markers.txt) routed
+# again on the third round's routes
+drc: $(STAMPS)/drc.$(DRC_KEY)
+
+$(STAMPS)/drc.$(DRC_KEY): $(STAMPS)/eco3.$(ECO3_KEY)
+	rm -f $(STAMPS)/drc.* $(DB)/5_6_*
+	$(RUN_OPENROAD) -log $(LOGS)/5_6_drc_eco.log flow/scripts/drc_eco.tcl
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Final database and GDS
 # ----------------------------------------------------------------------------
 
 final: $(STAMPS)/final.$(FINAL_KEY)
 
-$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/eco3.$(ECO3_KEY)
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/drc.$(DRC_KEY)
 	rm -f $(STAMPS)/final.* $(BUILD)/6_final.* $(RESULTS)/6_*
 	$(RUN_OPENROAD) -log $(LOGS)/6_1_final.log flow/scripts/final.tcl
 	POWER_DB=$(BUILD)/6_final.odb POWER_SOURCES=$(BUILD)/power_sources.toml \

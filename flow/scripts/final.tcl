@@ -4,7 +4,7 @@
 
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 set ::clock_tree_built 1
-open_stage $db_dir/5_5_eco.odb
+open_stage $db_dir/5_6_drc.odb
 
 # ----------------------------------------------------------------------------
 # Views
