@@ -390,8 +390,15 @@ The RTL of commit 1be630b signs off in R024 (``make signoff`` at commit
 (R024 record). It signs off again in R028 (``make signoff`` from a clean
 checkout of commit 3bbda43, the flow with the gate-clone tree and the
 ECO changes since R024): SIGNOFF PASS, 29 groups passed, setup
-+0.095 ns and hold +0.043 ns (R028 record). The findings of sections 1
-to 5 whose last column names sign-off timing, the bench runs or
-gate-level simulation are covered by both runs. The project's own tree
-check fails on both databases (spread 1.023 ns on R024's, 0.580 ns on
-R028's, at the slow corner, limit 0.40 ns).
++0.095 ns and hold +0.043 ns (R028 record). R029, one uninterrupted
+``make signoff`` of commit 6cf178b (R028's flow), gave R028's figures
+(R029 record). It signs off again in R030 (``make signoff`` from a clean
+checkout, built at commits e370cbb, 933c7d1 and 1e857bb as its record
+describes: the tree stage's far-register step and second balance, the
+ECO's RSZ-0074 retry and the DRC ECO stage): SIGNOFF PASS,
+29 groups passed, setup +0.058 ns and hold +0.050 ns (R030 record). The
+findings of sections 1 to 5 whose last column names sign-off timing, the
+bench runs or gate-level simulation are covered by these runs. The
+project's own tree check fails on R024's and R028's databases (spread
+1.023 and 0.580 ns at the slow corner, limit 0.40 ns) and passes on
+R030's (0.349 ns).

@@ -60,6 +60,13 @@ R027  1be630b  final      -0.054 (2)  n/a         +0.043 (2)  0         0       
 R028  1be630b  glob. rt.  -0.863      -15.79      +0.046      0         n/a      0.946 mm²  ``R028_clean_build``
 R028  1be630b  ECO 3      +0.072 (8)  0.000 (8)   +0.051 (8)  0         n/a      0.946 mm²  ``R028_clean_build``
 R028  1be630b  final      +0.095 (2)  n/a         +0.043 (2)  0         0        0.946 mm²  ``R028_clean_build``
+R029  1be630b  glob. rt.  -0.863      -15.79      +0.046      0         n/a      0.946 mm²  ``R029_one_commit_rebuild``
+R029  1be630b  final      +0.095 (2)  n/a         +0.043 (2)  0         0        0.946 mm²  ``R029_one_commit_rebuild``
+R030  1be630b  tree       -0.036 (1)  n/a         +0.045 (1)  n/a       n/a      0.946 mm²  ``R030_far_registers``
+R030  1be630b  glob. rt.  -0.735      -13.13      +0.042      0         n/a      0.946 mm²  ``R030_far_registers``
+R030  1be630b  ECO 3      +0.058 (8)  0.000 (8)   +0.050 (8)  0         n/a      0.946 mm²  ``R030_far_registers``
+R030  1be630b  final      +0.058 (9)  n/a         +0.050 (9)  0         1        0.946 mm²  ``R030_far_registers``
+R030  1be630b  DRC ECO    +0.058 (2)  n/a         +0.050 (2)  0         0        0.946 mm²  ``R030_far_registers``
 ====  =======  =========  ==========  ==========  ==========  ========  =======  =========  ================================
 
 (1) after the tree; R007 and R008 stopped in global routing before its
@@ -76,4 +83,4 @@ timing report. (7) on the global routes before any repair; R019's in a
 trial on its tree database, R021's hold from trial O of R020, whose
 routes are the same. (8) on the flow's own extraction of the
 final database (OpenRCX at 1.12 and 0.88 of nominal capacitance), not
-sign-off's; R022's global-route figures are after its repair.
+sign-off's; R022's global-route figures are after its repair. (9) from the first ``signoff run`` of R030, before the DRC ECO stage.

@@ -9,76 +9,69 @@ transformer's Norton matrix. It is hardened as a flat IHP SG13G2 block with
 eight 256x64 SRAMs on an L-shaped outline, whose notch holds the solver's
 factorization block.
 
-![layout](runs/R028_final_picture.png)
+![layout](runs/R030_final_picture.png)
 
-R028's final database (`make picture`): the eight SRAMs in dark red, the
+R030's final database (`make picture`): the eight SRAMs in dark red, the
 cells coloured by placement density from blue to red, the notch free at
 the lower right. The white rulers span the pins of each edge: the register
 access, clocks, resets and test pins on the top edge, the history and
 matrix outputs on the notch's horizontal edge and the voltage inputs on
 its vertical edge (each ruler is labelled with its length in µm).
 
-The block **signs off at commit 3bbda43**: R028, `make signoff` from a
-clean checkout with an empty build folder (8 threads, every stage and all
-three ECO rounds scripted), reads SIGNOFF PASS in its full
-`signoff run --record` (every group, `func` and `shift`, slow, typical
-and fast; 29 passed), with setup +0.095 ns, hold +0.043 ns, DRC clean
-and IR drop 0.12%, and `signoff run --release` on the same database
-reads SIGNOFF PASS (30 passed; R028 record). The clone that built it was made at
-commit 5e99685 for the stages up to detailed routing, whose inputs
-3bbda43 leaves unchanged, and moved to 3bbda43 before the ECO stage.
-The project's own tree check fails on R028: the clk_core registers span
-0.580 ns at the slow corner (limit 0.40 ns), four of them behind leaf
-buffers at the far end of one long tree net (R027 record, sections 2
-and 4). The RTL is frozen at commit 1be630b, for the reasons listed
-under "RTL freeze".
+The block **signs off at commit 1e857bb**: R030, `make signoff` from a
+clean checkout with an empty build folder (8 threads, every stage, the
+three ECO rounds and the DRC ECO scripted), reads SIGNOFF PASS in its
+full `signoff run --record` (every group, `func` and `shift`, slow,
+typical and fast; 29 passed), and the project's own checks pass,
+the tree check among them: the clk_core registers span 0.349 ns at the
+slow corner (limit 0.40 ns). The clone that built it was made at commit
+e370cbb for the stages up to detailed routing, moved to 933c7d1 for the
+ECO rounds and to 1e857bb for the DRC ECO stage and all after it; each
+move changed only the files of the later stages, whose keys hash their
+inputs (R030 record). One uninterrupted `make signoff` of one commit
+has been run on the flow before these changes: R029, commit 6cf178b,
+which gave R028's database figure for figure (SIGNOFF PASS, tree check
+failed at 0.580 ns). The RTL is frozen at commit 1be630b, for the
+reasons listed under "RTL freeze".
 
 **Release 1.0** is commit 711dbeb (R024: SIGNOFF PASS in its
 `signoff run --record`, 29 passed, and in `signoff run --release`, 30
 passed; setup +0.092 ns, hold +0.048 ns; tree spread 1.023 ns).
 
-Since R024, the flow has changed in the tree stage and in the ECO
-stage. Commit 618b9f0 clones clock gates whose registers lie in groups
-far apart and adds repeaters in the gaps at the SRAMs' ends (R025
-record, section 1). The ECO stage gives slow clock pins leaf buffers per
-group, keeps the routed net's name when it buffers a driver, removes
-the rebuffer chains of each round, keeps antenna diodes out of the
-repair's fanout count (R026 record), takes the chain buffers out by
-moving their loads instead of `remove_buffers`, whose net merge left
-R026 with an open net, and fails on any net left without a guide or a
-wire (commit 5e99685, R027 record, section 1). Its last round repairs
-to a 0.20 ns margin without pin swaps, since R027's pin swaps were
-judged on placement estimates and cost 0.054 ns at sign-off (commit
-3bbda43, R027 record, sections 2 and 3). R026 (commit f044d5e) failed
-sign-off on the open net and R027 (commit 5e99685) on setup, -0.054 ns;
-R026's final routes had a tree spread of 0.366 ns, within the limit.
+Since R028, the tree stage moves a register clock pin that hangs more
+than 150 µm from its tree driver to a nearer net of its tree, or gives
+it a buffer of its own fed from an earlier one, and balances the tree a
+second time after the SRAM taps (commit e370cbb, R030 record, section
+1). The ECO's setup repair goes on without buffering where the
+resizer's rebuffering stops with RSZ-0074 (commit 933c7d1, R030 record,
+section 3), and a scripted stage routes again the nets under listed
+sign-off DRC markers (commit 1e857bb, R030 record, section 4).
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-results, all from R028's sign-off (`make signoff` from a clean checkout
-of commit 3bbda43, SIGNOFF PASS), the RTL being that of commit 1be630b.
-CI from a clean clone of commit e53b94f (the flow of 3bbda43) passed
-with an empty HOME: 7 passed, 0 failed.
+results, all from R030's sign-off (`make signoff` from a clean checkout,
+built as described above, SIGNOFF PASS at commit 1e857bb), the RTL being
+that of commit 1be630b. CI from a clean clone of commit 1e857bb (the flow of this run) passed with an empty HOME: 7 passed, 0 failed.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Step, 16 transformers, one rebuild | ≤ 355 cycles | 279 | met (bench) |
 | History latency | ≤ 23 cycles | 22 | met (bench) |
 | Rebuild with matrix sent | ≤ 150 cycles | 115 | met (bench) |
-| Bit-exact against the model | every beat | bench 14 of 14 items on the RTL, gate-level simulation 20 of 20 items on the synthesized and final netlists (R028 sign-off) | met |
-| Coverage | 90% of lines and branches | 99.8% and 99.8% (R028 sign-off) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (R028 sign-off) | met |
-| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.095 ns at sign-off (R028) | met |
-| Hold, every corner | WNS ≥ 0 | +0.043 ns at sign-off, fast corner, both modes (R028) | met |
-| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.580 ns in the tree check on R028's final database; 0.366 ns on R026's (not signed off) | not met |
-| Port registers from their clock's mean | ≤ 0.5 ns (sign-off) | 0.131 ns (clk_core), 0.073 ns (clk_fabric), slow corner (R028) | met |
-| Die area | ≤ 4,250,000 µm² | 4,233,213 µm² at sign-off (R028) | met |
-| Size | about 32,000 cells | 46,427 logic cells at sign-off (R028) | over plan, under the 64,000 ceiling |
-| Starting utilization | about 53% over the L | 53.68% (R028) | met |
-| Static IR drop | 3% per rail | 0.097% (VDD), 0.121% (VSS) (R028 sign-off) | met |
-| DRC, LVS | clean | clean, SRAM insides not checked, density not checked (R028 sign-off) | met |
-| Power, sustained workload | not specified | 59.9 mW, typical corner (R028 sign-off) | for information |
+| Bit-exact against the model | every beat | bench 14 of 14 items on the RTL, gate-level simulation 20 of 20 items on the synthesized and final netlists (R030 sign-off) | met |
+| Coverage | 90% of lines and branches | 99.8% and 99.8% (R030 sign-off) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (R030 sign-off) | met |
+| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.058 ns at sign-off (R030) | met |
+| Hold, every corner | WNS ≥ 0 | +0.050 ns at sign-off, fast corner, both modes (R030) | met |
+| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.349 ns in the tree check on R030's final database (fast corner 0.175 ns) | met |
+| Port registers from their clock's mean | ≤ 0.5 ns (sign-off) | 0.176 ns (clk_core), 0.180 ns (clk_fabric), slow corner (R030) | met |
+| Die area | ≤ 4,250,000 µm² | 4,233,213 µm² at sign-off (R030) | met |
+| Size | about 32,000 cells | 46,427 logic cells at sign-off (R030) | over plan, under the 64,000 ceiling |
+| Starting utilization | about 53% over the L | 53.68% (R030) | met |
+| Static IR drop | 3% per rail | 0.116% (R030 sign-off) | met |
+| DRC, LVS | clean | clean, SRAM insides not checked, density not checked (R030 sign-off) | met |
+| Power, sustained workload | not specified | 60.0 mW, typical corner (R030 sign-off) | for information |
 
 ## What is closed and what is open
 
@@ -95,11 +88,29 @@ Closed at this commit:
   cf11997 (`make check-routes`, the diode change in the ECO): 7 passed,
   0 failed; from a clean clone of e53b94f (the flow of 3bbda43): 7
   passed, 0 failed;
+- SIGNOFF PASS on R030 (commit 1e857bb, `make signoff` from a clean
+  checkout with an empty build folder, built in three steps as described
+  above): 29 passed, setup +0.058 ns, hold +0.050 ns, DRC 0 markers, LVS,
+  antennas, IR drop 0.116%; `runs/signoff.csv` comes from this run, and
+  `make signoff`'s own parts passed, the tree check among them
+  (R030 record);
+- the clock tree's spread: 0.349 ns at the slow corner on R030's final
+  database (limit 0.40 ns; R028: 0.580 ns). The tree stage moves or
+  buffers the register clock pins that hang far from their tree driver
+  and balances the tree again after the SRAM taps (R030 record,
+  sections 1 and 5); sign-off's clock skew reads 0.385 ns (R028: 0.635);
+- one uninterrupted `make signoff` at one commit with SIGNOFF PASS on
+  the flow of 3bbda43: R029 (commit 6cf178b) gave R028's figures, and its
+  `runs/signoff.csv` equalled R028's byte for byte (R029 record);
+- the correlation of the flow's estimates with the routes, endpoint by
+  endpoint, on R029's databases: both estimates pessimistic on deep
+  logic and 0.3 to 1.7 ns optimistic on paths through nets that route
+  round an SRAM (508 such nets; R029 record, section 4);
 - SIGNOFF PASS on R028 (commit 3bbda43, `make signoff` from a clean
   checkout with an empty build folder): 29 groups passed, setup
   +0.095 ns, hold +0.043 ns, DRC 0 markers, LVS, antennas, IR drop
   0.12%, and SIGNOFF PASS in `signoff run --release` on the same
-  database (30 passed); `runs/signoff.csv` comes from this run. `make signoff`'s own
+  database (30 passed); `runs/signoff.csv` came from this run up to R030. `make signoff`'s own
   parts: 8 passed, the tree check failed (R028 record);
 - the open net of R026: the ECO's chain removal no longer merges nets,
   and the ECO stage fails on a net without a guide after the global
@@ -113,7 +124,7 @@ Closed at this commit:
   the same database, with every figure equal to R023's (R024 record). The
   release run and the exit criteria are shown in the R024 record,
   sections 3 and 5;
-- integration notes (`doc/integration.rst`) with R028's insertion delays
+- integration notes (`doc/integration.rst`) with R030's insertion delays
   per tree and corner, port budgets, resets, scan chains, the tied SRAM
   pins, the power grid and its IR figure, fill and power;
 - a routed database of the current RTL built by `make signoff` from an
@@ -165,33 +176,33 @@ Closed at this commit:
   faults), and the tree check fails on a database that does not exist.
 
 Open:
-- the clock tree's spread on the signed-off database: 0.580 ns at the
-  slow corner on R028 (limit 0.40 ns; R026's routes, not signed off,
-  read 0.366 ns). Four registers that the tree stage left on a
-  sixth-level tree net up to 727 µm from its driver arrive up to
-  0.42 ns after the mean, behind the first ECO round's leaf buffers at
-  the far end of that net, whose wire delay to them is 0.30 to 0.34 ns.
-  R026's same leaf buffers were not late, and the cause of the
-  difference is not found. A tree-stage move of such registers to a
-  nearer tree net (trial M, not in the flow) moved three of them and
-  found no net for the two worst (R027 record, sections 2, 4 and 5);
-- R028 was built by a clone made at commit 5e99685 and moved to
-  3bbda43 before the ECO stage, not by one `make signoff` at 3bbda43
-  (the stages before the ECO stage have the same inputs at both);
-- the flow's own hold figure on the final extraction (+0.051 ns) and
-  sign-off's (+0.043 ns) differ by 8 ps on R028; setup agrees;
-- the flow's estimates before routing do not match extraction: the
-  global-route estimate doubles the capacitance of short nets and falls
-  short on long ones, so it read the deep datapaths 0.7 to 0.85 ns too
-  slow and long nets from the SRAM channels up to 1.2 ns too fast; the
-  placement estimate is within 2 to 14% per net length but misses the
-  nets that route round an SRAM (R022 record, section 6). R028 started
-  detailed routing at -0.863 ns on the global-route estimate, not within
-  0.1 ns of zero;
+- R030 was built in three steps, by a clone made at commit e370cbb and
+  moved to 933c7d1 before the ECO stage and to 1e857bb before the DRC
+  ECO stage; the earlier stages have the same inputs at the later
+  commits, but no single `make signoff` of 1e857bb has been run (R029
+  was one, on the flow before the tree change);
+- the DRC ECO stage routes again only the nets under the markers listed
+  in `flow/drc_markers.txt`, which come from a sign-off run of the same
+  database; a new marker on another database needs its own line, and a
+  rerouted net can come out with the same geometry;
+- the ECO's setup repair met RSZ-0074 on `net21225` in rounds 2 and 3
+  of R030 and repaired those rounds without buffering (R030 record,
+  section 3); the resizer's tree from a global route whose load shares
+  the driver's routing cell is a tool limit, not worked round at its
+  cause;
+- the flow's estimates before routing do not match extraction (R029
+  record, section 4; R022 record, section 6): R030 started detailed
+  routing at -0.735 ns on the global-route estimate, not within 0.1 ns
+  of zero. Trial S, repeaters in the SRAM gaps for signal nets, took
+  R029's routed worst endpoint from -0.589 to -0.273 ns and its failing
+  endpoints from 30 to 9 (R030 record, section 6), but it is not in the
+  flow and would still start routing at about -0.8 ns on that estimate;
+- 370 register clock pins of small gated trees remain more than 150 µm
+  from their tree driver (none among the latest registers of R030);
 - paths of 33 to 39 logic levels remain (the integrators' 33-bit
   difference, the lanes' and the rebuild unit's multiplier sums). They
-  meet setup at sign-off (+0.154 and +0.174 ns in R023), but no RTL
-  change has shortened them to about 20 levels;
+  meet setup at sign-off (+0.058 ns for the rebuild multiplier sum in
+  R030), but no RTL change has shortened them to about 20 levels;
 - synthesis maps wide adders as ripple chains even where the RTL builds a
   prefix tree (R017): ABC's area script has no delay target, and a
   delay-targeted script (trial S1) placed worse;
@@ -252,7 +263,7 @@ machine), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
 | `make ci` | the test command: model self-checks, four-state check, `signoff --only lock,design,bench,coverage,mutants`, the unit benches, flow through placement with its checks, `signoff --early`, scan shift simulation |
 | `make signoff` | every result from the committed files to GDS and the hand-off views, then `signoff run --record` and the own checks (hours, 8 threads) |
 | `make bench` | the testbench through `signoff` |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco3`, `make final` | the flow up to that stage, in `build/flow/` (`eco` runs two ECO rounds, `eco3` a third) |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make eco3`, `make drc`, `make final` | the flow up to that stage, in `build/flow/` (`eco` runs two ECO rounds, `eco3` a third, `drc` routes again the nets under the markers of `flow/drc_markers.txt`) |
 | `make views` | GDS, LEF, netlists, SPEF and Liberty per corner, standalone SDCs and the pin order in `build/flow/views/` |
 | `make check-xstate`, `make check-scan`, `make check-routes`, `make check-tree`, `make check-abstract`, `make check-views` | the project's own checks |
 | `make picture` | the README's layout picture of a final database (`PICTURE_DB=`, `PICTURE=`) |
