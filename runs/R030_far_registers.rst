@@ -3,9 +3,9 @@
    R030_far_registers.rst : far registers in the tree stage, second balance
    ==========================================================================
 
-=============================================================
+==============================================================
 R030 Far registers in the tree stage and a second tree balance
-=============================================================
+==============================================================
 
 R030 is ``make signoff`` from a fresh clone with ``build/`` linked to an
 empty folder, at the Makefile's 8 threads. The clone was made at commit
