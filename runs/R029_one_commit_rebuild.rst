@@ -133,5 +133,5 @@ with pins on both sides of an SRAM (192 of them across ``u_mag1``, 88
 across ``u_mag0``). This is the cause that the closure plan names as
 "nets detoured around the SRAM channels": the estimates count the hop,
 the routes go round the SRAM's end, and no repair before routing sizes
-such a path for it. Section 5 of the R030 record has a trial that puts
+such a path for it. Section 6 of the R030 record has a trial that puts
 those loads behind repeaters in the gaps.

@@ -251,9 +251,13 @@ Timing is that of the first run to the picosecond: the four rerouted
 nets are short. ``runs/signoff.csv`` is this run's record. Sign-off's
 notes are R028's: slow and fast extraction at 1.12 and 0.88 of nominal
 capacitance, LVS with the SRAMs as black boxes, no density check, and
-the four mutant survivors 21, 99, 100 and 109. No ``signoff run
---release`` was run on this database. CI from a clean clone of 1e857bb
-with an empty HOME: 7 passed, 0 failed.
+the four mutant survivors 21, 99, 100 and 109. CI from a clean clone of
+1e857bb with an empty HOME: 7 passed, 0 failed.
+
+**Release run.** ``signoff run signoff/xfmr_engine.toml --release`` on the
+same database, in the same clone with R030's ``runs/signoff.csv``, read
+SIGNOFF PASS: 30 groups passed, record 18 of 18 against
+``runs/signoff.csv``; frozen, rebuilt, levels and faults not applicable.
 
 5. The tree on the routes
 =========================
@@ -302,39 +306,42 @@ past the SRAM on the loads' side (the clock tree's gap repeaters, applied
 to signal nets), so that the estimates count the detour and the repairs
 size the path for it: once in placement before ``repair_design`` (399
 repeaters in three passes) and once after the tree's ``repair_design``
-(166). It ran on R029's scan database through detailed routing and the
-first ECO extraction at 4 threads, with R029's flow otherwise (no
-far-register step). ``runs/R030_trial_S_signal_gaps.patch`` is the
-change.
+(166). It ran from R029's scan database with the flow of commit e370cbb
+(R030's tree stage) and the change, through detailed routing and the
+first ECO extraction, at 4 threads. ``runs/R030_trial_S_signal_gaps.patch``
+is the change. The comparison that counts is with R030's own routes
+before the first ECO round (same tree stage, 8 threads), read the same
+way (``endpoint_slack.tcl`` on the extraction, ``make report-crossings``):
 
-=================================  ==========  ==========
-Figure                             R029        trial S
-=================================  ==========  ==========
-signal nets across an SRAM,        508         92
+=================================  ==========  ==========  ==========
+Figure                             R029        R030        trial S
+=================================  ==========  ==========  ==========
+signal nets across an SRAM,        508         504         92
 routed
-global route: setup WNS / TNS      -0.863 /    -0.788 /
-(ns)                               -15.79      -11.99
-global route: hold WNS (ns)        +0.046      +0.050
-global route: overflow             0           0
-routed, extracted: setup WNS       -0.589      -0.273
-routed, extracted: setup TNS       -4.83       -1.35
-routed, extracted: failing         30          9
+global route: setup WNS / TNS      -0.863 /    -0.735 /    -0.788 /
+(ns)                               -15.79      -13.13      -11.99
+global route: hold WNS (ns)        +0.046      +0.042      +0.050
+routed, extracted: setup WNS       -0.589      -0.268      -0.273
+routed, extracted: setup TNS       -4.83       -1.47       -1.35
+routed, extracted: failing         30          13          9
 endpoints
-routed minus placement estimate,   -0.769      -0.481
+routed minus placement estimate,   -0.769      -0.435      -0.481
 20 worst routed endpoints (ns)
-routed minus global-route          -0.788      -0.412
-estimate, same (ns)
-=================================  ==========  ==========
+=================================  ==========  ==========  ==========
 
-Detailed routing of trial S ended without violation. The routed worst
-endpoint improved by 0.32 ns and the failing endpoints fell from 30 to 9;
-``creg_win_rdata[34]``, the worst routed endpoint of R029 (-0.589 ns),
-reads -0.137 ns. The estimates still pass the worst routed endpoints:
-the lanes' ``voltage[29]`` reads +0.553 ns on the placement estimate and
--0.273 ns routed, and the 92 nets still across an SRAM are those whose
+Most of the gain from R029 to trial S came with R030's tree stage:
+``creg_win_rdata[34]``, R029's worst routed endpoint at -0.589 ns, reads
+-0.034 ns on R030's routes, whose clocks arrive differently at its
+gated capture registers. On top of the tree change the gap repeaters
+took the nets across an SRAM from 504 to 92 and the failing endpoints
+from 13 to 9, but not the worst endpoint (-0.268 against -0.273 ns), and
+the estimates still pass the worst routed endpoints: the lanes'
+``voltage[29]`` reads +0.553 ns on the placement estimate and -0.273 ns
+routed in trial S. The 92 nets still across an SRAM are those whose
 repeater's own net crosses the next SRAM of a column after the third
-pass. The global-route estimate stays 0.6 ns pessimistic on the deep
-integrator paths, so trial S too would start detailed routing at about
--0.8 ns on that estimate. Trial S is not in the flow: it was not built
-with the far-register step, and no full build with it has been signed
-off.
+pass. The global-route estimate stays about 0.6 ns pessimistic on the
+deep integrator paths, so trial S too would start detailed routing at
+about -0.8 ns on that estimate. Trial S is not in the flow. Trial W
+repeated it on R030's scan database at the later commit 1e857bb (whose
+changes lie after routing) through global route and read the same
+figures as trial S.

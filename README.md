@@ -22,7 +22,8 @@ The block **signs off at commit 1e857bb**: R030, `make signoff` from a
 clean checkout with an empty build folder (8 threads, every stage, the
 three ECO rounds and the DRC ECO scripted), reads SIGNOFF PASS in its
 full `signoff run --record` (every group, `func` and `shift`, slow,
-typical and fast; 29 passed), and the project's own checks pass,
+typical and fast; 29 passed), `signoff run --release` on the same
+database reads SIGNOFF PASS (30 passed), and the project's own checks pass,
 the tree check among them: the clk_core registers span 0.349 ns at the
 slow corner (limit 0.40 ns). The clone that built it was made at commit
 e370cbb for the stages up to detailed routing, moved to 933c7d1 for the
@@ -193,10 +194,12 @@ Open:
 - the flow's estimates before routing do not match extraction (R029
   record, section 4; R022 record, section 6): R030 started detailed
   routing at -0.735 ns on the global-route estimate, not within 0.1 ns
-  of zero. Trial S, repeaters in the SRAM gaps for signal nets, took
-  R029's routed worst endpoint from -0.589 to -0.273 ns and its failing
-  endpoints from 30 to 9 (R030 record, section 6), but it is not in the
-  flow and would still start routing at about -0.8 ns on that estimate;
+  of zero. R030's tree stage took the routed worst endpoint before the
+  ECO from R029's -0.589 to -0.268 ns; trial S, repeaters in the SRAM
+  gaps for signal nets on top of it, took the nets across an SRAM from
+  504 to 92 and the failing endpoints from 13 to 9 but not the worst
+  endpoint (R030 record, section 6); it is not in the flow and would
+  still start routing at about -0.8 ns on that estimate;
 - 370 register clock pins of small gated trees remain more than 150 µm
   from their tree driver (none among the latest registers of R030);
 - paths of 33 to 39 logic levels remain (the integrators' 33-bit
