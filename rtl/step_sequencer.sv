@@ -106,12 +106,24 @@ module step_sequencer
   logic                     first_d;
   logic                     slot_ready;
   logic                     drained_late;
+  logic                     unstarted;
+  logic                     stop;
 
   assign transfer      = sv_valid & sv_ready;
   assign has_next      = (mode == PRIME) || (issue_index != last_index);
   assign next_index    = issue_index + 1'b1;
   assign enable_sample = cfg_enable & ~fabric_down & ~core_reset_flag;
   assign last_sample   = fabric_down ? last_index : cfg_last;
+
+  // From a step boundary until the first voltage beat of the next step is
+  // transferred, the engine is in the prime slot or waits after it, with
+  // its index before transformer 0 and no beat counted. No later slot waits
+  // with that index, since transformer 15 is always the last. In these
+  // cycles the configuration is sampled again: LAST is taken each cycle,
+  // and a low ENABLE stops the engine unless a beat is transferred in the
+  // same cycle.
+  assign unstarted = (mode == PRIME || mode == WAIT) && issue_index == '1 && beat_count == '0;
+  assign stop      = unstarted && !enable_sample;
 
   // A step starts with a prime slot whose index wraps to transformer 0.
   // The next slot starts from the slot end or from WAIT once all its beats
@@ -179,6 +191,10 @@ module step_sequencer
       mode_no_start = IDLE;
     end
 
+    if (unstarted) begin
+      last_d = last_sample;
+    end
+
     if (first_d) begin
       mode_no_start  = PRIME;
       phase_no_start = PHASE_WIDTH'(PRIME_PHASE);
@@ -205,7 +221,7 @@ module step_sequencer
 
       beats              = 3'(beat_count) + 3'(taken);
       start_after[taken] = slot_ready && beats == 3'd3;
-      mode_after[taken]  = mode_t'(start_after[taken] ? ISSUE : mode_no_start);
+      mode_after[taken]  = mode_t'(start_after[taken] ? ISSUE : (stop && taken == 0) ? IDLE : mode_no_start);
       phase_after[taken] = start_after[taken] ? '0 : phase_no_start;
       index_after[taken] = start_after[taken] ? next_index : index_no_start;
       beat_after[taken]  = (start_after[taken] || first_d) ? '0 : beats[1:0];
@@ -289,7 +305,7 @@ module step_sequencer
   always_comb begin
     for (int taken = 0; taken < 2; taken++) begin
       if (hold) begin
-        ready_after[taken] = ready_held;
+        ready_after[taken] = ready_held && !stop;
       end else begin
         ready_after[taken] = paced(mode_after[taken], phase_after[taken], index_after[taken], last_d, beat_after[taken]);
       end
@@ -438,12 +454,15 @@ module step_sequencer
   (* keep *) logic mag_hit_after   [2];
   (* keep *) logic state_hit_after [2];
 
+  // A stop reads nothing in its cycle. The last read of a stopped prime
+  // slot then lands no later than the earliest restart, which sets the
+  // coefficient word count anew, so it cannot shift that count.
   always_comb begin
     for (int taken = 0; taken < 2; taken++) begin
       logic [LOOKS-1:0] pick;
 
       pick[HELD]    = hold;
-      pick[ADVANCE] = !hold && (mode == PRIME || mode == ISSUE) && phase != SLOT_END;
+      pick[ADVANCE] = !hold && (mode == PRIME || mode == ISSUE) && phase != SLOT_END && !(stop && taken == 0);
       pick[STARTED] = !hold && start_after[taken];
       pick[PRIMED]  = !hold && first_d;
 
@@ -482,6 +501,24 @@ module step_sequencer
       coef_rel <= '1;
     end else begin
       coef_rel <= coef_rel_after[transfer];
+    end
+  end
+
+  // A coefficient read lands two cycles after its decode, so none may be
+  // decoded in the cycle before a step is primed.
+  logic coef_read_prev;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_read_prev <= 1'b0;
+    end else begin
+      coef_read_prev <= coef_read_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && first_d && !hold) begin
+      assert (!coef_read_prev);
     end
   end
 
