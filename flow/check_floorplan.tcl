@@ -34,10 +34,11 @@ foreach inst [$start_block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set start_utilization [expr {$area / $l_area}]
-puts [format "utilization over the L at the start of placement: %.2f %%" [expr {100 * $start_utilization}]]
-if {$start_utilization > $max_start_utilization} {
-  fail [format "utilization %.3f over the L, above %.3f" $start_utilization $max_start_utilization]
+set measured_utilization [expr {$area / $l_area}]
+puts [format "utilization over the L at the start of placement: %.2f %%" [expr {100 * $measured_utilization}]]
+if {abs($measured_utilization - $start_utilization) > $start_utilization_tolerance} {
+  fail [format "utilization %.2f %% over the L, target %.2f %% within %.2f %%" [expr {100 * $measured_utilization}] \
+    [expr {100 * $start_utilization}] [expr {100 * $start_utilization_tolerance}]]
 }
 set planned_width  [expr {round((2 * [lindex $core_notch 0] + 2 * $core_margin_x) * $dbu)}]
 set planned_height [expr {round((2 * [lindex $core_notch 1] + 2 * $core_margin_y) * $dbu)}]

@@ -56,8 +56,9 @@ set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set core_notch     {1213.44 865.62}
 set notch_fraction 0.5
 
-# the floorplan check fails a netlist that fills the fixed L beyond this
-set max_start_utilization 0.58
+# starting utilization over the L, held by the floorplan check
+set start_utilization           0.53
+set start_utilization_tolerance 0.01
 
 # die beyond the core, on the cells' track grid (8 sites, one row)
 set core_margin_x  3.84
