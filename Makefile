@@ -301,11 +301,12 @@ check-scan-final: final
 	python3 tests/scan/run.py --db $(BUILD)/6_final.odb
 
 # Clock arrivals by tree at each corner, against the limits in settings.tcl.
-# It reads the final database as it stands and builds nothing. An earlier
-# stage is named by TREE_DB, with TREE_SPEF or TREE_ESTIMATE=global_routing
-# once it is routed.
+# It reads the final database as it stands and builds nothing. Each corner
+# reads its own extraction, scaled as sign-off scales it, where CORNER in
+# TREE_SPEF names the corner. An earlier stage is named by TREE_DB, with
+# TREE_SPEF or TREE_ESTIMATE=global_routing once it is routed.
 TREE_DB   ?= $(BUILD)/6_final.odb
-TREE_SPEF ?= $(if $(filter $(BUILD)/6_final.odb,$(TREE_DB)),$(BUILD)/6_final.spef)
+TREE_SPEF ?= $(if $(filter $(BUILD)/6_final.odb,$(TREE_DB)),$(BUILD)/6_final_CORNER.spef)
 
 # Every signal net of the final database has a wire (R026: one merged
 # net of an ECO round was never routed)
@@ -318,7 +319,7 @@ check-tree:
 	mkdir -p $(REPORTS) $(LOGS)
 	failed=0; \
 	for corner in slow fast; do \
-	  TREE_DB=$(TREE_DB) TREE_SPEF=$(TREE_SPEF) TREE_CORNER=$$corner TREE_OUT=$(REPORTS)/tree_$$corner.txt \
+	  TREE_DB=$(TREE_DB) TREE_SPEF=$(subst CORNER,$$corner,$(TREE_SPEF)) TREE_CORNER=$$corner TREE_OUT=$(REPORTS)/tree_$$corner.txt \
 	    $(RUN_OPENROAD) -log $(LOGS)/check_tree_$$corner.log flow/scripts/tree_report.tcl || failed=1; \
 	done; \
 	test $$failed -eq 0

@@ -21,13 +21,12 @@ write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-# The nominal extraction is kept for the tree check. Each corner reads it
-# scaled as sign-off scales it, 1.12 of nominal capacitance at the slow
-# corner and 0.88 at the fast one: R022's report, with nominal capacitance
-# at both corners, read +0.248 ns where sign-off read -0.118 ns.
+# Each corner reads the extraction scaled as sign-off scales it, 1.12 of
+# nominal capacitance at the slow corner and 0.88 at the fast one: R022's
+# report, with nominal capacitance at both corners, read +0.248 ns where
+# sign-off read -0.118 ns. The tree check reads the same files.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/6_final.spef
 foreach {corner factor} $rc_factors {
   adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $build_dir/6_final_$corner.spef

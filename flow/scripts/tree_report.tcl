@@ -85,7 +85,9 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 
-# the session defines this corner alone, so only its factor is applied
+# The session defines this corner alone, so only its factor is applied to
+# an estimate. A SPEF is read as it stands and must be the corner's own
+# scaled extraction.
 set rc_factors [list $corner [dict get $rc_factors $corner]]
 scale_wire_capacitance
 
