@@ -45,14 +45,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_design.rpt
 
-# Setup repair here sizes and swaps cells but adds no buffers: with
-# buffering it ran for over two hours on R021's routes without finishing,
-# and sizing alone took 3.5 minutes (trial R). New buffers belong to the
-# placement and tree repairs, where their nets are estimated as placed.
+# Setup repair on the fitted global-route estimate may buffer as well as
+# size. On R032's tree database it placed 58 buffers in a 20-minute stage
+# and raised the worst endpoint at the start of detailed routing from
+# -0.488 to -0.427 ns.
 estimate_parasitics -global_routing
 puts [format "setup WNS before repair, slow: %.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes $route_setup_passes \
-  -skip_buffering
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes $route_setup_passes
 puts [format "setup WNS after repair, slow: %.3f ns" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
