@@ -126,12 +126,13 @@ Port                 Dir  Width  Description
 ===================  ===  =====  ===============================
 
 Every AXI output is driven directly by a flip-flop. The slave handles one
-access at a time. When a write (address and data) and
+access at a time. An access lasts until its response handshake, and no other
+access is accepted before then. When a write (address and data) and
 a read are both waiting, the write is served first, so a read of the register
 just written returns the new value. A write with ``s_axi_wstrb`` other than
 ``4'hF`` completes with SLVERR and changes nothing. An access to an address
-that section 4 does not list completes with SLVERR, and a read of it returns
-zero. Address bits 1 and 0 are ignored.
+that section 4 does not list completes with SLVERR. A read that completes
+with SLVERR returns zero. Address bits 1 and 0 are ignored.
 
 3. Operation
 ============
@@ -149,7 +150,9 @@ then runs as follows.
    and returns three history current beats.
 3. When the last state word of the step is written, the step drains. If any
    transformer is pending (section 5.5), one rebuild runs and its nine matrix
-   beats are sent.
+   beats are sent. The rebuild and the step boundary do not wait for history
+   beats that ``sh_ready`` holds, so matrix beats, the boundary and a fall of
+   ``STATUS.BUSY`` can come before the step's last history beat is transferred.
 4. At the step boundary the state memories swap roles, the rebuilt
    transformer's active-bank bit flips, ``STEP_COUNT`` increments, and the
    engine samples ``CTRL`` for the next step.
@@ -160,8 +163,12 @@ sampled while the engine is idle and in every cycle after a step boundary
 until the first voltage beat of the next step is transferred. Clearing
 ``ENABLE`` therefore stops the engine at the end of the current step, or at
 once if the next step has not received a beat. Setting it again before the
-end of the current step lets the engine continue. ``STATUS.BUSY`` is set
-while the engine is not idle.
+end of the current step lets the engine continue. While a stall (section 3.3)
+holds the engine, no voltage beat is taken and the configuration is sampled
+when the stall clears. ``STATUS.BUSY`` is set from the cycle in which the
+engine samples ``ENABLE`` as 1 until it stops, at the boundary of its last
+step or when it samples ``ENABLE`` as 0 before a step's first beat, so also
+while it waits for that beat.
 
 3.2 Throughput and latency
 --------------------------
@@ -213,8 +220,9 @@ memories while it runs, and its matrix beats advance only on a transfer.
 
 Each domain has its own reset, which can be asserted alone and at any time.
 The reset input is synchronized in both directions, so the logic of a domain
-enters and leaves reset only on an edge of its own clock. The outcome of
-each reset alone is given below.
+enters and leaves reset only on an edge of its own clock. A power-up asserts
+both resets, so ``STATUS.CORE_RESET`` is set after it. The outcome of each
+reset alone is given below.
 
 ==============  ===================================================================
 Reset           Outcome
@@ -232,7 +240,9 @@ Core            Within three ``clk_core`` cycles of ``rst_core_n`` falling,
                 is in reset.
 Fabric          Within three ``clk_fabric`` cycles of ``rst_fabric_n`` falling
                 every AXI ready and valid output is low. ``CTRL``, ``WIN_ADDR``
-                and ``WIN_DATA`` are cleared. An access that was open is dropped
+                and ``WIN_DATA`` are cleared, and ``WIN_DATA`` reads zero after
+                the reset, also when a ``WIN_CMD`` read was in flight.
+                ``STATUS.CORE_RESET`` keeps its value. An access that was open is dropped
                 without a response, since the master is reset with the fabric.
                 The core side stops sampling the fabric registers and finishes the
                 current step on the configuration it sampled at the step's start.
@@ -240,9 +250,13 @@ Fabric          Within three ``clk_fabric`` cycles of ``rst_fabric_n`` falling
 ==============  ===================================================================
 
 Memory words written by a step that a core reset interrupts have undefined
-contents, so the host reloads the state memories before it restarts. A
-window command or a core register write that is in flight when either reset
-asserts is either completed or dropped as a whole. A link beat that a core
+contents, so the host reloads the state memories, and writes ``ACTIVE_BANK``
+and ``SEG[t]`` again, which the reset cleared, before it restarts. A window
+command or a core register write that is in flight when either reset asserts
+is either completed or dropped as a whole. This holds for a write offered when
+``rst_fabric_n`` falls, whether or not its handshake completed, so the slave
+can apply such a write, whole, although the master dropped its valids in
+reset. A link beat that a core
 reset discards is not sent again.
 
 After ``rst_core_n`` rises, accesses that need the core side complete with
@@ -250,8 +264,8 @@ SLVERR and have no effect until the fabric side sees the core out of reset.
 That takes at most 8 ``clk_fabric`` cycles. An access accepted in those 8
 cycles completes either with SLVERR and no effect or with OKAY and its full
 effect. It is never applied in part, twice, or lost. After ``rst_fabric_n``
-rises, the AXI ready outputs rise within 5 ``clk_fabric`` cycles and every
-access then completes normally.
+rises, an access offered from the release on is accepted within 5
+``clk_fabric`` cycles, and every access then completes normally.
 
 A reset input must be held low for at least two periods of its own
 domain's clock, as listed below. A shorter pulse is either ignored or acts
@@ -275,28 +289,28 @@ writes. "Core" registers live in the ``clk_core`` domain and are reached
 through the domain crossing. An access to a core register while the core is
 in reset completes with SLVERR.
 
-=======  ================  ======  ======  ========================================================
-Offset   Name              Domain  Access  Fields
-=======  ================  ======  ======  ========================================================
-0x000    ``CTRL``          fabric  RW      [0] ``ENABLE``, [19:16] ``LAST`` (transformers per step
-                                           minus one)
-0x004    ``STATUS``        core    RO/W1C  [0] ``BUSY`` (RO), [1] ``CORE_RESET`` (W1C, fabric
-                                           side), [2] ``SEQ_ERR`` (W1C), [3] ``PINGPONG`` (RO)
-0x008    ``STEP_COUNT``    core    RO      Steps completed since reset
-0x00C    ``REBUILD_COUNT`` core    RO      Rebuilds completed since reset
-0x010    ``DEFER_COUNT``   core    RO      Sum over steps of transformers still pending at the
-                                           step boundary
-0x014    ``MAX_WAIT``      core    RO      [4:0] longest wait of a rebuilt transformer, in steps
-0x018    ``ACTIVE_BANK``   core    RW      [15:0] bit ``t`` set: transformer ``t`` uses bank B
-0x01C    ``PENDING``       core    RO      [15:0] pending rebuilds
-0x020    ``WIN_ADDR``      fabric  RW      [7:0] word address, [10:8] memory (section 4.3)
-0x024    ``WIN_DATA_LO``   fabric  RW      Window data bits 31:0
-0x028    ``WIN_DATA_HI``   fabric  RW      Window data bits 63:32
-0x02C    ``WIN_CMD``       core    WO      1: write ``WIN_DATA`` to the memory word; 2: read the
-                                           memory word into ``WIN_DATA``
-0x040    ``SEG[t]``        core    RW      Offset 0x040 + 4t, t = 0 to 15; [2:0] limb 0,
-                                           [5:3] limb 1, [8:6] limb 2 segment
-=======  ================  ======  ======  ========================================================
+=======  =================  ======  ======  ========================================================
+Offset   Name               Domain  Access  Fields
+=======  =================  ======  ======  ========================================================
+0x000    ``CTRL``           fabric  RW      [0] ``ENABLE``, [19:16] ``LAST`` (transformers per step
+                                            minus one)
+0x004    ``STATUS``         core    RO/W1C  [0] ``BUSY`` (RO), [1] ``CORE_RESET`` (W1C, fabric
+                                            side), [2] ``SEQ_ERR`` (W1C), [3] ``PINGPONG`` (RO)
+0x008    ``STEP_COUNT``     core    RO      Steps completed since reset
+0x00C    ``REBUILD_COUNT``  core    RO      Rebuilds completed since reset
+0x010    ``DEFER_COUNT``    core    RO      Sum over steps of transformers still pending at the
+                                            step boundary
+0x014    ``MAX_WAIT``       core    RO      [4:0] longest wait of a rebuilt transformer, in steps
+0x018    ``ACTIVE_BANK``    core    RW      [15:0] bit ``t`` set: transformer ``t`` uses bank B
+0x01C    ``PENDING``        core    RO      [15:0] pending rebuilds
+0x020    ``WIN_ADDR``       fabric  RW      [7:0] word address, [10:8] memory (section 4.3)
+0x024    ``WIN_DATA_LO``    fabric  RW      Window data bits 31:0
+0x028    ``WIN_DATA_HI``    fabric  RW      Window data bits 63:32
+0x02C    ``WIN_CMD``        core    WO      1: write ``WIN_DATA`` to the memory word; 2: read the
+                                            memory word into ``WIN_DATA``
+0x040    ``SEG[t]``         core    RW      Offset 0x040 + 4t, t = 0 to 15; [2:0] limb 0,
+                                            [5:3] limb 1, [8:6] limb 2 segment
+=======  =================  ======  ======  ========================================================
 
 ``PINGPONG`` 0 means that the next step reads ``u_state0`` and writes
 ``u_state1``. The counters are 32 bits wide and wrap. When the hardware sets a
@@ -309,10 +323,14 @@ register, ``CORE_RESET`` included.
 
 A write to ``ACTIVE_BANK``, ``SEG[t]`` or ``WIN_CMD`` while ``STATUS.BUSY`` is
 set, or while ``CTRL.ENABLE`` is set, completes with SLVERR and changes
-nothing. So do a ``SEG[t]`` write with a field above 4, a ``WIN_CMD`` write of
-a value other than 1 or 2, and a write to a read-only register. A read of
-``WIN_CMD`` returns zero. Reads of core registers are allowed at any time outside a core reset
-and return a value sampled during the access. A write of ``STATUS`` clears
+nothing. So do a ``SEG[t]`` write with a field above 4, a ``WIN_CMD`` write whose
+32-bit value is other than 1 or 2, and a write to a read-only register. A
+read of ``WIN_CMD`` completes with OKAY and returns zero. Reads of core
+registers are allowed at any time outside a core reset and return a value
+sampled during the access. A step's changes to ``SEG``, ``PENDING``,
+``SEQ_ERR``, ``MAX_WAIT``, the counters, ``PINGPONG`` and ``ACTIVE_BANK``
+take effect between its first voltage beat and its boundary, and the
+boundary comes before ``sv_ready`` rises for the next step or ``BUSY`` falls. A write of ``STATUS`` clears
 each W1C bit written as 1. A core register access returns its response after
 the core side has completed it, so a ``WIN_CMD`` read is complete, with
 ``WIN_DATA`` updated, when its write response arrives.
@@ -386,7 +404,10 @@ Word   Content
 =====  ===================================================================
 
 A step reads the words of the previous step from one state memory and writes
-the new words to the other.
+the new words to the other. A transformer beyond ``N`` is not served and its
+words are kept. When it is served again it reads the memory that the step
+reads, so after an odd number of steps without it the host copies its latest
+words there before it raises ``LAST``.
 
 5. Arithmetic
 =============

@@ -109,7 +109,7 @@ The design column gives the figures that the testbench measures at the ports
 in its workload run. The output stage resolves the history sum in three
 register stages, so that no stage holds a carry chain of more than 14 bits.
 The third stage adds one cycle to the history latency, and one to the step,
-because the rebuild follows the step's last history beat.
+because the rebuild follows the step's last state write.
 
 4. Memories
 ===========
@@ -315,12 +315,17 @@ the chip.
 the root buffer, which the tree builder places at the centre of the sinks
 near the inner corner, and the tree spreads from there over both bands. The
 builder clusters the registers into leaves of at most eight sinks within
-60 µm and buffers the branches every 250 µm. A spacing of 100 µm gave a chain
+60 µm and buffers the branches every 400 µm. A spacing of 100 µm gave a chain
 of repeaters on every branch and about 0.6 ns more insertion delay. Each clock
 gate gets a subtree of its own, and the builder balances the gated branches
 against the free ones with delay buffers. Where it leaves a net with more
 than eight loads, the loads are split into groups of eight behind one new
-buffer each.
+buffer each. Before the builder runs, a clock gate whose registers lie in
+groups far apart is cloned, one clone per group. After it, the tree stage
+moves tree cells and loads off nets that cross an SRAM, puts repeaters in
+the SRAM gaps, moves a register clock pin far from its driver to a nearer
+net of the same tree or gives it a buffer of its own, and balances the tree
+on the timer's arrivals before and after the SRAM taps.
 
 The SRAM clock pins are taken off the port net before the tree is built.
 Each is then hung on its own buffer, which is driven from the tree buffer
