@@ -66,7 +66,8 @@
       "+test=svgaps +seed=3",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=window"
+      "+test=window",
+      "+test=ctrl_sampling"
     ]
   },
   "spec": "doc/interface.rst",

@@ -300,8 +300,12 @@ module xfmr_engine_tb;
   int          worst_step      = -1;
   int          matrix_split    = 0;
 
+  // a planned sequence names the transformer of each beat
+  bit          planned = 1'b0;
+  logic [3:0]  plan_index [0:BEAT_LINES-1];
+
   function automatic logic [3:0] beat_transformer(input int beat);
-    return 4'((beat / 3) % width);
+    return planned ? plan_index[beat] : 4'((beat / 3) % width);
   endfunction
 
   always @(posedge clk_core) begin : voltage_driver
@@ -622,6 +626,21 @@ module xfmr_engine_tb;
       b_last <= s_axi_bresp;
       r_last <= {s_axi_rresp, s_axi_rdata};
     end
+  end
+
+  // core edge numbers, as in first_beat_cycle, of the last write handshake
+  // and of the last edge with sv_ready high
+  int write_edge      = -1;
+  int ready_high_edge = -1;
+
+  always @(posedge clk_fabric) begin : write_edge_monitor
+    if (rst_fabric_n && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)
+      write_edge <= core_cycle;
+  end
+
+  always @(posedge clk_core) begin : ready_edge_monitor
+    if (sv_ready)
+      ready_high_edge <= core_cycle;
   end
 
   // ==========================================================================
@@ -1898,22 +1917,589 @@ module xfmr_engine_tb;
       write_expect(WIN_CMD, 32'd2, SLVERR, phase == 0 ? "window read while enabled" : "window read while busy");
       read_check(WIN_DATA_LO, 32'h1111_2222, "WIN_DATA_LO after a refused window read");
       read_check(WIN_DATA_HI, 32'h3333_4444, "WIN_DATA_HI after a refused window read");
+      // The engine stays busy with ENABLE clear only once a step has taken
+      // a beat, so the solver sends transformer 0 and holds back the rest,
+      // and sh_ready stays low so that a step of one transformer cannot end.
       if (phase == 0) begin
+        ready_mode[0] = 2;
+        volt_limit    = 3;
+        @(negedge clk_core);
+        volt_run = 1'b1;
+        while (volt_sent < 3)
+          @(negedge clk_core);
         disable_engine();
-        read_ok(STATUS, status, "STATUS with ENABLE cleared before the step");
+        read_ok(STATUS, status, "STATUS with ENABLE cleared during a step");
         if ((status & BUSY_BIT) == 0)
           fail("STATUS.BUSY cleared before the step ended");
       end
     end
     enable_engine();
     @(negedge clk_core);
-    volt_run = 1'b1;
+    ready_mode[0] = 0;
+    volt_limit    = volt_total;
     stop_after_last_step(1'b1);
     check_end(32'h0);
     window_check(PROBE_SELECT, PROBE_ADDRESS, 64'h0F1E_2D3C_4B5A_6978, "probe word after refused writes");
     window_check(3'd5, 8'h10, pattern(3'd5, 8'h10), "unused word after the run");
     write_ok(STATUS, 32'hFFFF_FFFF, "STATUS ones after the run");
     read_check(STATUS, meta[22][0] ? PINGPONG : 32'h0, "STATUS after writing ones");
+  endtask
+
+  // ==========================================================================
+  // Configuration sampling
+  // ==========================================================================
+
+  // The parts run transformers 0 to 4 of a wider case on planned beat
+  // sequences. None of these transformers changes segment in the case steps
+  // used, so no rebuild runs and a transformer's history currents depend
+  // only on its own state and voltages. PENDING is read to confirm it.
+  localparam int SAMPLED_TRANSFORMERS = 5;
+  localparam int SETTLE_CYCLES        = 150;
+  localparam int SETTLE_LIMIT         = 4000;
+
+  // A CTRL write takes effect in the first or second core cycle after its
+  // handshake, so a first beat transferred at one of those two edges may
+  // meet either configuration.
+  localparam int SEEN_FIRST = 1;
+  localparam int SEEN_LAST  = 2;
+
+  logic [63:0] case_volt [0:BEAT_LINES-1];
+  logic [63:0] case_hist [0:BEAT_LINES-1];
+  int          case_width   = 1;
+  int          plan_beats   = 0;
+  int          request_lead = 0;
+  int          first_offset = 0;
+  int          start_offset = 0;
+
+  function automatic logic [31:0] ctrl_value(input bit enable, input int last);
+    return (32'(last) << 16) | 32'(enable);
+  endfunction
+
+  task automatic plan_start();
+    planned        = 1'b1;
+    plan_beats     = 0;
+    beats_per_step = 6;
+    volt_total     = 0;
+    hist_total     = 0;
+    mat_total      = 0;
+  endtask
+
+  // the beats and history currents of a transformer in a case step
+  task automatic plan_transformer(input int transformer, input int step);
+    int source;
+    source = 3 * (step * case_width + transformer);
+    for (int beat = 0; beat < 3; beat++) begin
+      volt[plan_beats]       = case_volt[source + beat];
+      hist[plan_beats]       = case_hist[source + beat];
+      plan_index[plan_beats] = 4'(transformer);
+      plan_beats++;
+    end
+    volt_total = plan_beats;
+    hist_total = plan_beats;
+  endtask
+
+  // initial state words of transformers first to last into one state memory
+  task automatic load_state(input int first, input int last, input bit memory);
+    int transformer;
+    for (int i = 0; i < mem_total; i++) begin
+      transformer = int'(mem_lines[i][71:68]);
+      if (mem_lines[i][74:72] == 3'd6 && transformer >= first && transformer <= last)
+        window_write(3'd6 + 3'(memory), mem_lines[i][71:64], mem_lines[i][63:0], 1'b1);
+    end
+  endtask
+
+  task automatic load_sampled_transformers();
+    @(negedge clk_core);
+    link_quiet = 1'b1;
+    for (int i = 0; i < mem_total; i++) begin
+      if (int'(mem_lines[i][71:68]) < SAMPLED_TRANSFORMERS)
+        window_write(mem_lines[i][74:72], mem_lines[i][71:64], mem_lines[i][63:0], 1'b1);
+    end
+    write_ok(ACTIVE_BANK, meta[5], "initial ACTIVE_BANK");
+    for (int t = 0; t < 16; t++)
+      write_ok(SEG_BASE + 12'(4 * t), meta[6 + t], $sformatf("initial SEG[%0d]", t));
+    @(negedge clk_core);
+    link_quiet = 1'b0;
+  endtask
+
+  // A part that failed can leave the engine busy. A core reset stops it, and
+  // the registers that the reset clears are written again.
+  task automatic sampling_recover(input string what);
+    $display("INFO configuration sampling, %s: the engine is busy at the start, core reset", what);
+    write_ok(CTRL, 32'h0, "CTRL before a core reset");
+    @(negedge clk_core);
+    volt_run    = 1'b0;
+    link_checks = 1'b0;
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b0;
+    repeat (8) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (24) @(negedge clk_core);
+    write_ok(STATUS, CORE_RESET | SEQ_ERR, "STATUS clear after a core reset");
+    write_ok(ACTIVE_BANK, meta[5], "ACTIVE_BANK after a core reset");
+    for (int t = 0; t < 16; t++)
+      write_ok(SEG_BASE + 12'(4 * t), meta[6 + t], $sformatf("SEG[%0d] after a core reset", t));
+    restart_links();
+  endtask
+
+  // Stops the links and loads the initial state of transformers 0 and 1
+  // where the next step reads it, and that of transformers 2 to last into
+  // both state memories.
+  task automatic sampling_begin(input string what, input int last, output logic [31:0] steps);
+    logic [31:0] status;
+    restart_links();
+    sv_forbidden = 1'b0;
+    read_ok(STATUS, status, what);
+    if ((status & BUSY_BIT) != 0) begin
+      sampling_recover(what);
+      read_ok(STATUS, status, what);
+    end
+    if ((status & SEQ_ERR) != 0)
+      write_ok(STATUS, SEQ_ERR, "SEQ_ERR clear");
+    @(negedge clk_core);
+    link_quiet = 1'b1;
+    load_state(0, 1, (status & PINGPONG) != 0);
+    if (last >= 2) begin
+      load_state(2, last, 1'b0);
+      load_state(2, last, 1'b1);
+    end
+    read_ok(STEP_COUNT, steps, what);
+    @(negedge clk_core);
+    link_quiet = 1'b0;
+    plan_start();
+    volt_limit = 0;
+  endtask
+
+  // waits until no beat moves on any link for SETTLE_CYCLES
+  task automatic sampling_settle();
+    int quiet;
+    int waited;
+    int seen;
+    quiet  = 0;
+    waited = 0;
+    seen   = volt_sent + hist_count + mat_count;
+    while (quiet < SETTLE_CYCLES && waited < SETTLE_LIMIT) begin
+      @(negedge clk_core);
+      waited++;
+      if (volt_sent + hist_count + mat_count != seen) begin
+        seen  = volt_sent + hist_count + mat_count;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+  endtask
+
+  task automatic wait_history(input int beats, input string what);
+    int waited;
+    waited = 0;
+    while (hist_count < beats && waited < SETTLE_LIMIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (hist_count < beats)
+      fail($sformatf("%s: %0d of %0d history beats after %0d core cycles (%0d voltage beats taken)", what, hist_count,
+                     beats, waited, volt_sent));
+  endtask
+
+  task automatic wait_ready(input string what);
+    int waited;
+    waited = 0;
+    while (!sv_ready && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!sv_ready)
+      fail({what, ": sv_ready stays low with the engine enabled"});
+  endtask
+
+  // ENABLE cleared with no beat of a further step offered stops the engine
+  // at once
+  task automatic check_halted(input string what);
+    logic [31:0] status;
+    repeat (20) @(negedge clk_core);
+    read_ok(STATUS, status, what);
+    if ((status & BUSY_BIT) != 0)
+      fail($sformatf("%s: STATUS.BUSY set after ENABLE was cleared with no beat of a further step offered", what));
+  endtask
+
+  // The engine is stopped by edge stop: not busy, no beat taken, guarded
+  // writes accepted
+  task automatic check_stopped(input string what, input int stop, input int beats, input logic [31:0] ctrl,
+                               input logic [31:0] steps);
+    logic [31:0] status;
+    read_ok(STATUS, status, what);
+    if ((status & BUSY_BIT) != 0)
+      fail($sformatf("%s: STATUS.BUSY set at core cycle %0d, expected the engine stopped from edge %0d", what,
+                     core_cycle, stop));
+    if ((status & SEQ_ERR) != 0)
+      fail($sformatf("%s: STATUS.SEQ_ERR set", what));
+    if (ready_high_edge > stop)
+      fail($sformatf("%s: sv_ready high at edge %0d, expected low from edge %0d", what, ready_high_edge, stop));
+
+    // beats offered to the stopped engine
+    @(negedge clk_core);
+    sv_forbidden = 1'b1;
+    volt_limit   = volt_total;
+    volt_run     = 1'b1;
+    repeat (100) @(negedge clk_core);
+    if (volt_sent != beats)
+      fail($sformatf("%s: %0d voltage beats taken, expected %0d", what, volt_sent, beats));
+    sv_forbidden = 1'b0;
+
+    write_ok(ACTIVE_BANK, meta[5], {what, ": ACTIVE_BANK"});
+    write_ok(SEG_BASE, meta[6], {what, ": SEG[0]"});
+    window_write(PROBE_SELECT, PROBE_ADDRESS, 64'h5EED_0000_0000_0000 + 64'(core_cycle), 1'b0);
+    window_check(PROBE_SELECT, PROBE_ADDRESS, window_data, {what, ": probe word"});
+    read_check(CTRL, ctrl, what);
+    read_check(STEP_COUNT, steps, what);
+    read_check(PENDING, 32'h0, what);
+    @(negedge clk_core);
+    volt_run = 1'b0;
+  endtask
+
+  // ENABLE cleared while the engine waits for the first beat, after it was
+  // enabled (0) or after a completed step (1)
+  task automatic sampling_stop_waiting(input int variant);
+    string       what;
+    logic [31:0] steps;
+    int          write;
+
+    what = variant == 0 ? "ENABLE cleared before the first beat" : "ENABLE cleared after a step, before the next beat";
+    $display("INFO configuration sampling: %s", what);
+    sampling_begin(what, 1, steps);
+    plan_transformer(0, 0);
+    plan_transformer(1, 0);
+    if (variant == 1) begin
+      plan_transformer(0, 1);
+      plan_transformer(1, 1);
+    end
+    write_ok(CTRL, ctrl_value(1'b1, 1), {what, ": CTRL enable"});
+    if (variant == 0) begin
+      repeat (40) @(negedge clk_core);
+    end else begin
+      volt_limit = 6;
+      volt_run   = 1'b1;
+      wait_history(6, what);
+      repeat (20) @(negedge clk_core);
+    end
+    write_ok(CTRL, ctrl_value(1'b0, 1), {what, ": CTRL disable"});
+    write = write_edge;
+    repeat (60) @(negedge clk_core);
+    check_stopped(what, write + SEEN_LAST, variant == 0 ? 0 : 6, ctrl_value(1'b0, 1), steps + 32'(variant));
+  endtask
+
+  // LAST raised after a step boundary, before the next first beat
+  task automatic sampling_last_after_boundary();
+    string       what;
+    logic [31:0] steps;
+    logic [31:0] status;
+
+    what = "LAST written after a step boundary";
+    $display("INFO configuration sampling: %s", what);
+    sampling_begin(what, 4, steps);
+    plan_transformer(0, 0);
+    plan_transformer(1, 0);
+    plan_transformer(0, 1);
+    plan_transformer(1, 1);
+    for (int t = 2; t < 5; t++)
+      plan_transformer(t, 0);
+    write_ok(CTRL, ctrl_value(1'b1, 1), {what, ": CTRL enable"});
+    volt_limit = 6;
+    volt_run   = 1'b1;
+    wait_history(6, what);
+    repeat (20) @(negedge clk_core);
+    write_ok(CTRL, ctrl_value(1'b1, 4), {what, ": CTRL LAST 4"});
+    repeat (10) @(negedge clk_core);
+    volt_limit = volt_total;
+    wait_history(volt_total, what);
+    sampling_settle();
+    if (volt_sent != volt_total || hist_count != hist_total)
+      fail($sformatf("%s: %0d voltage and %0d history beats, expected %0d of each", what, volt_sent, hist_count,
+                     volt_total));
+    write_ok(CTRL, ctrl_value(1'b0, 4), {what, ": CTRL disable"});
+    check_halted(what);
+    read_ok(STATUS, status, what);
+    if ((status & SEQ_ERR) != 0)
+      fail($sformatf("%s: STATUS.SEQ_ERR set after a step of five transformers", what));
+    read_check(STEP_COUNT, steps + 2, what);
+    read_check(PENDING, 32'h0, what);
+    @(negedge clk_core);
+    volt_run = 1'b0;
+  endtask
+
+  // Fabric reset while the engine waits for the first beat
+  task automatic sampling_fabric_reset();
+    string       what;
+    logic [31:0] steps;
+    int          stop_edge;
+
+    what = "fabric reset before the first beat";
+    $display("INFO configuration sampling: %s", what);
+    sampling_begin(what, 1, steps);
+    plan_transformer(0, 0);
+    plan_transformer(1, 0);
+    plan_transformer(0, 1);
+    plan_transformer(1, 1);
+    write_ok(CTRL, ctrl_value(1'b1, 1), {what, ": CTRL enable"});
+    volt_limit = 6;
+    volt_run   = 1'b1;
+    wait_history(6, what);
+    repeat (20) @(negedge clk_core);
+
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    rst_fabric_n = 1'b0;
+    #(period_ns * 6.0);
+    rst_fabric_n = 1'b1;
+    window_known = 1'b0;
+    repeat (12) @(negedge clk_core);
+
+    // stopped by the time the fabric side is back
+    stop_edge = core_cycle;
+    read_check(CTRL, 32'h0, {what, ": CTRL"});
+    check_stopped(what, stop_edge, 6, 32'h0, steps + 1);
+  endtask
+
+  // Reference: two steps of two transformers without a CTRL write between
+  // them. Measures the lead of a CTRL write from its request on a tick, the
+  // first beat of the second step from that of the first, and the last beat
+  // of the first step from the first beat of the second.
+  task automatic sampling_reference();
+    string       what;
+    logic [31:0] steps;
+    int          request;
+    int          last_beat;
+
+    what = "reference steps";
+    sampling_begin(what, 1, steps);
+    plan_transformer(0, 0);
+    plan_transformer(1, 0);
+    plan_transformer(0, 1);
+    plan_transformer(1, 1);
+    volt_run = 1'b1;
+    do
+      @(negedge clk_core);
+    while (clk_fabric !== 1'b1);
+    request = core_cycle;
+    write_ok(CTRL, ctrl_value(1'b1, 1), {what, ": CTRL enable"});
+    request_lead = write_edge - request;
+    wait_ready(what);
+    volt_limit = volt_total;
+    while (volt_sent < 6)
+      @(negedge clk_core);
+    last_beat = core_cycle - 1;
+    wait_history(12, what);
+    first_offset = first_beat_cycle[2] - first_beat_cycle[0];
+    start_offset = last_beat - first_beat_cycle[2];
+    write_ok(CTRL, ctrl_value(1'b0, 1), {what, ": CTRL disable"});
+    check_halted(what);
+    read_check(STEP_COUNT, steps + 2, what);
+    $display("INFO configuration sampling: CTRL writes land %0d core cycles after their request, the second step starts %0d cycles after the first, %0d cycles after the last beat of the first",
+             request_lead, first_offset, -start_offset);
+    if (volt_sent != 12 || first_offset <= 0 || start_offset >= 0)
+      fail($sformatf("%s: %0d voltage beats, second step %0d cycles after the first", what, volt_sent, first_offset));
+  endtask
+
+  // Starts the planned beats so that a CTRL write requested on a tick lands
+  // offset cycles from the first beat of the second step, and returns the
+  // edge that it must land on.
+  task automatic sampling_start(input string what, input int offset, input int limit, output int target);
+    bit level;
+    int request;
+
+    level = ((1 + first_offset + offset - request_lead) % 2) == 0;
+    wait_ready(what);
+    do
+      @(negedge clk_core);
+    while (clk_fabric !== level);
+    volt_limit = limit;
+    while (volt_sent < 1)
+      @(negedge clk_core);
+    target  = first_beat_cycle[0] + first_offset + offset;
+    request = target - request_lead;
+    if (core_cycle > request)
+      fail($sformatf("%s: the CTRL write cannot be requested in time for edge %0d", what, target));
+    while (core_cycle < request)
+      @(negedge clk_core);
+    if (clk_fabric !== 1'b1)
+      fail($sformatf("%s: the CTRL write for edge %0d falls between ticks", what, target));
+  endtask
+
+  // Which configuration a step whose first beat is transferred at edge
+  // first must run on, with CTRL written at edge write
+  function automatic string sampling_rule(input int first, input int write);
+    if (first < write + SEEN_FIRST)
+      return "old";
+    if (first > write + SEEN_LAST)
+      return "new";
+    return "either";
+  endfunction
+
+  // ENABLE cleared offset cycles from the first beat of the second step
+  task automatic sampling_enable_point(input int offset);
+    string       what;
+    logic [31:0] steps;
+    logic [31:0] status;
+    int          target;
+    int          write;
+    int          first;
+    string       rule;
+    bit          ran;
+
+    what = $sformatf("ENABLE cleared %0d cycles from the first beat", offset);
+    sampling_begin(what, 1, steps);
+    plan_transformer(0, 0);
+    plan_transformer(1, 0);
+    plan_transformer(0, 1);
+    plan_transformer(1, 1);
+    plan_transformer(0, 2);
+    plan_transformer(1, 2);
+    write_ok(CTRL, ctrl_value(1'b1, 1), {what, ": CTRL enable"});
+    volt_run = 1'b1;
+    sampling_start(what, offset, volt_total, target);
+    write_ok(CTRL, ctrl_value(1'b0, 1), {what, ": CTRL disable"});
+    write = write_edge;
+    if (write != target)
+      fail($sformatf("%s: the CTRL write landed at edge %0d, planned %0d", what, write, target));
+    sampling_settle();
+
+    // the second step either ran on the old configuration or never began
+    ran   = volt_sent > 6;
+    first = ran ? first_beat_cycle[2] : first_beat_cycle[0] + first_offset;
+    rule  = sampling_rule(first, write);
+    if (ran)
+      $display("INFO configuration sampling: %s (edge %0d, first beat at edge %0d): the step ran", what, write, first);
+    else
+      $display("INFO configuration sampling: %s (edge %0d, first beat due at edge %0d): stopped", what, write, first);
+    if (volt_sent != 6 && volt_sent != 12)
+      fail($sformatf("%s: %0d voltage beats taken, expected 6 (stopped) or 12 (one more step)", what, volt_sent));
+    else if (ran && rule == "new")
+      fail($sformatf("%s: the first beat of the next step was taken at edge %0d, %0d cycles after ENABLE was cleared at edge %0d; expected no beat",
+                     what, first, first - write, write));
+    else if (!ran && rule == "old")
+      fail($sformatf("%s: no beat of the next step was taken, whose first beat was due at edge %0d, before ENABLE was cleared at edge %0d; expected the step to run",
+                     what, first, write));
+    if (hist_count != volt_sent)
+      fail($sformatf("%s: %0d history beats for %0d voltage beats", what, hist_count, volt_sent));
+    read_ok(STATUS, status, what);
+    if ((status & BUSY_BIT) != 0)
+      fail($sformatf("%s: STATUS.BUSY set after the engine stopped", what));
+    if ((status & SEQ_ERR) != 0)
+      fail($sformatf("%s: STATUS.SEQ_ERR set", what));
+    read_check(STEP_COUNT, steps + (ran ? 2 : 1), what);
+  endtask
+
+  // LAST raised from 1 to 2 offset cycles from the first beat of the second
+  // step. The solver holds back the beats after transformer 1 until
+  // STEP_COUNT tells whether the step ended there.
+  task automatic sampling_last_point(input int offset);
+    string       what;
+    logic [31:0] steps;
+    logic [31:0] status;
+    logic [31:0] count;
+    int          target;
+    int          write;
+    int          first;
+    string       rule;
+    bit          wide;
+
+    what = $sformatf("LAST written %0d cycles from the first beat", offset);
+    sampling_begin(what, 2, steps);
+    plan_transformer(0, 0);
+    plan_transformer(1, 0);
+    plan_transformer(0, 1);
+    plan_transformer(1, 1);
+    write_ok(CTRL, ctrl_value(1'b1, 1), {what, ": CTRL enable"});
+    volt_run = 1'b1;
+    sampling_start(what, offset, 12, target);
+    write_ok(CTRL, ctrl_value(1'b1, 2), {what, ": CTRL LAST 2"});
+    write = write_edge;
+    if (write != target)
+      fail($sformatf("%s: the CTRL write landed at edge %0d, planned %0d", what, write, target));
+    wait_history(12, what);
+    sampling_settle();
+    read_ok(STEP_COUNT, count, what);
+    wide  = count == steps + 1;
+    first = first_beat_cycle[2];
+    rule  = sampling_rule(first, write);
+    $display("INFO configuration sampling: %s (edge %0d, first beat at edge %0d): %0d transformers", what, write,
+             first, wide ? 3 : 2);
+    if (count != steps + 1 && count != steps + 2)
+      fail($sformatf("%s: STEP_COUNT reads %0d after the second step's transformers 0 and 1, expected %0d or %0d", what,
+                     count, steps + 1, steps + 2));
+    else if (wide && rule == "old")
+      fail($sformatf("%s: the step whose first beat was taken at edge %0d ran with LAST 2 written at edge %0d; expected LAST 1",
+                     what, first, write));
+    else if (!wide && rule == "new")
+      fail($sformatf("%s: the step whose first beat was taken at edge %0d, %0d cycles after LAST 2 was written at edge %0d, ran with LAST 1",
+                     what, first, first - write, write));
+
+    // the rest of the step, or a further step of three
+    if (!wide) begin
+      plan_transformer(0, 2);
+      plan_transformer(1, 2);
+    end
+    plan_transformer(2, 0);
+    volt_limit = volt_total;
+    wait_history(volt_total, what);
+    sampling_settle();
+    if (volt_sent != volt_total)
+      fail($sformatf("%s: %0d voltage beats taken, expected %0d", what, volt_sent, volt_total));
+    write_ok(CTRL, ctrl_value(1'b0, 2), {what, ": CTRL disable"});
+    check_halted(what);
+    read_ok(STATUS, status, what);
+    if ((status & SEQ_ERR) != 0)
+      fail($sformatf("%s: STATUS.SEQ_ERR set", what));
+    read_check(STEP_COUNT, steps + (wide ? 2 : 3), what);
+    read_check(PENDING, 32'h0, what);
+  endtask
+
+  task automatic test_ctrl_sampling();
+    string failed;
+    int    previous;
+
+    if (width < SAMPLED_TRANSFORMERS || step_total < 3) begin
+      fail("configuration sampling: the case needs five transformers and three steps");
+      return;
+    end
+    for (int i = 0; i < BEAT_LINES; i++) begin
+      case_volt[i] = volt[i];
+      case_hist[i] = hist[i];
+    end
+    case_width    = width;
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    restart_links();
+    load_sampled_transformers();
+
+    sampling_stop_waiting(0);
+    sampling_stop_waiting(1);
+    sampling_last_after_boundary();
+    sampling_fabric_reset();
+
+    // every offset from the last beat of a step to just past the next first beat
+    sampling_reference();
+    failed = "";
+    for (int offset = start_offset; offset <= SEEN_LAST; offset++) begin
+      previous = errors;
+      sampling_enable_point(offset);
+      if (errors != previous)
+        failed = {failed, $sformatf(" %0d", offset)};
+    end
+    if (failed != "")
+      $display("INFO configuration sampling: ENABLE sweep failed at offsets%s", failed);
+    failed = "";
+    for (int offset = start_offset; offset <= SEEN_LAST; offset++) begin
+      previous = errors;
+      sampling_last_point(offset);
+      if (errors != previous)
+        failed = {failed, $sformatf(" %0d", offset)};
+    end
+    if (failed != "")
+      $display("INFO configuration sampling: LAST sweep failed at offsets%s", failed);
+    planned = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1943,6 +2529,7 @@ module xfmr_engine_tb;
       "backpressure":                           name = "deferral";
       "svgaps", "core_reset", "fabric_reset":   name = "traffic";
       "window":                                 name = "smoke";
+      "ctrl_sampling":                          name = "traffic";
       default:                                  name = test;
     endcase
     void'($value$plusargs("case=%s", name));
@@ -1960,6 +2547,7 @@ module xfmr_engine_tb;
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
       "window":       test_window();
+      "ctrl_sampling": test_ctrl_sampling();
       default:        fail({"unknown test ", test});
     endcase
     $display("INFO %0d core cycles", core_cycle);
