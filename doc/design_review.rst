@@ -255,8 +255,12 @@ The findings are listed below.
      - Once a step boundary has sampled ``ENABLE`` high, only a core reset
        returns the engine to idle if the solver stops sending.
      - medium
-     - ``ENABLE`` is sampled until the first beat of the next step.
-     - end of every bench run (``ENABLE`` cleared, ``BUSY`` falls)
+     - ``ENABLE`` and ``LAST`` are sampled in every cycle from the boundary
+       until the first beat of the next step, and a low ``ENABLE`` stops the
+       engine there (commit 1dd447b).
+     - bench ``ctrl_sampling`` (``ENABLE`` cleared and ``LAST`` written
+       while waiting, fabric reset while waiting, both swept over every
+       cycle to the first beat); end of every bench run
    * - R3-7
      - A zero pivot or a saturated value gives a clamped matrix with no flag.
      - low

@@ -18,7 +18,13 @@ access, clocks, resets and test pins on the top edge, the history and
 matrix outputs on the notch's horizontal edge and the voltage inputs on
 its vertical edge (each ruler is labelled with its length in µm).
 
-The block **signs off at commit 5a648f8**: R032, one uninterrupted
+**The RTL changed at commit 1dd447b** (configuration sampling between a
+step boundary and the next first voltage beat, see "RTL freeze"), and
+the layout of that RTL, run R033, is under way. Until its record lands,
+the sign-off figures below are those of the previous RTL (commit 1be630b),
+and the block does not sign off at the current commit.
+
+The previous RTL signed off at commit 5a648f8: R032, one uninterrupted
 `make signoff` of that commit from a clean checkout with an empty build
 folder (8 threads, every stage, the three ECO rounds and the DRC ECO
 scripted, no stop), reads SIGNOFF PASS in its full `signoff run --record`
@@ -249,8 +255,7 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at commit 1be630b (the change of d91d479 with its
-reviewed comment). Each change since the first freeze (commit 9e83d81)
+The RTL is frozen at commit 1dd447b. Each change since the first freeze (commit 9e83d81)
 has its reason:
 
 | Change | Reason |
@@ -263,6 +268,7 @@ has its reason:
 | Port close held from the first sample until the logic leaves reset | `axi_regs_tb` |
 | Writes refused per the access rules | review finding R4-1 |
 | Coefficient write data loads while a rebuild write waits on the link (commit d91d479) | -0.421 ns from `sm_ready` into the enable of `u_coef_wdata_gate` after the tree (R019) |
+| `ENABLE` and `LAST` sampled in every cycle from a step boundary until the next first voltage beat (commit 1dd447b) | the engine ignored a cleared `ENABLE`, a fabric reset and a new `LAST` while it waited for a step's first beat (bench `ctrl_sampling`) |
 
 ## Mutants
 
