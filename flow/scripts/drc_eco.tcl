@@ -7,8 +7,10 @@
 # the enclosures of a Via1 and a Via2 stacked on a pin met at 5 nm steps.
 # For each marker listed in flow/drc_markers.txt, the signal nets of every
 # cell whose outline holds the marker lose their wires, keep their guides
-# and are routed again. A marker with no cell under it, or a net left
-# without a wire, stops the stage.
+# and are routed again. A marker that names a net (a short between a
+# signal wire and a supply strap, with no cell of that net under it)
+# reroutes that net instead. A marker with no cell under it, a named net
+# that does not exist, or a net left without a wire stops the stage.
 
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 set ::clock_tree_built 1
@@ -23,7 +25,7 @@ foreach line [split [read $file] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  if {[llength $line] != 3 || ![string is double [lindex $line 0]] || ![string is double [lindex $line 1]]} {
+  if {[llength $line] ni {3 4} || ![string is double [lindex $line 0]] || ![string is double [lindex $line 1]]} {
     puts "drc_eco: ERROR unreadable marker line '$line'"
     exit 1
   }
@@ -33,7 +35,17 @@ close $file
 
 set nets [dict create]
 foreach marker $markers {
-  lassign $marker mx my rule
+  lassign $marker mx my rule named
+  if {$named ne ""} {
+    set net [$block findNet $named]
+    if {$net eq "NULL"} {
+      puts "drc_eco: ERROR no net $named for the $rule marker at ($mx, $my) um"
+      exit 1
+    }
+    dict set nets $named 1
+    puts "drc_eco: $rule at ($mx, $my) um: net $named"
+    continue
+  }
   set x [expr {round($mx * $dbu)}]
   set y [expr {round($my * $dbu)}]
   set cells {}
