@@ -387,27 +387,11 @@ the changed RTL made more write-data loads (for example 1,612 against
 6. Sign-off of the frozen RTL
 =============================
 
-The RTL of commit 1be630b signs off in R024 (``make signoff`` at commit
-711dbeb from a clean checkout with an empty build folder): its full
-``signoff run --record`` reads SIGNOFF PASS, 29 groups passed, with setup
-+0.092 ns and hold +0.048 ns, and its release run reads SIGNOFF PASS
-(R024 record). It signs off again in R028 (``make signoff`` from a clean
-checkout of commit 3bbda43, the flow with the gate-clone tree and the
-ECO changes since R024): SIGNOFF PASS, 29 groups passed, setup
-+0.095 ns and hold +0.043 ns (R028 record). R029, one uninterrupted
-``make signoff`` of commit 6cf178b (R028's flow), gave R028's figures
-(R029 record). It signs off again in R030 (``make signoff`` from a clean
-checkout, built at commits e370cbb, 933c7d1 and 1e857bb as its record
-describes: the tree stage's far-register step and second balance, the
-ECO's RSZ-0074 retry and the DRC ECO stage): SIGNOFF PASS,
-29 groups passed, setup +0.058 ns and hold +0.050 ns (R030 record).
-R031, one uninterrupted ``make signoff`` of commit 89c61fb (R030's
-flow), gave R030's final database byte for byte (R031 record). It signs
-off again in R032, one uninterrupted ``make signoff`` of commit 5a648f8
-from a clean checkout (the global-route estimate with fitted layer
-capacitance): SIGNOFF PASS, 29 groups passed, setup +0.015 ns and hold
-+0.049 ns (R032 record). The findings of sections 1 to 5 whose last column names sign-off timing, the
-bench runs or gate-level simulation are covered by these runs. The
-project's own tree check fails on R024's and R028's databases (spread
-1.023 and 0.580 ns at the slow corner, limit 0.40 ns) and passes on
-R030's (0.349 ns) and R032's (0.356 ns).
+The RTL of commit 1dd447b is laid out in R033. Its release run reads
+SIGNOFF FAIL on one short between a signal wire and a supply strap, with
+28 groups passed, setup +0.062 ns, hold +0.051 ns, gate-level simulation
+and the bench among them (R033 record). The findings of sections 1 to 5
+whose last column names sign-off timing, the bench runs or gate-level
+simulation are covered by that run's passing groups. The project's tree
+check passes on R033's database, 0.373 ns at the slow corner on the
+corner's own extraction (limit 0.40 ns).

@@ -45,19 +45,21 @@ and check that limit in its own timing.
 
 The block's clock trees are built so that both clock pins see the same
 insertion delay at the crossing registers. The insertion delays of the
-final database of run R032 (``make check-tree``, extracted parasitics at
-each corner's capacitance factor, no derate) are listed below. The chip's
-tree must be balanced against the figures of the final views.
+final database of run R033 are listed below. They are taken by
+``make check-tree`` from each corner's own extraction, at 1.12 of nominal
+capacitance at the slow corner and 0.88 at the fast one, as sign-off
+extracts, with no derate. The chip's tree must be balanced against the
+figures of the final views.
 
 ============  ==============================  ==============================
 Clock         Registers, slow corner (ns)     Registers, fast corner (ns)
 ============  ==============================  ==============================
-clk_core      2.585 to 2.941, mean 2.746      1.122 to 1.298, mean 1.202
-clk_fabric    2.553 to 2.819, mean 2.733      1.083 to 1.203, mean 1.164
+clk_core      2.401 to 2.774, mean 2.590      0.985 to 1.143, mean 1.065
+clk_fabric    2.578 to 2.714, mean 2.647      1.055 to 1.117, mean 1.086
 ============  ==============================  ==============================
 
-The SRAM clock pins are tapped ahead of the registers' mean, at
-1.319 to 1.808 ns at the slow corner and 0.571 to 0.799 ns at the fast corner, so
+The SRAM clock pins are tapped ahead of the registers' mean, at 1.393 to
+1.624 ns at the slow corner and 0.567 to 0.665 ns at the fast corner, so
 that the SRAM outputs arrive early in the cycle and their inputs keep hold.
 
 3. Port budgets
@@ -130,14 +132,13 @@ The block's supply pins are its TopMetal1 straps, 2.2 µm wide at a
 fed where the chip's TopMetal2 straps cross them. The static IR-drop
 analysis assumes chip TopMetal2 straps at a 100 µm pitch and uses only
 those crossings as sources (432 on ``VDD`` and 416 on ``VSS``,
-``signoff/xfmr_engine.power.toml``). On that grid run R032 read a static
-drop of 0.115% at its worst rail (R030: 0.116%; R028: 0.097% on ``VDD``
-and 0.121% on ``VSS``), against the block's
-share of 3% per rail. The chip's own drop comes on top.
+``signoff/xfmr_engine.power.toml``). On that grid run R033 read a static
+drop of 0.116% at its worst rail, against the block's share of 3% per
+rail. The chip's own drop comes on top.
 
 At the sustained workload of the testbench (16 transformers per step under
-inrush, with a segment change in every step) the block draws 60.0 mW at
-the typical corner (run R032).
+inrush, with a segment change in every step) the block draws 59.6 mW at
+the typical corner (run R033).
 
 The block carries no metal or active fill. Sign-off's DRC did not check
 density, so the chip must fill the block's area to the kit's density

@@ -9,249 +9,120 @@ transformer's Norton matrix. It is hardened as a flat IHP SG13G2 block with
 eight 256x64 SRAMs on an L-shaped outline, whose notch holds the solver's
 factorization block.
 
-![layout](runs/R032_final_picture.png)
+![layout](runs/R033_final_picture.png)
 
-R032's final database (`make picture`): the eight SRAMs in dark red, the
+R033's final database (`make picture`): the eight SRAMs in dark red, the
 cells coloured by placement density from blue to red, the notch free at
 the lower right. The white rulers span the pins of each edge: the register
 access, clocks, resets and test pins on the top edge, the history and
 matrix outputs on the notch's horizontal edge and the voltage inputs on
 its vertical edge (each ruler is labelled with its length in µm).
 
-**The RTL changed at commit 1dd447b** (configuration sampling between a
-step boundary and the next first voltage beat, see "RTL freeze"), and
-the layout of that RTL, run R033, is under way. Until its record lands,
-the sign-off figures below are those of the previous RTL (commit 1be630b),
-and the block does not sign off at the current commit.
+The block **does not sign off at this commit**. Run R033 built the RTL
+of commit 1dd447b with `make signoff` from a clean checkout of commit
+884425d into an empty build folder (8 threads); the run was stopped once
+in its ECO stage and resumed in the same folder, and the checkout moved
+to 700ee55 (testbench, bench list and documents only, equal stage keys)
+before sign-off. `signoff run --release` on its database reads SIGNOFF
+FAIL: 28 groups pass, and routing and LVS fail on one short between
+`coef_port_wdata[53]` and a Metal5 supply strap, which the router's own
+check passed. The DRC ECO stage now routes that net again (commit
+58fc9cf), and the rerun from that stage has not finished (R033 record,
+sections 5 and 8). The figures below are R033's release run.
 
-The previous RTL signed off at commit 5a648f8: R032, one uninterrupted
-`make signoff` of that commit from a clean checkout with an empty build
-folder (8 threads, every stage, the three ECO rounds and the DRC ECO
-scripted, no stop), reads SIGNOFF PASS in its full `signoff run --record`
-(every group, `func` and `shift`, slow, typical and fast; 29 passed), and
-the project's own checks pass, the tree check among them: the clk_core
-registers span 0.356 ns at the slow corner (limit 0.40 ns).
-`signoff run --release` on R032's database reads SIGNOFF PASS (30
-passed). R031, one uninterrupted `make signoff` of commit 89c61fb (the flow
-of 1e857bb, with which R030 was built in three steps), gave R030's
-routed and final databases byte for byte and SIGNOFF PASS. The RTL is
-frozen at commit 1be630b, for the reasons listed under "RTL freeze".
-The commits after 5a648f8 change only run records and documents.
-
-**Release 1.0** is commit 711dbeb (R024: SIGNOFF PASS in its
-`signoff run --record`, 29 passed, and in `signoff run --release`, 30
-passed; setup +0.092 ns, hold +0.048 ns; tree spread 1.023 ns).
-
-Since R028, the tree stage moves a register clock pin that hangs more
-than 150 µm from its tree driver to a nearer net of its tree, or gives
-it a buffer of its own fed from an earlier one, and balances the tree a
-second time after the SRAM taps (commit e370cbb, R030 record, section
-1). The ECO's setup repair goes on without buffering where the
-resizer's rebuffering stops with RSZ-0074 (commit 933c7d1, R030 record,
-section 3), and a scripted stage routes again the nets under listed
-sign-off DRC markers (commit 1e857bb, R030 record, section 4). Since
-R031, the global-route estimate takes a wire capacitance per routing
-layer fitted to the extraction of routed nets (commit 5a648f8, R032
-record, section 1): Metal5 at 2.16 times the platform's figure.
+**Release 1.0** is commit 711dbeb (R024, on the RTL of commit 1be630b).
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured
-results, all from R032's sign-off (one uninterrupted `make signoff` from a
-clean checkout of commit 5a648f8, SIGNOFF PASS), the RTL being that of
-commit 1be630b. CI from clean clones of commit 5a648f8 (the flow of this
-run) and of ad14d70 passed with an empty HOME: 7 passed, 0 failed.
+The table compares the specification's targets with R033's results (the
+RTL of commit 1dd447b, the flow of commit 884425d, `signoff run
+--release` at commit 700ee55). CI from a clean clone of commit 700ee55 with an empty HOME: 7
+passed, 0 failed.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Step, 16 transformers, one rebuild | ≤ 355 cycles | 279 | met (bench) |
 | History latency | ≤ 23 cycles | 22 | met (bench) |
 | Rebuild with matrix sent | ≤ 150 cycles | 115 | met (bench) |
-| Bit-exact against the model | every beat | bench 14 of 14 items on the RTL, gate-level simulation 20 of 20 items on the synthesized and final netlists (R032 sign-off) | met |
-| Coverage | 90% of lines and branches | 99.8% and 99.8% (R032 sign-off) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (R032 sign-off) | met |
-| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.015 ns at sign-off (R032) | met |
-| Hold, every corner | WNS ≥ 0 | +0.049 ns at sign-off, fast corner, both modes (R032) | met |
-| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.356 ns in the tree check on R032's final database (fast corner 0.177 ns) | met |
-| Port registers from their clock's mean | ≤ 0.5 ns (sign-off) | 0.194 ns (clk_core), 0.180 ns (clk_fabric), slow corner, tree check (R032); sign-off's port skew 0.197 ns | met |
-| Die area | ≤ 4,250,000 µm² | 4,233,213 µm² at sign-off (R032) | met |
-| Size | about 32,000 cells | 46,427 logic cells at sign-off (R032) | over plan, under the 64,000 ceiling |
-| Starting utilization | about 53% over the L | 53.68% (R032) | met |
-| Static IR drop | 3% per rail | 0.115% (R032 sign-off) | met |
-| DRC, LVS | clean | clean, SRAM insides not checked, density not checked (R032 sign-off) | met |
-| Power, sustained workload | not specified | 60.0 mW, typical corner (R032 sign-off) | for information |
-| Detailed routing start | setup within about 0.1 ns of zero on the flow's estimate | -0.488 ns on the fitted global-route estimate (R032; R030: -0.735 ns) | not met |
+| Bit-exact against the model | every beat | bench 15 of 15 items on the RTL, gate-level simulation 22 of 22 items on the synthesized and final netlists | met |
+| Coverage | 90% of lines and branches | 99.8% and 99.8% | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 | met |
+| Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.062 ns at sign-off | met |
+| Hold, every corner | WNS ≥ 0 | +0.051 ns at sign-off, fast corner, both modes | met |
+| Clock tree, ordinary registers | spread ≤ 0.4 ns, slow | 0.373 ns, tree check on each corner's own extraction at sign-off's capacitance factor, no derate (fast corner 0.158 ns) | met |
+| Port registers from their clock's mean | ≤ 0.5 ns (sign-off) | 0.116 ns (clk_core), 0.069 ns (clk_fabric), slow corner, tree check; sign-off's port skew 0.116 ns | met |
+| Die area | ≤ 4,250,000 µm² | 4,233,213 µm² at sign-off | met |
+| Size | about 32,000 cells | 46,446 logic cells at sign-off | over plan, under the 64,000 ceiling |
+| Starting utilization | 53% over the L | 53.60%, held to 53% within one point by the floorplan check | met |
+| Static IR drop | 3% per rail | 0.116% | met |
+| DRC, LVS | clean | DRC clean; routing and LVS fail on one short (`coef_port_wdata[53]` to a supply strap); SRAM insides and density not checked | not met |
+| Power, sustained workload | not specified | 59.6 mW, typical corner | for information |
+| Detailed routing start | setup within about 0.1 ns of zero on the flow's estimate | -0.086 ns on the fitted global-route estimate | met |
 
 ## What is closed and what is open
 
 Closed at this commit:
-- one uninterrupted `make signoff` of one commit of the current flow
-  reads SIGNOFF PASS: R032 (commit 5a648f8, clean checkout, empty build
-  folder, 8 threads, 2 hours 57 minutes): 29 passed, setup +0.015 ns,
-  hold +0.049 ns, DRC 0 markers, LVS, antennas, IR drop 0.115%, clock
-  skew 0.367 ns; `runs/signoff.csv` comes from this run, and
-  `make signoff`'s own parts passed, 9 of 9, the tree check at 0.356 ns
-  (R032 record); `signoff run --release` on the same database reads
-  SIGNOFF PASS, 30 passed (record 18 of 18 against the committed
-  `runs/signoff.csv`);
-- R031, one uninterrupted `make signoff` of commit 89c61fb (the flow of
-  1e857bb), gave R030's routed and final databases and
-  `runs/signoff.csv` byte for byte, with SIGNOFF PASS (R031 record);
-- the global-route estimate's wire capacitance per layer, fitted to the
-  extraction of R030's routed nets (`make rc-calibration`,
-  `runs/R030_rc_calibration.txt`; its self-test
-  `make check-rc-calibration-selftest`). On the 20 worst routed
-  endpoints before the ECO, the routes read on average 0.129 ns below
-  the estimate in R032, against 0.417 ns in R030 and 0.788 ns in R029
-  with the platform's figures; the repair at global route now takes the
-  worst endpoint up (-0.635 to -0.434 ns) instead of down, and R032's
-  routes before the ECO read -0.204 ns (R030: -0.269 ns) (R032 record,
-  sections 1 to 4);
-- RTL changes with their reasons, the last one taking the late input
-  `sm_ready` off the enable of the coefficient write-data clock gate,
-  reviewed against the specification (`doc/design_review.rst`, sections 4
-  and 5) and frozen at commit 1be630b;
-- the bench passes 14 of 14 items and the unit benches pass on that RTL.
-  CI from a clean clone of commit ac05d57 with an empty HOME: 7 passed,
-  0 failed; from a clean clone of 711dbeb: 7 passed, 0 failed,
-  in 19 minutes beside a `make signoff`; from a clean clone of 59b2490
-  (the flow of f044d5e): 7 passed, 0 failed; from a clean clone of
-  cf11997 (`make check-routes`, the diode change in the ECO): 7 passed,
-  0 failed; from a clean clone of e53b94f (the flow of 3bbda43): 7
-  passed, 0 failed;
-- SIGNOFF PASS on R030 (commit 1e857bb, `make signoff` from a clean
-  checkout with an empty build folder, built in three steps: a clone made
-  at e370cbb, moved to 933c7d1 before the ECO stage and to 1e857bb before
-  the DRC ECO stage): 29 passed, setup +0.058 ns, hold +0.050 ns, DRC 0
-  markers, LVS, antennas, IR drop 0.116%, and SIGNOFF PASS in
-  `signoff run --release` on the same database (30 passed);
-  `runs/signoff.csv` came from this run up to R032 (R030 record);
-- the clock tree's spread: 0.349 ns at the slow corner on R030's final
-  database and 0.356 ns on R032's (limit 0.40 ns; R028: 0.580 ns). The tree stage moves or
-  buffers the register clock pins that hang far from their tree driver
-  and balances the tree again after the SRAM taps (R030 record,
-  sections 1 and 5); sign-off's clock skew reads 0.385 ns in R030 and
-  0.367 ns in R032 (R028: 0.635);
-- one uninterrupted `make signoff` at one commit with SIGNOFF PASS on
-  the flow of 3bbda43: R029 (commit 6cf178b) gave R028's figures, and its
-  `runs/signoff.csv` equalled R028's byte for byte (R029 record);
-- the correlation of the flow's estimates with the routes, endpoint by
-  endpoint, on R029's databases: both estimates pessimistic on deep
-  logic and 0.3 to 1.7 ns optimistic on paths through nets that route
-  round an SRAM (508 such nets; R029 record, section 4);
-- SIGNOFF PASS on R028 (commit 3bbda43, `make signoff` from a clean
-  checkout with an empty build folder): 29 groups passed, setup
-  +0.095 ns, hold +0.043 ns, DRC 0 markers, LVS, antennas, IR drop
-  0.12%, and SIGNOFF PASS in `signoff run --release` on the same
-  database (30 passed); `runs/signoff.csv` came from this run up to R030. `make signoff`'s own
-  parts: 8 passed, the tree check failed (R028 record);
-- the open net of R026: the ECO's chain removal no longer merges nets,
-  and the ECO stage fails on a net without a guide after the global
-  route or without a wire after routing (seen to fail on R026's way in
-  trial J, R027 record, section 1); `make check-routes` passes on R028;
-- the last ECO round's repair judged on estimates: a 0.20 ns margin
-  without pin swaps (trial L and R028, R027 record, section 3);
-- `make signoff` from a clean checkout of commit 711dbeb with an empty
-  build folder (R024, 112 minutes at 8 threads): SIGNOFF PASS in the full
-  `signoff run --record`, and SIGNOFF PASS in `signoff run --release` on
-  the same database, with every figure equal to R023's (R024 record). The
-  release run and the exit criteria are shown in the R024 record,
-  sections 3 and 5;
-- integration notes (`doc/integration.rst`) with R032's insertion delays
-  per tree and corner, port budgets, resets, scan chains, the tied SRAM
-  pins, the power grid and its IR figure, fill and power;
-- a routed database of the current RTL built by `make signoff` from an
-  empty build folder at one commit (R022, commit 2f66c72): global routing
-  without overflow, detailed routing without violation after 8 iterations
-  and three antenna rounds, two scripted ECO rounds. Its sign-off passed
-  25 groups, DRC, LVS, IR drop, hold, equivalence and gate-level
-  simulation among them;
-- SIGNOFF PASS on R023 (commit c8f6100, a third scripted ECO round on
-  R022's routes): setup +0.092 ns, hold +0.048 ns, DRC, LVS, IR drop,
-  clocks, electrical and rtl all passed, and the pending list holds only
-  the project's `cell_count` row;
-- the flow's final report reads the extraction at sign-off's capacitance
-  factors per corner, and agrees with sign-off to the picosecond on
-  R023 (+0.092 ns setup, +0.048 ns hold);
-- global routing without overflow: 35% of Metal2 and 5% of Metal4 held
-  back, against 50% and 10% (149 overflows in R021, none in trial G1 and
-  R022), after the SRAM columns were moved 80 µm off the die edges with
-  no cells in the strips behind the three SRAMs whose backs face the logic
-  (R020);
-- clock nets kept off the SRAM columns: the tree stage moves tree cells to
-  their loads across an SRAM and re-parents single loads onto a buffer of
-  the same tree on their side (56 clock nets across an SRAM as built, 18
-  after), and clock wires are estimated as the clock layers route them.
-  On the global routes the clk_core registers arrived from 2.479 to
-  3.162 ns, against 2.545 to 3.892 ns for R021's tree, and every port
-  register within 0.196 ns of the mean;
-- the setup repair at global route sizes cells only (3.5 minutes, against
-  over two hours with buffering in R021);
-- the correlation of the flow's estimates with extraction on the same
-  database, endpoint by endpoint and net by net (R022 record, section 6,
-  `flow/slack_correlation.py`, `make report-correlation`);
-- repeaters every 1,000 µm in place of 400, and no wire length limit in
-  the global-route repair (R020);
-- four of the five mutant survivors of the last sign-off are seen by unit
-  benches at a unit's ports (see "Mutants");
-- the fixed outline (R011's L, 4.23 mm²), with the floorplan check
-  reporting the starting utilization and failing a die that differs;
-- per-corner wire capacitance (1.12 and 0.88 of nominal) in every
-  estimate of the flow, as sign-off extracts;
-- hand-off views per corner, each Liberty written in a session with only
-  its corner loaded, standalone SDCs, the pin-order file and the Liberty
-  view check with its self-test (`make check-views`,
-  `make check-views-selftest`);
-- the plan's size section: logic cells per unit (`flow/unit_cells.py`)
-  and the lane count from the measured latency.
-- the self-tests of the Liberty view check and the abstract check passed
-  again at this commit (each failed its faulty case with its 8 planted
-  faults), and the tree check fails on a database that does not exist.
+- the RTL samples `CTRL` in every cycle from a step boundary until the
+  next first voltage beat: clearing `ENABLE` or a fabric reset stops an
+  engine that waits for that beat, and a `LAST` written after a boundary
+  applies to the next step (commit 1dd447b). The bench's
+  `ctrl_sampling` test fails on the previous RTL in every part and
+  passes (R033 record, section 1);
+- detailed routing starts at -0.086 ns on the flow's own estimate: the
+  global-route estimate takes a wire capacitance per layer fitted to
+  routed extraction (`make rc-calibration`,
+  `runs/R030_rc_calibration.txt`, self-test
+  `make check-rc-calibration-selftest`), and the setup repair at global
+  route may insert buffers (R033 record, section 3);
+- the floorplan check holds the starting utilization over the L at 53%
+  within one percentage point (53.60% in R033; seen to fail at 56.06%);
+- the tree check reads each corner's own extraction, scaled as sign-off
+  scales it (slow spread 0.373 ns in R033; 0.365 ns on the nominal
+  extraction it read before);
+- global routing without overflow, detailed routing without violation,
+  three scripted ECO rounds on the flow's extraction at sign-off's
+  capacitance factors, and a scripted DRC ECO stage;
+- hand-off views per corner with the Liberty view check and the
+  abstract check and their self-tests, and the integration notes
+  (`doc/integration.rst`) with R033's insertion delays, port budgets,
+  resets, scan chains, power grid and power;
+- the interface specification and the plan state the design's behaviour
+  on the points listed in the R033 record, section 6.
 
 Open:
+- sign-off: R033 fails routing and LVS on one short between a signal
+  wire and a supply strap; the DRC ECO rerun that routes the net again
+  has not finished, and `runs/signoff.csv` is still R032's;
+- the layout was built in one run that was stopped and resumed, with
+  the checkout moved between two commits of equal stage keys before
+  sign-off; one uninterrupted `make signoff` of commit 700ee55 has not
+  been run;
+- while a stall holds the engine after a step boundary, a cleared
+  `ENABLE` takes effect only when the stall clears (as the specification
+  states); no bench test holds `sh_ready` across such a stop;
+- paths of 33 to 39 logic levels remain in the integrators' difference
+  and the lanes' and rebuild unit's multiplier sums; they are not among
+  the ten worst families at sign-off, but synthesis maps wide adders as
+  ripple chains even where the RTL builds a prefix tree (ABC's area
+  script has no delay target);
+- the design is about 1.45 times the planned cell count, and
+  `flow/unit_cells.py` fails its own 3% check (the kept units add up to
+  6.4% more cells than the flat synthesis);
+- sign-off's mutant draw has four survivors (see "Mutants");
 - the DRC ECO stage routes again only the nets under the markers listed
-  in `flow/drc_markers.txt`, which come from a sign-off run of the same
-  database; a new marker on another database needs its own line, and a
-  rerouted net can come out with the same geometry;
-- the ECO's setup repair met RSZ-0074 on `net21225` in rounds 2 and 3
-  of R030 and repaired those rounds without buffering (R030 record,
-  section 3; R032's rounds did not meet it); the resizer's tree from a
-  global route whose load shares the driver's routing cell is a tool
-  limit, not worked round at its cause;
-- detailed routing starts at -0.488 ns on the flow's own (fitted)
-  global-route estimate in R032, not within about 0.1 ns of zero. The
-  fitted estimate still reads the deep adders (33 to 39 levels) 0.4 to
-  0.6 ns pessimistic, from the pin stubs of its short nets, which is how
-  OpenROAD builds the estimate, and paths from the SRAM read registers
-  0.2 to 0.3 ns optimistic (R032 record, sections 2 and 7). The repair at
-  global route sizes cells only; allowed to buffer on the fitted
-  estimate (trial B1, R032 record, section 7) it left -0.427 ns in 20
-  minutes, not yet built clean. Trial S of the R030 record (repeaters
-  in the SRAM gaps for signal nets) is not in the flow;
-- the capacitance fit comes from R030's routes and is to be refitted
-  after a change of floorplan, layers or routing adjustments; the layer
-  resistances and the tree stage's clock wire figure are the platform's;
-- setup at sign-off is +0.015 ns in R032, 0.043 ns less than R030's:
-  the ECO rounds' reroutes move the slack by up to 0.5 ns between rounds
-  (R032 record, section 5);
-- 370 register clock pins of small gated trees remain more than 150 µm
-  from their tree driver (none among the latest registers of R030);
-- paths of 33 to 39 logic levels remain (the integrators' 33-bit
-  difference, the lanes' and the rebuild unit's multiplier sums). They
-  meet setup at sign-off (+0.113 ns for the integrators' difference and
-  +0.191 ns for the rebuild multiplier sum in R032), but no RTL change
-  has shortened them to about 20 levels;
-- synthesis maps wide adders as ripple chains even where the RTL builds a
-  prefix tree (R017): ABC's area script has no delay target, and a
-  delay-targeted script (trial S1) placed worse;
-- `flow/unit_cells.py` fails its own 3% check: the kept units add up to
-  6.4% more cells than the flat synthesis;
-- the design is about 1.45 times the planned cell count;
-- sign-off's mutant draw still has four survivors; three of them cannot
-  change a port of the top, and the bench that sees the fourth does not
-  fit the bench budget (see "Mutants");
-- sign-off's DRC does not check density and does not look inside the kit's
-  SRAMs.
+  in `flow/drc_markers.txt`, which come from R030's sign-off; on R033 the
+  listed M2.b marker lies on a clock-gate clone whose four nets are
+  routed again, and a new marker needs its own line;
+- the ECO's setup repair retries without buffering where the resizer
+  stops with RSZ-0074 (R030; R032 and R033 did not meet it), and the
+  cause, a global route whose load shares the driver's routing cell, is
+  not worked round;
+- the capacitance fit is R030's, and is to be refitted after a change of
+  floorplan, layers or routing adjustments;
+- register clock pins of small gated trees more than 150 µm from their
+  tree driver are kept;
+- sign-off's DRC does not check density and does not look inside the
+  kit's SRAMs.
 
 ## RTL freeze
 
@@ -272,7 +143,7 @@ has its reason:
 
 ## Mutants
 
-The mutant check of CI at commit 4083680 leaves four survivors: 21 (bit
+The mutant checks of R033 and of CI at commit 700ee55 leave four survivors: 21 (bit
 14 of the deferral counter stuck at 0), 99 (the divider's last-iteration
 term in the load of `negative` stuck at 1), 100 (the issue condition of
 the `creg_win_wdata` capture inverted) and 109 (the divider's `start`
