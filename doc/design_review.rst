@@ -388,8 +388,9 @@ the changed RTL made more write-data loads (for example 1,612 against
 =============================
 
 The RTL of commit 1dd447b is laid out in R033. Its release run reads
-SIGNOFF FAIL on one short between a signal wire and a supply strap, with
-28 groups passed, setup +0.062 ns, hold +0.051 ns, gate-level simulation
+SIGNOFF FAIL on one short between a signal wire and a supply strap, and
+the rerun of its DRC ECO stage removes the short but leaves one SRAM data
+pin 16 ps over the slew limit. The first run passed 28 groups, setup +0.062 ns, hold +0.051 ns, gate-level simulation
 and the bench among them (R033 record). The findings of sections 1 to 5
 whose last column names sign-off timing, the bench runs or gate-level
 simulation are covered by that run's passing groups. The project's tree

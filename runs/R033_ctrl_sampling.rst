@@ -288,4 +288,27 @@ the tree stage's steps around it.
 
 The DRC ECO stage, final stage, views and ``make signoff`` were started
 again in the same folder at commit 58fc9cf, whose stage keys differ from
-884425d's from the DRC ECO stage on. Its result is not yet recorded.
+884425d's from the DRC ECO stage on. The stage took out the wires of the
+four nets under R030's marker and of ``coef_port_wdata[53]``, and the
+router ended with no violation. Its ``signoff run --record``:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+     fail slew/func/slow_1p08V_125C: 1 pins over; worst
+       u_coef_b0.u_macro/A_DIN[53] 0.6111 ns (at most 0.5952)
+     fail slew/shift/slow_1p08V_125C: the same pin
+   PASS  routing      (the short is gone)
+   PASS  lvs
+
+Setup and hold passed again (slack 36 of 36), and so did bench, power,
+clocks and equivalence; the groups still running when this record was
+written (DRC, gate-level simulation, mutants, IR drop and the record
+group) are not reported here. The new route of
+``coef_port_wdata[53]`` is longer, and its driver, a
+``sg13g2_sdfrbpq_1`` scan flop that also drives the next scan flop and a
+buffer, now reaches the SRAM's data pin 16 ps over the slew limit. The
+DRC ECO stage reroutes only; it does not size the driver of a rerouted
+net. Sizing that flop up, or a repair of the rerouted nets' electrical
+rules before the stage saves, and a further run from the DRC ECO stage
+are needed; neither was run.

@@ -27,8 +27,11 @@ before sign-off. `signoff run --release` on its database reads SIGNOFF
 FAIL: 28 groups pass, and routing and LVS fail on one short between
 `coef_port_wdata[53]` and a Metal5 supply strap, which the router's own
 check passed. The DRC ECO stage now routes that net again (commit
-58fc9cf), and the rerun from that stage has not finished (R033 record,
-sections 5 and 8). The figures below are R033's release run.
+58fc9cf). The rerun from that stage, at 58fc9cf, passes routing and LVS (the short is gone) and
+fails the electrical group on one pin: the rerouted net reaches
+`u_coef_b0`'s `A_DIN[53]` at 0.611 ns of slew, over the 0.595 ns limit,
+because the stage reroutes without sizing the net's driver (R033 record,
+sections 5 and 8). The figures below are R033's first release run.
 
 **Release 1.0** is commit 711dbeb (R024, on the RTL of commit 1be630b).
 
@@ -90,9 +93,13 @@ Closed at this commit:
   on the points listed in the R033 record, section 6.
 
 Open:
-- sign-off: R033 fails routing and LVS on one short between a signal
-  wire and a supply strap; the DRC ECO rerun that routes the net again
-  has not finished, and `runs/signoff.csv` is still R032's;
+- sign-off: R033's first final database fails routing and LVS on one
+  short between a signal wire and a supply strap, which the router's
+  check passed; the DRC ECO rerun at 58fc9cf routes the net again but
+  leaves one SRAM data pin 16 ps over the slew limit, since the stage
+  does not size a rerouted net's driver. A sizing step in the DRC ECO
+  stage and one more run from that stage are needed, and
+  `runs/signoff.csv` is still R032's;
 - the layout was built in one run that was stopped and resumed, with
   the checkout moved between two commits of equal stage keys before
   sign-off; one uninterrupted `make signoff` of commit 700ee55 has not
