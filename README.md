@@ -27,11 +27,13 @@ before sign-off. `signoff run --release` on its database reads SIGNOFF
 FAIL: 28 groups pass, and routing and LVS fail on one short between
 `coef_port_wdata[53]` and a Metal5 supply strap, which the router's own
 check passed. The DRC ECO stage now routes that net again (commit
-58fc9cf). The rerun from that stage, at 58fc9cf, passes routing and LVS (the short is gone) and
-fails the electrical group on one pin: the rerouted net reaches
+58fc9cf). The rerun from that stage, at 58fc9cf, passes routing and LVS
+(the short is gone) and fails the electrical group on one pin: the rerouted net reaches
 `u_coef_b0`'s `A_DIN[53]` at 0.611 ns of slew, over the 0.595 ns limit,
 because the stage reroutes without sizing the net's driver (R033 record,
 sections 5 and 8). The figures below are R033's first release run.
+The last commit that signs off is 5a648f8 (R032), with the previous RTL
+of commit 1be630b, which has the configuration sampling fault.
 
 **Release 1.0** is commit 711dbeb (R024, on the RTL of commit 1be630b).
 
