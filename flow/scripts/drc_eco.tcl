@@ -11,6 +11,16 @@
 # signal wire and a supply strap, with no cell of that net under it)
 # reroutes that net instead. A marker with no cell under it, a named net
 # that does not exist, or a net left without a wire stops the stage.
+#
+# A net routed again around a strap runs longer than the route that the
+# ECO rounds judged on extraction: R033's coef_port_wdata[53], from an
+# sdfrbpq_1 to u_coef_b0 A_DIN[53], came back with 0.611 ns of slew at
+# the SRAM pin against its limit of 0.5952 ns. The driver of each named
+# net is therefore sized up one step (a _1 cell to its _2 form, where the
+# kit has it and it is not dont_use). Only the resized cells are
+# legalized, as in the ECO rounds, and every net whose pins moved gets a
+# guide from the incremental global route and is routed again with the
+# marker nets.
 
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 set ::clock_tree_built 1
@@ -73,6 +83,111 @@ foreach marker $markers {
   puts "drc_eco: $rule at ($mx, $my) um: cells $cells"
 }
 
+# ----------------------------------------------------------------------------
+# Drivers of the named nets one step up
+# ----------------------------------------------------------------------------
+
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc pin_boxes {inst} {
+  set boxes [dict create]
+  foreach iterm [$inst getITerms] {
+    set box [$iterm getBBox]
+    dict set boxes [[$iterm getMTerm] getName] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+set resize {}
+foreach marker $markers {
+  set named [lindex $marker 3]
+  if {$named eq ""} {
+    continue
+  }
+  foreach iterm [[$block findNet $named] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {![regsub {_1$} $cell _2 larger]} {
+      puts "drc_eco: driver [$inst getName] of $named is $cell, kept"
+      continue
+    }
+    if {[[ord::get_db] findMaster $larger] eq "NULL" || $larger in $dont_use} {
+      puts "drc_eco: driver [$inst getName] of $named is $cell, no $larger to take, kept"
+      continue
+    }
+    lappend resize [list $inst $larger $named]
+  }
+}
+
+set touched [dict create]
+if {[llength $resize]} {
+  remove_fillers
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route -start_incremental
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [inst_state $inst]
+  }
+  set before_pins [dict create]
+  foreach item $resize {
+    lassign $item inst larger named
+    dict set before_pins [$inst getName] [pin_boxes $inst]
+    puts "drc_eco: driver [$inst getName] of $named, [[$inst getMaster] getName] to $larger"
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+  }
+
+  # Cells that kept their master and place are locked, so that
+  # legalization moves only the resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict get $before [$inst getName]] eq [inst_state $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # A pin whose shape or place changed takes its net's wire out. Where the
+  # larger cell does not fit in place and moves, that includes its clock
+  # leaf net, which is then routed again whole, as in the ECO rounds.
+  foreach item $resize {
+    lassign $item inst larger named
+    set old [dict get $before_pins [$inst getName]]
+    set new [pin_boxes $inst]
+    puts "drc_eco: [$inst getName] at [$inst getLocation] [$inst getOrient]"
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[dict exists $old $pin] && [dict get $old $pin] eq [dict get $new $pin]} {
+        continue
+      }
+      dict set touched [$net getName] 1
+    }
+  }
+  puts "drc_eco: [llength $resize] drivers resized; nets of moved pins: [dict keys $touched]"
+  global_route -end_incremental -allow_congestion
+  global_connect
+}
+set nets [dict merge $nets $touched]
+
 set destroyed 0
 foreach name [dict keys $nets] {
   set net [$block findNet $name]
@@ -102,4 +217,9 @@ if {[llength $unrouted]} {
   exit 1
 }
 check_antennas -report_file $report_dir/drc_eco_antennas.txt
+if {[llength $resize]} {
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}
 save_stage 5_6_drc
