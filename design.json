@@ -55,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 28,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=smoke",
@@ -67,7 +67,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=window",
-      "+test=ctrl_sampling"
+      "+test=ctrl_sampling",
+      "+test=ctrl_stall"
     ]
   },
   "spec": "doc/interface.rst",

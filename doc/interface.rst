@@ -150,11 +150,12 @@ then runs as follows.
    and returns three history current beats.
 3. When the last state word of the step is written, the step drains. If any
    transformer is pending (section 5.5), one rebuild runs and its nine matrix
-   beats are sent. Once that word is written, the rebuild and the step
-   boundary do not wait for history beats that ``sh_ready`` still holds, so
-   matrix beats, the boundary and a fall of ``STATUS.BUSY`` can come before
-   the step's last history beat is transferred. A stall before that word
-   holds the step (section 3.3).
+   beats are sent. Once that word is written, neither the rebuild nor the
+   boundary of a step without a rebuild waits for history beats that
+   ``sh_ready`` still holds, so matrix beats, that boundary and a fall of
+   ``STATUS.BUSY`` can come before the step's last history beat is
+   transferred. After a rebuild the boundary waits until the held beats
+   are transferred. A stall before that word holds the step (section 3.3).
 4. At the step boundary the state memories swap roles, the rebuilt
    transformer's active-bank bit flips, ``STEP_COUNT`` increments, and the
    engine samples ``CTRL`` for the next step.

@@ -2503,6 +2503,215 @@ module xfmr_engine_tb;
   endtask
 
   // ==========================================================================
+  // Configuration under a stall
+  // ==========================================================================
+
+  // The history link holds the last beat of a step for STALL_CYCLES from the
+  // edge at which that beat is presented, and a CTRL write is requested a
+  // given number of cycles after that edge. STATUS and STEP_COUNT are read
+  // during the stall too, ahead of the write when PROBE_CYCLES fit before
+  // it, else after it.
+  localparam int STALL_CYCLES = 160;
+  localparam int PROBE_CYCLES = 64;
+
+  // BUSY is read this many core cycles after the held beat is transferred
+  localparam int STOP_CYCLES  = 3;
+
+  localparam int STALL_DISABLE = 0;
+  localparam int STALL_TOGGLE  = 1;
+  localparam int STALL_LAST    = 2;
+
+  // Drops sh_ready while the second last history beat of the step is
+  // presented, so that the last beat is held from the cycle in which it
+  // appears. No stall then precedes the push of that beat, and the step
+  // boundary does not wait for it. Returns the edge at which sh_ready falls
+  // and the edge at which the held beat appeared.
+  task automatic stall_last_beat(input string what, input int beats, output int trigger, output int held);
+    int waited;
+
+    waited = 0;
+    while (!(sh_valid && hist_count == beats - 2) && waited < SETTLE_LIMIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!(sh_valid && hist_count == beats - 2))
+      fail($sformatf("%s: history beat %0d never presented (%0d beats taken)", what, beats - 2, hist_count));
+    ready_mode[0] = 2;
+    trigger       = core_cycle;
+    sv_forbidden  = 1'b1;
+    volt_limit    = volt_total;
+
+    waited = 0;
+    while (!(sh_valid && hist_count == beats - 1) && waited < 100) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    held = core_cycle - 1;
+    if (!(sh_valid && hist_count == beats - 1))
+      fail($sformatf("%s: the last history beat of the step is not held (%0d beats taken, sh_valid %b)", what,
+                     hist_count, sh_valid));
+  endtask
+
+  // The boundary has passed with the last beat held, and the engine that
+  // sampled ENABLE as 1 there stays busy until the stall clears
+  task automatic stall_probe(input string what, input int beats, input logic [31:0] steps);
+    logic [31:0] status;
+
+    read_ok(STATUS, status, what);
+    if ((status & BUSY_BIT) == 0)
+      fail($sformatf("%s: STATUS.BUSY clear while the stall holds the engine after the boundary", what));
+    read_check(STEP_COUNT, steps + 1, {what, ": STEP_COUNT with the last history beat held"});
+    if (!(sh_valid && hist_count == beats - 1))
+      fail($sformatf("%s: the stall ended before its registers were read", what));
+  endtask
+
+  // One stall after the boundary of a step of two transformers, with a CTRL
+  // write requested offset cycles after the held beat is presented
+  task automatic stall_point(input int variant, input int offset);
+    string       what;
+    logic [31:0] steps;
+    logic [31:0] status;
+    int          last;
+    int          trigger;
+    int          held;
+    int          write;
+    int          transfer;
+    bit          probe_first;
+
+    case (variant)
+      STALL_DISABLE: what = $sformatf("ENABLE cleared %0d cycles into a stall", offset);
+      STALL_TOGGLE:  what = $sformatf("ENABLE cleared and set %0d cycles into a stall", offset);
+      default:       what = $sformatf("LAST raised %0d cycles into a stall", offset);
+    endcase
+    last = variant == STALL_LAST ? 2 : 1;
+    sampling_begin(what, last, steps);
+    plan_transformer(0, 0);
+    plan_transformer(1, 0);
+    plan_transformer(0, 1);
+    plan_transformer(1, 1);
+    if (variant == STALL_LAST)
+      plan_transformer(2, 0);
+    ready_mode[0] = 0;
+    write_ok(CTRL, ctrl_value(1'b1, 1), {what, ": CTRL enable"});
+    volt_limit = 6;
+    volt_run   = 1'b1;
+    stall_last_beat(what, 6, trigger, held);
+
+    // CTRL written while the stall holds
+    probe_first = offset >= PROBE_CYCLES;
+    if (probe_first)
+      stall_probe(what, 6, steps);
+    if (core_cycle > held + offset)
+      fail($sformatf("%s: the CTRL write cannot be requested at edge %0d", what, held + offset));
+    while (core_cycle < held + offset)
+      @(negedge clk_core);
+    if (variant == STALL_LAST) begin
+      write_ok(CTRL, ctrl_value(1'b1, 2), {what, ": CTRL LAST 2"});
+    end else begin
+      write_ok(CTRL, ctrl_value(1'b0, 1), {what, ": CTRL disable"});
+      if (variant == STALL_TOGGLE)
+        write_ok(CTRL, ctrl_value(1'b1, 1), {what, ": CTRL enable again"});
+    end
+    write = write_edge;
+    if (!probe_first)
+      stall_probe(what, 6, steps);
+
+    // stall cleared
+    if (core_cycle > held + STALL_CYCLES)
+      fail($sformatf("%s: the stall cannot be cleared at edge %0d", what, held + STALL_CYCLES));
+    while (core_cycle < held + STALL_CYCLES)
+      @(negedge clk_core);
+    ready_mode[0] = 0;
+    wait_history(6, what);
+    transfer = core_cycle - 1;
+    $display("INFO configuration under a stall: %s (last history beat held from edge %0d to %0d, CTRL written at edge %0d)",
+             what, held, transfer, write);
+    if (write + SEEN_LAST > transfer)
+      fail($sformatf("%s: the CTRL write landed at edge %0d, too late for the stall that ends at edge %0d", what, write,
+                     transfer));
+    if (volt_sent != 6)
+      fail($sformatf("%s: %0d voltage beats taken by the end of the stall, expected 6", what, volt_sent));
+    if (ready_high_edge > trigger)
+      fail($sformatf("%s: sv_ready high at edge %0d, during the stall from edge %0d to %0d", what, ready_high_edge, held,
+                     transfer));
+
+    // stopped at once
+    if (variant == STALL_DISABLE) begin
+      while (core_cycle < transfer + STOP_CYCLES)
+        @(negedge clk_core);
+      read_ok(STATUS, status, what);
+      if ((status & BUSY_BIT) != 0)
+        fail($sformatf("%s: STATUS.BUSY set in a read requested %0d cycles after the held beat was transferred at edge %0d",
+                       what, STOP_CYCLES, transfer));
+      check_stopped(what, trigger, 6, ctrl_value(1'b0, 1), steps + 1);
+      return;
+    end
+
+    // the next step on the configuration written during the stall
+    sv_forbidden = 1'b0;
+    wait_history(volt_total, what);
+    sampling_settle();
+    if (volt_sent != volt_total || hist_count != hist_total)
+      fail($sformatf("%s: %0d voltage and %0d history beats, expected %0d of each", what, volt_sent, hist_count,
+                     volt_total));
+    write_ok(CTRL, ctrl_value(1'b0, last), {what, ": CTRL disable"});
+    check_halted(what);
+    read_ok(STATUS, status, what);
+    if ((status & SEQ_ERR) != 0)
+      fail($sformatf("%s: STATUS.SEQ_ERR set", what));
+    read_check(STEP_COUNT, steps + 2, what);
+    read_check(PENDING, 32'h0, what);
+    @(negedge clk_core);
+    volt_run = 1'b0;
+  endtask
+
+  task automatic test_ctrl_stall();
+    string failed [0:2];
+    int    previous;
+    int    spacing;
+    int    limit;
+
+    if (width < SAMPLED_TRANSFORMERS || step_total < 3) begin
+      fail("configuration under a stall: the case needs five transformers and three steps");
+      return;
+    end
+    for (int i = 0; i < BEAT_LINES; i++) begin
+      case_volt[i] = volt[i];
+      case_hist[i] = hist[i];
+    end
+    case_width    = width;
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    restart_links();
+    load_sampled_transformers();
+
+    // write offsets across the stall
+    for (int variant = STALL_DISABLE; variant <= STALL_LAST; variant++) begin
+      case (variant)
+        STALL_DISABLE: spacing = 6;
+        STALL_TOGGLE:  spacing = 11;
+        default:       spacing = 23;
+      endcase
+      // the last write lands SEEN_LAST cycles or more before the stall clears
+      limit = STALL_CYCLES - (variant == STALL_TOGGLE ? 32 : 20);
+      failed[variant] = "";
+      for (int offset = 1; offset <= limit; offset += spacing) begin
+        previous = errors;
+        stall_point(variant, offset);
+        if (errors != previous)
+          failed[variant] = {failed[variant], $sformatf(" %0d", offset)};
+      end
+    end
+    if (failed[STALL_DISABLE] != "")
+      $display("INFO configuration under a stall: ENABLE cleared failed at offsets%s", failed[STALL_DISABLE]);
+    if (failed[STALL_TOGGLE] != "")
+      $display("INFO configuration under a stall: ENABLE cleared and set failed at offsets%s", failed[STALL_TOGGLE]);
+    if (failed[STALL_LAST] != "")
+      $display("INFO configuration under a stall: LAST raised failed at offsets%s", failed[STALL_LAST]);
+    planned = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -2530,6 +2739,7 @@ module xfmr_engine_tb;
       "svgaps", "core_reset", "fabric_reset":   name = "traffic";
       "window":                                 name = "smoke";
       "ctrl_sampling":                          name = "traffic";
+      "ctrl_stall":                             name = "traffic";
       default:                                  name = test;
     endcase
     void'($value$plusargs("case=%s", name));
@@ -2548,6 +2758,7 @@ module xfmr_engine_tb;
       "fabric_reset": test_fabric_reset();
       "window":       test_window();
       "ctrl_sampling": test_ctrl_sampling();
+      "ctrl_stall":   test_ctrl_stall();
       default:        fail({"unknown test ", test});
     endcase
     $display("INFO %0d core cycles", core_cycle);
