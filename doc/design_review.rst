@@ -260,7 +260,9 @@ The findings are listed below.
        engine there (commit 1dd447b).
      - bench ``ctrl_sampling`` (``ENABLE`` cleared and ``LAST`` written
        while waiting, fabric reset while waiting, both swept over every
-       cycle to the first beat); end of every bench run
+       cycle to the first beat), bench ``ctrl_stall`` (``ENABLE`` cleared,
+       cleared and set, or ``LAST`` raised while a held history beat stalls
+       the engine after the boundary); end of every bench run
    * - R3-7
      - A zero pivot or a saturated value gives a clamped matrix with no flag.
      - low
