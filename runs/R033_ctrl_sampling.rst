@@ -268,13 +268,14 @@ the tree stage's steps around it.
 7. What stays open
 ==================
 
-- Sign-off failed on one short between a signal and a supply strap,
-  which the router's check passed; the rerun of section 8 decides it.
+- The router's own check passed the short between a signal and a
+  supply strap that sign-off found; the DRC ECO stage routes the net
+  again from a listed marker, and the router's cause is not known.
 - While a stall holds the engine after a boundary, a cleared ``ENABLE``
-  takes effect when the stall clears. The specification states it; a
-  probe outside the bench saw ``BUSY`` held about 290 cycles with the
-  step's last history beat held by ``sh_ready``, and no bench test holds
-  ``sh_ready`` across such a stop.
+  takes effect when the stall clears. The bench test ``ctrl_stall``
+  (commit b0370f7) covers it for a step without a rebuild; after a
+  rebuild the boundary itself waits for the held beat, which the
+  specification now states and no bench test checks.
 - The run was stopped once and resumed, and its checkout moved from
   884425d to 700ee55 before sign-off; the stage keys show that no layout
   input changed, but it is not one uninterrupted run of one commit.
@@ -302,13 +303,49 @@ router ended with no violation. Its ``signoff run --record``:
    PASS  lvs
 
 Setup and hold passed again (slack 36 of 36), and so did bench, power,
-clocks and equivalence; the groups still running when this record was
-written (DRC, gate-level simulation, mutants, IR drop and the record
-group) are not reported here. The new route of
-``coef_port_wdata[53]`` is longer, and its driver, a
-``sg13g2_sdfrbpq_1`` scan flop that also drives the next scan flop and a
-buffer, now reaches the SRAM's data pin 16 ps over the slew limit. The
-DRC ECO stage reroutes only; it does not size the driver of a rerouted
-net. Sizing that flop up, or a repair of the rerouted nets' electrical
-rules before the stage saves, and a further run from the DRC ECO stage
-are needed; neither was run.
+clocks and equivalence; the groups still running when the failure was
+read (DRC, gate-level simulation, mutants, IR drop and the record group)
+were not waited for. The new route of ``coef_port_wdata[53]`` is longer,
+and its driver, a ``sg13g2_sdfrbpq_1`` scan flop that also drives the
+next scan flop and a buffer, reached the SRAM's data pin 16 ps over the
+slew limit.
+
+Commit 0346842 sizes the driver of each net named in a marker one step up
+in the DRC ECO stage and legalizes it alone. The right-hand neighbour of
+``coef_port_wdata[53]$_DFF_P_`` is a buffer, so the ``sg13g2_sdfrbpq_2``
+moved one site to the left into fill, and the incremental global route
+gave new guides to its six nets, its clock leaf net among them. The stage
+took 11 minutes and the router ended with no violation:
+
+.. code-block:: text
+
+   drc_eco: driver coef_port_wdata\[53\]$_DFF_P_ of coef_port_wdata\[53\], sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+   drc_eco: coef_port_wdata\[53\]$_DFF_P_ at 955200 1481760 MX
+   drc_eco: 10 nets, 4 wires taken out
+   [INFO DRT-0199]   Number of violations = 0.
+
+The final stage, views and ``make signoff`` then ran again in the same
+folder at commit 0346842. Its ``signoff run --record`` reads SIGNOFF PASS
+(29 passed). ``signoff run --release`` of the same database at commit
+f97b6c3, whose bench adds the ``ctrl_stall`` test (16 bench items, 24
+gate-level items), reads SIGNOFF PASS (30 passed):
+
+=====================================  ===============  ===============
+Figure                                 58fc9cf rerun    0346842 rerun
+=====================================  ===============  ===============
+routing, LVS                           pass             pass
+worst slew, limit 0.5952 ns            0.611 ns (1)     0.554 ns (2)
+setup WNS, slow, func                  +0.062 ns        +0.062 ns
+hold WNS, fast                         +0.051 ns        +0.051 ns
+DRC violations                         not run          0
+gate-level simulation                  not run          24 of 24
+mutants                                not run          29 of 30
+verdict                                FAIL             PASS
+=====================================  ===============  ===============
+
+(1) ``u_coef_b0`` ``A_DIN[53]``. (2) ``u_coef_b1`` ``A_DIN[22]``, slow
+corner, func. The remaining figures equal those of the first release run
+in section 5 (clock skew 0.373 ns, port skew 0.116 ns, IR drop 0.116%, 59.60 mW,
+46,446 cells). The layout of this rerun comes from the resumed run of
+section 1, so R034 builds commit 0346842 again in one uninterrupted
+``make signoff`` from a clean clone.

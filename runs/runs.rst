@@ -74,6 +74,7 @@ R032  1be630b  det. rt.   -0.204 (8)  -1.109 (8)  +0.022 (8)  0         n/a     
 R032  1be630b  ECO 3      +0.172 (8)  n/a         n/a         0         n/a      0.946 mm²  ``R032_grt_layer_capacitance``
 R032  1be630b  final      +0.015 (2)  n/a         +0.049 (2)  0         0        0.946 mm²  ``R032_grt_layer_capacitance``
 R033  1dd447b  final      +0.062 (2)  n/a         +0.051 (2)  0         0 (10)   n/a        ``R033_ctrl_sampling``
+R033  1dd447b  DRC ECO    +0.062 (2)  n/a         +0.051 (2)  0         0        n/a        ``R033_ctrl_sampling``
 ====  =======  =========  ==========  ==========  ==========  ========  =======  =========  ================================
 
 (1) after the tree; R007 and R008 stopped in global routing before its
@@ -90,4 +91,4 @@ timing report. (7) on the global routes before any repair; R019's in a
 trial on its tree database, R021's hold from trial O of R020, whose
 routes are the same. (8) on the flow's own extraction of the
 final database (OpenRCX at 1.12 and 0.88 of nominal capacitance), not
-sign-off's; R022's global-route figures are after its repair. (9) from the first ``signoff run`` of R030, before the DRC ECO stage. (10) sign-off's DRC deck reads no marker; routing and LVS fail on one short between a signal and a supply strap.
+sign-off's; R022's global-route figures are after its repair. (9) from the first ``signoff run`` of R030, before the DRC ECO stage. (10) sign-off's DRC deck reads no marker; routing and LVS fail on one short between a signal and a supply strap. R033's DRC ECO row is the rerun from that stage at commit 0346842, which signs off.

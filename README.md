@@ -18,38 +18,36 @@ access, clocks, resets and test pins on the top edge, the history and
 matrix outputs on the notch's horizontal edge and the voltage inputs on
 its vertical edge (each ruler is labelled with its length in µm).
 
-The block **does not sign off at this commit**. Run R033 built the RTL
-of commit 1dd447b with `make signoff` from a clean checkout of commit
-884425d into an empty build folder (8 threads); the run was stopped once
-in its ECO stage and resumed in the same folder, and the checkout moved
-to 700ee55 (testbench, bench list and documents only, equal stage keys)
-before sign-off. `signoff run --release` on its database reads SIGNOFF
-FAIL: 28 groups pass, and routing and LVS fail on one short between
-`coef_port_wdata[53]` and a Metal5 supply strap, which the router's own
-check passed. The DRC ECO stage now routes that net again (commit
-58fc9cf). The rerun from that stage, at 58fc9cf, passes routing and LVS
-(the short is gone) and fails the electrical group on one pin: the rerouted net reaches
-`u_coef_b0`'s `A_DIN[53]` at 0.611 ns of slew, over the 0.595 ns limit,
-because the stage reroutes without sizing the net's driver (R033 record,
-sections 5 and 8). The figures below are R033's first release run.
-The last commit that signs off is 5a648f8 (R032), with the previous RTL
-of commit 1be630b, which has the configuration sampling fault.
+The block **signs off** with the RTL of commit 1dd447b. Run R033 built it
+with `make signoff` from a clean checkout of commit 884425d into an empty
+build folder (8 threads); the run was stopped once in its ECO stage and
+resumed in the same folder. Its first sign-off failed on one short
+between `coef_port_wdata[53]` and a Metal5 supply strap, which the
+router's own check passed, and a DRC ECO rerun that routed the net again
+left one SRAM data pin 16 ps over the slew limit. The DRC ECO stage now
+routes a net named in `flow/drc_markers.txt` again and sizes its driver
+up one step (commit 0346842). From that stage on, `make signoff` at
+0346842 in the same folder reads SIGNOFF PASS (29 passed), and
+`signoff run --release` of that database at commit f97b6c3 (bench test
+`ctrl_stall` added) reads SIGNOFF PASS (30 passed; R033 record,
+section 8). R034, one uninterrupted `make signoff` of commit 0346842 from
+a clean clone, is running and is not yet recorded.
 
 **Release 1.0** is commit 711dbeb (R024, on the RTL of commit 1be630b).
 
 ## Targets and results
 
-The table compares the specification's targets with R033's results (the
-RTL of commit 1dd447b, the flow of commit 884425d, `signoff run
---release` at commit 700ee55). CI from a clean clone of commit 700ee55 with an empty HOME: 7
-passed, 0 failed.
+The table compares the specification's targets with R033's sign-off (the
+RTL of commit 1dd447b, the layout of commit 0346842, `signoff run
+--release` at commit f97b6c3). CI from a clean clone of commit 700ee55
+with an empty HOME: 7 passed, 0 failed.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Step, 16 transformers, one rebuild | ≤ 355 cycles | 279 | met (bench) |
 | History latency | ≤ 23 cycles | 22 | met (bench) |
 | Rebuild with matrix sent | ≤ 150 cycles | 115 | met (bench) |
-| Bit-exact against the model | every beat | bench 15 of 15 items on the RTL, gate-level simulation 22 of 22 items on the synthesized and final netlists | met |
+| Bit-exact against the model | every beat | bench 16 of 16 items on the RTL, gate-level simulation 24 of 24 items on the synthesized and final netlists | met |
 | Coverage | 90% of lines and branches | 99.8% and 99.8% | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 | met |
 | Clock, 142 MHz, slow corner, 5% OCV | setup WNS ≥ 0 | +0.062 ns at sign-off | met |
@@ -60,19 +58,23 @@ passed, 0 failed.
 | Size | about 32,000 cells | 46,446 logic cells at sign-off | over plan, under the 64,000 ceiling |
 | Starting utilization | 53% over the L | 53.60%, held to 53% within one point by the floorplan check | met |
 | Static IR drop | 3% per rail | 0.116% | met |
-| DRC, LVS | clean | DRC clean; routing and LVS fail on one short (`coef_port_wdata[53]` to a supply strap); SRAM insides and density not checked | not met |
+| DRC, LVS | clean | clean; SRAM insides and density not checked | met |
 | Power, sustained workload | not specified | 59.6 mW, typical corner | for information |
 | Detailed routing start | setup within about 0.1 ns of zero on the flow's estimate | -0.086 ns on the fitted global-route estimate | met |
 
 ## What is closed and what is open
 
 Closed at this commit:
+- sign-off: SIGNOFF PASS on R033's layout with the DRC ECO stage of
+  commit 0346842, at commit f97b6c3 (`runs/signoff.csv`);
 - the RTL samples `CTRL` in every cycle from a step boundary until the
   next first voltage beat: clearing `ENABLE` or a fabric reset stops an
   engine that waits for that beat, and a `LAST` written after a boundary
   applies to the next step (commit 1dd447b). The bench's
   `ctrl_sampling` test fails on the previous RTL in every part and
-  passes (R033 record, section 1);
+  passes (R033 record, section 1), and `ctrl_stall`, which changes
+  `CTRL` while a held history beat stalls the engine after a boundary,
+  fails on it with 200 errors and passes;
 - detailed routing starts at -0.086 ns on the flow's own estimate: the
   global-route estimate takes a wire capacitance per layer fitted to
   routed extraction (`make rc-calibration`,
@@ -95,20 +97,18 @@ Closed at this commit:
   on the points listed in the R033 record, section 6.
 
 Open:
-- sign-off: R033's first final database fails routing and LVS on one
-  short between a signal wire and a supply strap, which the router's
-  check passed; the DRC ECO rerun at 58fc9cf routes the net again but
-  leaves one SRAM data pin 16 ps over the slew limit, since the stage
-  does not size a rerouted net's driver. A sizing step in the DRC ECO
-  stage and one more run from that stage are needed, and
-  `runs/signoff.csv` is still R032's;
-- the layout was built in one run that was stopped and resumed, with
-  the checkout moved between two commits of equal stage keys before
-  sign-off; one uninterrupted `make signoff` of commit 700ee55 has not
-  been run;
+- R033's layout was built in one run that was stopped and resumed, and
+  its last stages ran again at a later commit; R034, one uninterrupted
+  `make signoff` of commit 0346842, has not finished;
+- the router's own check passed the short between a signal wire and a
+  supply strap that sign-off found on R033's first final database; the
+  DRC ECO stage routes the net again from a listed marker, and the cause
+  in the router is not known;
 - while a stall holds the engine after a step boundary, a cleared
-  `ENABLE` takes effect only when the stall clears (as the specification
-  states); no bench test holds `sh_ready` across such a stop;
+  `ENABLE` takes effect when the stall clears; the bench test
+  `ctrl_stall` covers it after a step without a rebuild, and after a
+  rebuild the boundary itself waits for the held history beat, which no
+  bench test checks;
 - paths of 33 to 39 logic levels remain in the integrators' difference
   and the lanes' and rebuild unit's multiplier sums; they are not among
   the ten worst families at sign-off, but synthesis maps wide adders as
@@ -119,7 +119,7 @@ Open:
   6.4% more cells than the flat synthesis);
 - sign-off's mutant draw has four survivors (see "Mutants");
 - the DRC ECO stage routes again only the nets under the markers listed
-  in `flow/drc_markers.txt`, which come from R030's sign-off; on R033 the
+  in `flow/drc_markers.txt`, which come from R030's and R033's sign-offs; on R033 the
   listed M2.b marker lies on a clock-gate clone whose four nets are
   routed again, and a new marker needs its own line;
 - the ECO's setup repair retries without buffering where the resizer
@@ -132,6 +132,10 @@ Open:
   tree driver are kept;
 - sign-off's DRC does not check density and does not look inside the
   kit's SRAMs.
+
+The trial patch `runs/R030_trial_S_signal_gaps.patch` (signal repeaters
+in the SRAM gaps) applies to commit 933c7d1. No layout since uses it, and
+neither the build nor CI reads it.
 
 ## RTL freeze
 
@@ -152,7 +156,7 @@ has its reason:
 
 ## Mutants
 
-The mutant checks of R033 and of CI at commit 700ee55 leave four survivors: 21 (bit
+The mutant checks of R033 (release run at commit f97b6c3) and of CI at commit 700ee55 leave four survivors: 21 (bit
 14 of the deferral counter stuck at 0), 99 (the divider's last-iteration
 term in the load of `negative` stuck at 1), 100 (the issue condition of
 the `creg_win_wdata` capture inverted) and 109 (the divider's `start`
