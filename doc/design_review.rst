@@ -389,13 +389,12 @@ the changed RTL made more write-data loads (for example 1,612 against
 6. Sign-off of the frozen RTL
 =============================
 
-The RTL of commit 1dd447b is laid out in R033. Its first release run
-read SIGNOFF FAIL on one short between a signal wire and a supply strap.
-With the DRC ECO stage of commit 0346842, which routes that net again and
-sizes its driver, the release run at commit f97b6c3 reads SIGNOFF PASS
-(30 passed, setup +0.062 ns, hold +0.051 ns, gate-level simulation and
-the bench among them; R033 record, section 8). The findings of sections 1 to 5
-whose last column names sign-off timing, the bench runs or gate-level
-simulation are covered by that run's passing groups. The project's tree
-check passes on R033's database, 0.373 ns at the slow corner on the
-corner's own extraction (limit 0.40 ns).
+The RTL of commit 1dd447b is laid out and signed off in R034, one
+``make signoff`` of commit 0346842 from a clean clone. Its release run at
+commit 00003e2 reads SIGNOFF PASS (30 passed, setup +0.062 ns, hold
++0.051 ns, gate-level simulation and the bench among them; R034
+record). The findings of sections 1 to 5 whose last column names sign-off
+timing, the bench runs or gate-level simulation are covered by that run's
+passing groups. The project's tree check passes on R034's database,
+0.373 ns at the slow corner on the corner's own extraction (limit
+0.40 ns).

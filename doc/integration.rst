@@ -45,7 +45,7 @@ and check that limit in its own timing.
 
 The block's clock trees are built so that both clock pins see the same
 insertion delay at the crossing registers. The insertion delays of the
-final database of run R033 are listed below. They are taken by
+final database of run R034 are listed below. They are taken by
 ``make check-tree`` from each corner's own extraction, at 1.12 of nominal
 capacitance at the slow corner and 0.88 at the fast one, as sign-off
 extracts, with no derate. The chip's tree must be balanced against the
@@ -132,13 +132,13 @@ The block's supply pins are its TopMetal1 straps, 2.2 µm wide at a
 fed where the chip's TopMetal2 straps cross them. The static IR-drop
 analysis assumes chip TopMetal2 straps at a 100 µm pitch and uses only
 those crossings as sources (432 on ``VDD`` and 416 on ``VSS``,
-``signoff/xfmr_engine.power.toml``). On that grid run R033 read a static
+``signoff/xfmr_engine.power.toml``). On that grid run R034 read a static
 drop of 0.116% at its worst rail, against the block's share of 3% per
 rail. The chip's own drop comes on top.
 
 At the sustained workload of the testbench (16 transformers per step under
 inrush, with a segment change in every step) the block draws 59.6 mW at
-the typical corner (run R033).
+the typical corner (run R034).
 
 The block carries no metal or active fill. Sign-off's DRC did not check
 density, so the chip must fill the block's area to the kit's density

@@ -75,6 +75,8 @@ R032  1be630b  ECO 3      +0.172 (8)  n/a         n/a         0         n/a     
 R032  1be630b  final      +0.015 (2)  n/a         +0.049 (2)  0         0        0.946 mm²  ``R032_grt_layer_capacitance``
 R033  1dd447b  final      +0.062 (2)  n/a         +0.051 (2)  0         0 (10)   n/a        ``R033_ctrl_sampling``
 R033  1dd447b  DRC ECO    +0.062 (2)  n/a         +0.051 (2)  0         0        n/a        ``R033_ctrl_sampling``
+R034  1dd447b  glob. rt.  -0.086      -0.169      +0.046      0         n/a      n/a        ``R034_clean_signoff``
+R034  1dd447b  final      +0.062 (2)  n/a         +0.051 (2)  0         0        n/a        ``R034_clean_signoff``
 ====  =======  =========  ==========  ==========  ==========  ========  =======  =========  ================================
 
 (1) after the tree; R007 and R008 stopped in global routing before its

@@ -9,37 +9,30 @@ transformer's Norton matrix. It is hardened as a flat IHP SG13G2 block with
 eight 256x64 SRAMs on an L-shaped outline, whose notch holds the solver's
 factorization block.
 
-![layout](runs/R033_final_picture.png)
+![layout](runs/R034_final_picture.png)
 
-R033's final database (`make picture`): the eight SRAMs in dark red, the
+R034's final database (`make picture`): the eight SRAMs in dark red, the
 cells coloured by placement density from blue to red, the notch free at
 the lower right. The white rulers span the pins of each edge: the register
 access, clocks, resets and test pins on the top edge, the history and
 matrix outputs on the notch's horizontal edge and the voltage inputs on
 its vertical edge (each ruler is labelled with its length in µm).
 
-The block **signs off** with the RTL of commit 1dd447b. Run R033 built it
-with `make signoff` from a clean checkout of commit 884425d into an empty
-build folder (8 threads); the run was stopped once in its ECO stage and
-resumed in the same folder. Its first sign-off failed on one short
-between `coef_port_wdata[53]` and a Metal5 supply strap, which the
-router's own check passed, and a DRC ECO rerun that routed the net again
-left one SRAM data pin 16 ps over the slew limit. The DRC ECO stage now
-routes a net named in `flow/drc_markers.txt` again and sizes its driver
-up one step (commit 0346842). From that stage on, `make signoff` at
-0346842 in the same folder reads SIGNOFF PASS (29 passed), and
-`signoff run --release` of that database at commit f97b6c3 (bench test
-`ctrl_stall` added) reads SIGNOFF PASS (30 passed; R033 record,
-section 8). R034, one uninterrupted `make signoff` of commit 0346842 from
-a clean clone, is running and is not yet recorded.
+The block **signs off at commit 0346842** with the RTL of commit 1dd447b.
+Run R034 built it with `make signoff` from a clean clone into an empty
+build folder (8 threads) without a stop, and its `signoff run --record`
+reads SIGNOFF PASS (29 passed). `signoff run --release` of the same
+database at commit 00003e2, which adds the bench test `ctrl_stall` and
+changes documents, reads SIGNOFF PASS (30 passed). The commits after
+00003e2 change only run records and documents (R034 record).
 
 **Release 1.0** is commit 711dbeb (R024, on the RTL of commit 1be630b).
 
 ## Targets and results
 
-The table compares the specification's targets with R033's sign-off (the
-RTL of commit 1dd447b, the layout of commit 0346842, `signoff run
---release` at commit f97b6c3). CI from a clean clone of commit 700ee55
+The table compares the specification's targets with R034's release run
+(the RTL of commit 1dd447b, the layout of commit 0346842, `signoff run
+--release` at commit 00003e2). CI from a clean clone of commit 00003e2
 with an empty HOME: 7 passed, 0 failed.
 
 | Target | Specification | Measured | Status |
@@ -65,8 +58,10 @@ with an empty HOME: 7 passed, 0 failed.
 ## What is closed and what is open
 
 Closed at this commit:
-- sign-off: SIGNOFF PASS on R033's layout with the DRC ECO stage of
-  commit 0346842, at commit f97b6c3 (`runs/signoff.csv`);
+- sign-off: SIGNOFF PASS in R034, one uninterrupted `make signoff` of
+  commit 0346842 (`runs/signoff.csv`); the DRC ECO stage routes a net
+  named in `flow/drc_markers.txt` again and sizes its driver up one
+  step;
 - the RTL samples `CTRL` in every cycle from a step boundary until the
   next first voltage beat: clearing `ENABLE` or a fabric reset stops an
   engine that waits for that beat, and a `LAST` written after a boundary
@@ -82,24 +77,21 @@ Closed at this commit:
   `make check-rc-calibration-selftest`), and the setup repair at global
   route may insert buffers (R033 record, section 3);
 - the floorplan check holds the starting utilization over the L at 53%
-  within one percentage point (53.60% in R033; seen to fail at 56.06%);
+  within one percentage point (53.60% in R034; seen to fail at 56.06%);
 - the tree check reads each corner's own extraction, scaled as sign-off
-  scales it (slow spread 0.373 ns in R033; 0.365 ns on the nominal
+  scales it (slow spread 0.373 ns in R034; R033's 0.365 ns on the nominal
   extraction it read before);
 - global routing without overflow, detailed routing without violation,
   three scripted ECO rounds on the flow's extraction at sign-off's
   capacitance factors, and a scripted DRC ECO stage;
 - hand-off views per corner with the Liberty view check and the
   abstract check and their self-tests, and the integration notes
-  (`doc/integration.rst`) with R033's insertion delays, port budgets,
+  (`doc/integration.rst`) with R034's insertion delays, port budgets,
   resets, scan chains, power grid and power;
 - the interface specification and the plan state the design's behaviour
   on the points listed in the R033 record, section 6.
 
 Open:
-- R033's layout was built in one run that was stopped and resumed, and
-  its last stages ran again at a later commit; R034, one uninterrupted
-  `make signoff` of commit 0346842, has not finished;
 - the router's own check passed the short between a signal wire and a
   supply strap that sign-off found on R033's first final database; the
   DRC ECO stage routes the net again from a listed marker, and the cause
@@ -156,7 +148,8 @@ has its reason:
 
 ## Mutants
 
-The mutant checks of R033 (release run at commit f97b6c3) and of CI at commit 700ee55 leave four survivors: 21 (bit
+The mutant checks of R034 (release run at commit 00003e2) and of CI at
+commit 00003e2 leave four survivors: 21 (bit
 14 of the deferral counter stuck at 0), 99 (the divider's last-iteration
 term in the load of `negative` stuck at 1), 100 (the issue condition of
 the `creg_win_wdata` capture inverted) and 109 (the divider's `start`
