@@ -111,11 +111,11 @@ Open:
   6.4% more cells than the flat synthesis);
 - sign-off's mutant draw has four survivors (see "Mutants");
 - the DRC ECO stage routes again only the nets under the markers listed
-  in `flow/drc_markers.txt`, which come from R030's and R033's sign-offs; on R033 the
-  listed M2.b marker lies on a clock-gate clone whose four nets are
+  in `flow/drc_markers.txt`, which come from R030's and R033's sign-offs; on R033 and
+  R034 the listed M2.b marker lies on a clock-gate clone whose four nets are
   routed again, and a new marker needs its own line;
 - the ECO's setup repair retries without buffering where the resizer
-  stops with RSZ-0074 (R030; R032 and R033 did not meet it), and the
+  stops with RSZ-0074 (R030; R032 to R034 did not meet it), and the
   cause, a global route whose load shares the driver's routing cell, is
   not worked round;
 - the capacitance fit is R030's, and is to be refitted after a change of
